@@ -1,0 +1,684 @@
+=====================================
+Guadalope-CGRA cluster: interface
+=====================================
+
+1. Overview
+===========
+
+The cluster (``cgra_cluster``) is a stream-dataflow compute block for BF16
+inference. A host writes 64-bit commands over a 32-bit AHB-Lite slave. The
+dispatcher executes them in order: it loads operands from the network read
+stream into a scratchpad of 16 banks, configures and starts eight identical
+tiles (``cgra_tile``), collects their results in four staging banks and sends
+them out on the network write stream.
+
+This document specifies everything that can be seen at the ports of both
+levels, the register and command formats, the arithmetic bit for bit and the
+outcome wherever two requests meet on one resource. The reference model in
+``model/`` implements sections 5 and 6. Floorplan, clocking and budgets are
+in the plan.
+
+Every time below is in cycles of ``core_clk`` unless it names ``ahb_hclk``.
+
+2. Clocks and resets
+====================
+
+The two clocks are asynchronous to each other.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - 1.2 GHz
+     - tiles, scratchpad, staging, address generators, dispatcher, network ports
+   * - ``ahb_hclk``
+     - 400 MHz
+     - AHB-Lite slave, command queue write side, registers, ``irq``
+
+``core_rst_n`` is asynchronous and active low. It must stay low for at least
+16 ``core_clk`` cycles with the clock running. Its release may come at any
+time. ``ahb_hresetn`` follows AHB-Lite: it is released on a rising edge of
+``ahb_hclk`` and must stay low for at least 2 ``ahb_hclk`` cycles.
+
+A reset of one domain alone leaves the other domain working. The effects are
+given in the following table.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - AHB domain
+   * - ``core_rst_n`` low
+     - Every tile, address generator, feeder, write-back and network port
+       returns to its reset state. ``net_rd_ready`` and ``net_wr_valid`` are
+       0. Commands in flight are abandoned. Scratchpad and staging contents
+       are kept.
+     - Commands not yet read by the core side are dropped. ``STATUS.CORE_RESET``
+       reads 1 and a write of ``CMD_HI`` gets an ERROR response, until the
+       core side has left reset and the queue is cleared on both sides.
+       ``DONE_COUNT`` and the interrupt registers keep their values.
+   * - ``ahb_hresetn`` low
+     - Commands not yet read are dropped. The command being executed
+       completes. A NOTIFY in progress completes once the AHB domain is back.
+     - All registers return to their reset values. A transfer that arrives
+       before the internal logic is ready is given wait states, never dropped.
+
+A command is never executed twice, and ``DONE_COUNT`` never advances without
+a NOTIFY having completed in the core domain.
+
+The tile's ``core_rst_n`` is synchronous and active low, driven by the
+cluster's reset tree. While it is low every tile clock gate is open.
+
+3. Cluster ports
+================
+
+The cluster's ports are listed in the following table. Network and AHB-Lite
+ports are sampled and driven by registers next to the pins.
+
+.. list-table:: ``cgra_cluster`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``net_rd_valid``, ``net_rd_data``, ``net_rd_last``
+     - in
+     - 1, 128, 1
+     - core
+     - network read stream
+   * - ``net_rd_ready``
+     - out
+     - 1
+     - core
+     - read stream ready, from a register
+   * - ``net_wr_valid``, ``net_wr_data``, ``net_wr_last``
+     - out
+     - 1, 128, 1
+     - core
+     - network write stream
+   * - ``net_wr_ready``
+     - in
+     - 1
+     - core
+     - write stream ready
+   * - ``ahb_hclk``, ``ahb_hresetn``
+     - in
+     - 1
+     - 
+     - AHB-Lite clock and reset
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``,
+       ``ahb_hready``
+     - in
+     - 1, 32, 2, 1, 3, 3, 4, 32, 1
+     - ahb
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - ahb
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ahb
+     - interrupt, active high, from a register
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 5
+     - 
+     - scan shift enable and chain inputs (0 in functional use)
+   * - ``scan_out``
+     - out
+     - 5
+     - 
+     - scan chain outputs
+
+Both streams use valid/ready. A beat is transferred on a rising edge of
+``core_clk`` with valid and ready both 1. ``net_wr_valid``, ``net_wr_data``
+and ``net_wr_last`` hold their values while ``net_wr_valid`` is 1 and
+``net_wr_ready`` is 0. ``net_rd_ready`` may be 1 while no LOAD is active only
+for the two beats that the skid buffer can take; beats are otherwise accepted
+only by an active LOAD.
+
+4. AHB-Lite registers
+=====================
+
+4.1 Transfers
+-------------
+
+The slave decodes ``ahb_haddr[11:0]`` and ignores the upper bits.
+``ahb_hburst`` and ``ahb_hprot`` are accepted and do not change the
+response. Only 32-bit transfers (``ahb_hsize`` = 2) are supported. An ERROR
+response takes two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then
+``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1. ERROR is given for:
+
+* an offset other than those in section 4.2,
+* a transfer with ``ahb_hsize`` other than 2,
+* a write of ``CMD_HI`` while ``STATUS.CORE_RESET`` is 1.
+
+Writes to read-only registers are ignored with an OKAY response. IDLE and
+BUSY transfers get a zero-wait OKAY.
+
+4.2 Register map
+----------------
+
+The registers are listed in the following table. Reset values apply after
+``ahb_hresetn``.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``CMD_LO``
+     - RW
+     - 0
+     - bits 31:0 of the next command
+   * - 0x04
+     - ``CMD_HI``
+     - W
+     - 0
+     - a write pushes ``{HWDATA, CMD_LO}`` into the command queue; reads return 0
+   * - 0x08
+     - ``STATUS``
+     - R
+     - see below
+     - bit 0 ``CORE_RESET``, bit 1 ``QUEUE_FULL``, bit 2 ``QUEUE_EMPTY``
+   * - 0x0C
+     - ``DONE_COUNT``
+     - R
+     - 0
+     - number of completed NOTIFY commands, modulo 2^32
+   * - 0x10
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bit 0 enables the completion interrupt
+   * - 0x14
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0 is set by each completed NOTIFY, cleared by writing 1
+
+``irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, registered. Unused bits read 0.
+
+The command queue holds 8 commands. A write of ``CMD_HI`` to a full queue is
+held with wait states until an entry frees. ``QUEUE_EMPTY`` is 1 when every
+pushed command has been read by the dispatcher. ``CORE_RESET`` is 1 while the
+core domain is in reset and until both sides of the queue have been cleared
+after it.
+
+A write of ``CMD_LO`` followed by a write of ``CMD_HI`` in the next data
+phase pushes the new ``CMD_LO`` value. A read of ``DONE_COUNT`` in the same
+cycle as a completion returns either the old or the new count; the order is
+free. A write of 1 to ``IRQ_STATUS[0]`` in the same cycle as a completion
+leaves the bit set.
+
+5. Commands
+===========
+
+5.1 Format
+----------
+
+A command is 64 bits with the opcode in bits 63:60. The dispatcher executes
+commands one at a time in order. Each command waits for the resources named
+in the table below and then starts; some also hold the queue until they
+finish.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Fields
+     - Starts when
+     - Holds the queue until
+   * - 0x0
+     - NOP
+     - 
+     - at once
+     - 
+   * - 0x1
+     - CONFIG
+     - ``FIRST`` 59:57, ``LAST`` 56:54, ``REG`` 51:48, ``DATA`` 31:0
+     - at once
+     - every word is sent
+   * - 0x2
+     - PATTERN
+     - ``AGU`` 57:56, ``STRIDE_J`` 43:32, ``STRIDE_I`` 27:16,
+       ``COUNT_J`` 15:8, ``COUNT_I`` 7:0
+     - that generator is idle
+     - 
+   * - 0x3
+     - LOAD
+     - ``BASE`` 10:0
+     - the fill is idle
+     - 
+   * - 0x4
+     - RUN
+     - ``BASE_A`` 7:0, ``BASE_B`` 15:8, ``A_ON`` 16, ``B_ON`` 17
+     - the fill and both operand generators are idle
+     - 
+   * - 0x5
+     - STORE
+     - ``BASE`` 9:0
+     - the drain is idle
+     - 
+   * - 0x6
+     - BARRIER
+     - ``TAG`` 3:0
+     - at once
+     - the barrier completes
+   * - 0x7
+     - NOTIFY
+     - 
+     - the drain is idle
+     - the AHB domain has counted it
+   * - 0x8
+     - RESULTS
+     - 
+     - the write-back is idle
+     - 
+
+Other opcodes are executed as NOP. Bits not named are ignored.
+
+5.2 Address patterns
+--------------------
+
+The four address generators are numbered 0 (fill), 1 (operand A), 2 (operand
+B) and 3 (drain). PATTERN sets the pattern of generator ``AGU``, which a
+later LOAD, RUN or STORE uses. Generator ``g`` then produces
+``(COUNT_I + 1) x (COUNT_J + 1)`` addresses
+
+``addr = base + i * STRIDE_I + j * STRIDE_J``
+
+for ``j`` from 0 to ``COUNT_J`` (outer) and ``i`` from 0 to ``COUNT_I``
+(inner). Strides are 12-bit two's complement. The sum wraps modulo 2^11 for
+the fill, 2^8 for the operand generators and 2^10 for the drain. After
+reset every count is 0 and every stride 0.
+
+5.3 LOAD
+--------
+
+The fill writes one beat of ``net_rd_data`` per address. A fill address is
+``{PAIR[10:8], ROW[7:0]}``: bits 63:0 of the beat go to bank ``2 x PAIR`` and
+bits 127:64 to bank ``2 x PAIR + 1``, both at ``ROW``. The load ends after the
+last address or with a beat that has ``net_rd_last`` = 1, whichever comes
+first. A fill write to a bank that an operand stream reads in the same cycle
+waits; the read wins.
+
+5.4 RUN
+-------
+
+RUN starts the operand streams whose ``_ON`` bit is set. Operand generator A
+produces row addresses from ``BASE_A``. Each address is read from all eight
+even banks at once, and bank ``2t`` delivers its 64-bit word to tile ``t``'s
+FIFO A. Operand B does the same with the odd banks and FIFO B. A stream
+issues an address only when every tile has a free entry for it, so the
+tiles receive identical sequences. A word reaches the tile FIFO at most 6
+cycles after its address is issued.
+
+RUN does not start the tiles. They fire when configured with a firing count
+(register ``FIRE``, section 6.2) and their operands arrive.
+
+5.5 STORE and the write-back
+----------------------------
+
+Results of tile ``t`` are written to staging bank ``p = t / 2``. Tile ``2p``
+writes rows 0 to 127 and tile ``2p + 1`` rows 128 to 255, each from its own
+row pointer, which advances by one per result and wraps within its half.
+RESULTS sets the pointers back to 0 and 128. Within a bank the two tiles'
+results are written in round-robin order; each tile's results keep their
+order.
+
+STORE reads one 128-bit row per address from staging address
+``{BANK[9:8], ROW[7:0]}`` and sends it on the write stream. ``net_wr_last`` is
+1 on the last beat of each STORE. A drain read and a result write on the same
+bank in the same cycle: the write wins, and the read is issued in a later
+cycle. With ``net_wr_ready`` held at 1 and no result writes, a STORE sends
+one beat per cycle.
+
+5.6 BARRIER and NOTIFY
+----------------------
+
+BARRIER sends a token carrying ``TAG`` into tile 0. A tile passes the token
+east once it has no firings left, its pipeline, reduction buffers and output
+FIFO are empty and its result port is idle. The barrier completes when the
+token returns from tile 7, the fill has written its last beat, both operand
+generators are idle and the write-back has no result pending. Only then does
+the next command start.
+
+NOTIFY waits until the drain is idle, so the beat carrying ``net_wr_last`` of
+every earlier STORE has been accepted, then adds one to ``DONE_COUNT`` and
+sets ``IRQ_STATUS[0]``. The next command starts after the AHB domain has
+counted it.
+
+A LOAD followed by a RUN that reads the same banks needs no barrier, because
+RUN waits for the fill. A RUN followed by a STORE of its results needs a
+BARRIER between them.
+
+6. Tile
+=======
+
+6.1 Ports
+---------
+
+The tile's ports are listed in the following table. Every input is
+registered at the tile's edge and every output comes from a register.
+``east_*`` ports mirror the ``west_*`` ports with the opposite direction.
+
+.. list-table:: ``cgra_tile`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``
+     - in
+     - 1
+     - S
+     - clock, synchronous reset (active low), scan enable
+   * - ``scan_in`` / ``scan_out``
+     - in / out
+     - 4
+     - W / E
+     - scan chains
+   * - ``west_psum_valid``, ``west_psum_data``, ``west_psum_flags``
+     - in
+     - 1, 80, 3
+     - W
+     - partial sum from the west neighbour
+   * - ``west_psum_credit``
+     - out
+     - 1
+     - W
+     - one pulse per freed partial-sum buffer entry
+   * - ``west_cfg_valid``, ``west_cfg_data``
+     - in
+     - 1, 40
+     - W
+     - configuration word
+   * - ``west_token_valid``, ``west_token_tag``
+     - in
+     - 1, 4
+     - W
+     - barrier token
+   * - ``east_psum_valid``, ``east_psum_data``, ``east_psum_flags``
+     - out
+     - 1, 80, 3
+     - E
+     - partial sum to the east neighbour
+   * - ``east_psum_credit``
+     - in
+     - 1
+     - E
+     - credit from the east neighbour
+   * - ``east_cfg_valid``, ``east_cfg_data``
+     - out
+     - 1, 40
+     - E
+     - configuration word passed on
+   * - ``east_token_valid``, ``east_token_tag``
+     - out
+     - 1, 4
+     - E
+     - barrier token passed on
+   * - ``feed_a_valid``, ``feed_a_data``, ``feed_b_valid``, ``feed_b_data``
+     - in
+     - 1, 64
+     - S
+     - FIFO A and B writes
+   * - ``feed_a_credit``, ``feed_b_credit``
+     - out
+     - 1
+     - S
+     - one pulse per FIFO pop
+   * - ``result_valid``, ``result_data``
+     - out
+     - 1, 128
+     - S
+     - result entry to the write-back
+   * - ``result_credit``
+     - in
+     - 1
+     - S
+     - one pulse per result accepted by the write-back
+
+Every handshake is credit based. A sender starts with the credits in the
+following table after reset, spends one per valid and gets one back per
+credit pulse. A sender never sends without a credit.
+
+.. list-table:: Credits
+   :header-rows: 1
+
+   * - Stream
+     - Sender
+     - Credits after reset
+   * - ``feed_a``, ``feed_b``
+     - cluster feeder
+     - 16 (FIFO depth)
+   * - ``psum``
+     - west tile
+     - 4 (receive buffer depth)
+   * - ``result``
+     - tile
+     - 4 (write-back entries per tile)
+
+``cfg`` and ``token`` have no credit: a tile takes one word and one token in
+every cycle. A second token must not arrive while a tile holds one; the
+dispatcher keeps one barrier outstanding.
+
+6.2 Configuration
+-----------------
+
+A configuration word is ``{HOP[39:36], REG[35:32], DATA[31:0]}``. A tile that
+receives a word with ``HOP`` = 0 writes ``DATA`` to its register ``REG``; any
+other word leaves on ``east_cfg`` one cycle later with ``HOP`` decreased by
+one. The dispatcher sends ``HOP`` = ``t`` to address tile ``t``.
+
+.. list-table:: Tile registers (reset value 0)
+   :header-rows: 1
+
+   * - REG
+     - Name
+     - Fields
+   * - 0
+     - ``MODE``
+     - bit 0 ``REDUCE``, bit 1 ``CHAIN_FIRST``, bit 2 ``CHAIN_LAST``,
+       bit 3 ``USE_A``, bit 4 ``USE_B``
+   * - 1 to 6
+     - ``FU_SEL0`` to ``FU_SEL5``
+     - bits 2:0 ``A_LANE``, bits 5:3 ``B_LANE``, bits 7:6 ``C_SEL``;
+       only the first ``FU_COUNT`` are used
+   * - 7
+     - ``BIAS``
+     - FP32 addend for ``C_SEL`` = 3
+   * - 8
+     - ``REUSE``
+     - bits 7:0 ``A_REUSE``, bits 15:8 ``B_REUSE``
+   * - 9
+     - ``REDUCTION``
+     - bits 7:0 ``SEG_LEN`` (segment length minus one), bits 25:16 ``WINDOW``
+   * - 10
+     - ``OUT_EVERY``
+     - bits 7:0 ``K`` (write interval minus one)
+   * - 11
+     - ``FIRE``
+     - bits 15:0 are added to the remaining firing count
+   * - 12 to 15
+     - 
+     - reserved; writes are ignored
+
+Registers other than ``FIRE`` should be written only while the tile is idle,
+that is after a barrier.
+
+6.3 Firing
+----------
+
+The tile fires at most once per cycle. A firing happens when the remaining
+count is nonzero, FIFO A holds an entry or ``USE_A`` is 0, FIFO B holds an
+entry or ``USE_B`` is 0, the output FIFO has room for every result already
+promised plus this firing's, and, in reduction mode, the reduction unit has
+room for the segment that the firing belongs to. Each firing decrements the
+remaining count.
+
+A run is the sequence of firings that starts when the remaining count leaves
+0 and ends with the firing that brings it back to 0. Firings are numbered
+``n`` = 0, 1, 2, ... within a run. At the start of a run the reuse, segment
+and output counters restart.
+
+Lanes: FIFO A's head entry gives lanes 0 to 3 (lane ``i`` is bits
+``16i+15:16i``), FIFO B's head lanes 4 to 7. A FIFO whose ``USE_`` bit is 0
+reads as zeros and is never popped. With ``A_REUSE`` = ``r``, FIFO A is popped
+by firings ``n`` for which ``n mod (r + 1) = r`` and by the last firing of a
+run; likewise FIFO B. Each pop returns one ``feed_a_credit`` or
+``feed_b_credit`` pulse.
+
+After the last firing the tile keeps its pipeline moving without popping
+until it is empty. A firing never needs a full flag of its own cycle: the
+output credit counts free output FIFO entries minus results in flight.
+
+6.4 Elementwise mode (``REDUCE`` = 0)
+-------------------------------------
+
+In firing ``n`` functional unit ``u`` computes
+
+``r[u][n] = fma(a, b, c)``
+
+with ``a`` = lane ``A_LANE``, ``b`` = lane ``B_LANE`` of ``FU_SEL<u>`` and
+``c`` chosen by ``C_SEL``:
+
+.. list-table:: Addend select
+   :header-rows: 1
+
+   * - ``C_SEL``
+     - ``c``
+   * - 0
+     - +0.0
+   * - 1
+     - ``r[u][n - 6]``, or +0.0 when ``n`` < 6
+   * - 2
+     - ``r[u xor 1][n - 6]``, or +0.0 when ``n`` < 6
+   * - 3
+     - ``BIAS``
+
+Firing ``n`` writes one output entry ``{r[3][n], r[2][n], r[1][n], r[0][n]}``
+(lane ``j`` in bits ``32j+31:32j``) when ``n mod (K + 1) = K`` or when it is
+the last firing of its run. The entry is written to the output FIFO at most
+9 cycles after the firing, counted while the tile fires every cycle.
+
+6.5 Fused multiply-add
+----------------------
+
+``fma(a, b, c)`` takes BF16 ``a`` and ``b`` and FP32 ``c`` and returns FP32:
+
+1. A subnormal input is read as a zero of the same sign.
+2. If any input is NaN, or an infinity is multiplied by zero, or the product
+   is an infinity and ``c`` the opposite infinity, the result is the
+   canonical NaN 0x7FC00000.
+3. If the product or ``c`` is infinite, the result is that infinity.
+4. Otherwise the exact value ``a x b + c`` is rounded once to 24 significant
+   bits, to nearest with ties to even, with an unbounded exponent.
+5. A rounded magnitude of 2^128 or more gives an infinity of the exact
+   value's sign. A rounded magnitude below 2^-126 gives a zero of the exact
+   value's sign.
+6. An exact zero is +0.0, unless the product and ``c`` are both -0.0, which
+   gives -0.0.
+
+6.6 Reduction mode (``REDUCE`` = 1)
+-----------------------------------
+
+Each firing forms the exact products ``p[u] = a x b`` of every functional unit
+and adds them into a fixed-point window. ``c`` is not used.
+
+Window: an 80-bit two's-complement integer ``T`` whose bit 0 weighs
+``2^(WINDOW - 268)``. A BF16 normal value is ``(-1)^s x M x 2^(E - 134)``
+with ``M = 128 + mantissa``, so a product of normals is
+``(-1)^s x P x 2^(Ea + Eb - 268)`` with ``P = Ma x Mb`` (15 or 16 bits). It
+enters the window shifted by ``k = Ea + Eb - WINDOW``:
+
+.. list-table:: Product placement
+   :header-rows: 1
+
+   * - Case
+     - Value added to the window
+     - Flag
+   * - an operand is NaN or infinite
+     - 0
+     - ``SPECIAL`` (bit 2)
+   * - an operand is zero or subnormal
+     - 0
+     - none
+   * - ``P x 2^k`` >= 2^66
+     - 0
+     - ``ABOVE`` (bit 1)
+   * - ``k`` >= 0, otherwise
+     - ``(-1)^s x P x 2^k``
+     - none
+   * - ``k`` < 0
+     - ``(-1)^s x floor(P / 2^-k)``
+     - ``BELOW`` (bit 0) if ``P mod 2^-k`` is not 0
+
+The top 13 bits are guard bits: at most 2^13 products fall in one chain sum
+(8 tiles, 4 units, 256 firings), each below 2^66, so ``T`` cannot wrap.
+
+Segments: firings are grouped into segments of ``SEG_LEN + 1`` firings,
+counted from the start of the run; the last firing of a run also ends a
+segment. The tile's local sum of a segment is the window sum of all its
+products. Segment sums are matched with west partial sums in order: the
+``i``-th segment of this tile since reset pairs with the ``i``-th partial sum
+received on the west port. A ``CHAIN_FIRST`` tile uses 0 with no flags
+instead. The total is the 80-bit sum of the two, and its flags are the OR of
+the local flags and the west flags.
+
+A tile that is not ``CHAIN_LAST`` sends each total east, in segment order.
+A ``CHAIN_LAST`` tile rounds each total to FP32 and packs four into an output
+entry, segment ``4m + j`` in lane ``j``. The last segment of a run writes a
+partial entry whose unused lanes are 0.
+
+Rounding at the chain end: if ``ABOVE`` or ``SPECIAL`` is set the result is
+0x7FC00000. Otherwise ``T x 2^(WINDOW - 268)`` is rounded as in rules 4 and 5
+of section 6.5, and ``T`` = 0 gives +0.0. ``BELOW`` does not change the
+result; it travels with the sum for a later stage.
+
+A tile keeps up to four finished segment sums waiting for their west partial
+sums, and its receive buffer holds four. A firing that would end a fifth
+waiting segment is held. With every tile firing every cycle the chain keeps
+full rate when ``SEG_LEN`` >= 7 (segments of 8 firings or more).
+
+6.7 Barrier tokens
+------------------
+
+A token that arrives on the west port is held until the tile is quiet, as
+section 5.6 defines, and then sent east with its tag, one cycle long.
+
+6.8 Clock gating
+----------------
+
+The tile's clock is gated at its entry. The gate closes when the remaining
+count is 0, the FIFOs, pipeline and reduction buffers are empty, no token is
+held and every output valid and credit register is low. A valid on any input
+port opens it again. Gating changes no result and no credit count.

@@ -1,0 +1,26 @@
+// -----------------------------------------------------------------------------
+// cgra_reset_sync.sv : reset synchronizer, asynchronous assert
+// -----------------------------------------------------------------------------
+module cgra_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  output logic rst_n_sync
+);
+
+  logic stage1;
+  logic stage2;
+
+  // These two flops keep their asynchronous clear and are left out of scan
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n_sync = stage2;
+
+endmodule

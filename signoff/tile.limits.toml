@@ -1,0 +1,28 @@
+# Guadalope-CGRA tile: the specification's limits for the hard tile
+kind = "block"
+kit  = "asap7"
+
+# Planned size: twice the tile's own estimate of 36,000 cells
+cells = 72000
+
+[limits]
+# The cluster's 2% static drop is shared: 0.6% inside the tile, 1.4% at the cluster
+ir_drop_pct = 0.6
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# Core clock, functional mode: 1.2 GHz at SS
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 0.8333
+uncertainty_ns = [0.008, 0.025]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.025]
