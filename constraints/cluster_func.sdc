@@ -1,0 +1,109 @@
+# ------------------------------------------------------------------------------
+# cluster_func.sdc : cgra_cluster constraints, functional mode
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+create_clock -name core_clk -period 833.3 [get_ports core_clk]
+create_clock -name ahb_hclk -period 2500  [get_ports ahb_hclk]
+set_clock_uncertainty -setup 25 [get_clocks {core_clk ahb_hclk}]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk ahb_hclk}]
+
+# ==============================================================================
+# Drivers and loads
+# ==============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ==============================================================================
+# On-chip variation
+# ==============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM views are typical only, so they get 10% in place of 5%
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -late  -cell_check 1.10 $sram_cells
+
+# ==============================================================================
+# Core clock ports
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+
+# Network read and write streams
+set network_inputs  [get_ports {net_rd_valid net_rd_data[*] net_rd_last net_wr_ready}]
+set network_outputs [get_ports {net_rd_ready net_wr_valid net_wr_data[*] net_wr_last}]
+set_input_delay  {*}$core_reference -max 420 $network_inputs
+set_input_delay  {*}$core_reference -min 0   $network_inputs
+set_output_delay {*}$core_reference -max 420 $network_outputs
+set_output_delay {*}$core_reference -min 0   $network_outputs
+
+# Scan chains 0 to 3 run on core_clk. Their pins sit at the south-west
+# corner, 200 um or more from tile 0's scan_in, and tile 0 keeps 228 ps of
+# the period behind that pin, so the outside gets only 100 ps.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay  {*}$core_reference -max 100 $core_scan_inputs
+set_input_delay  {*}$core_reference -min 0   $core_scan_inputs
+set_output_delay {*}$core_reference -max 300 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0   $core_scan_outputs
+
+# scan_en reaches the flops of both clocks and every tile, whose own tree
+# takes 308 ps of the period, so it is timed against both clocks with a
+# short outside delay.
+set_input_delay  {*}$core_reference -max 100 [get_ports scan_en]
+set_input_delay  {*}$core_reference -min 0   [get_ports scan_en]
+
+# ==============================================================================
+# AHB-Lite clock ports
+# ==============================================================================
+
+set ahb_reference [at_mean_arrival ahb_hclk]
+
+# AHB-Lite slave, interrupt and scan chain 4
+set ahb_inputs  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite
+                            ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*]
+                            ahb_hready scan_in[4]}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq scan_out[4]}]
+set_input_delay  {*}$ahb_reference -max 1000 $ahb_inputs
+set_input_delay  {*}$ahb_reference -min 0    $ahb_inputs
+set_output_delay {*}$ahb_reference -max 1000 $ahb_outputs
+set_output_delay {*}$ahb_reference -min 0    $ahb_outputs
+
+set_input_delay  {*}$ahb_reference -max 100 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ahb_reference -min 0   -add_delay [get_ports scan_en]
+
+# ==============================================================================
+# Clock-domain crossings
+# ==============================================================================
+
+# The clocks are asynchronous. Every crossing passes a two-flop synchronizer
+# or is a command queue word qualified by one, so each path between the
+# clocks is bounded by one core period instead of being timed edge to edge.
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+
+# The synchronizers take any phase, so hold between the clocks is not checked
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+
+# ==============================================================================
+# Asynchronous reset
+# ==============================================================================
+
+# core_rst_n is asynchronous and reaches only the reset synchronizer, so it
+# is bounded by one core period and has no hold check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

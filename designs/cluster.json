@@ -1,0 +1,36 @@
+{
+  "top": "cgra_cluster",
+  "files": [
+    "rtl/cgra_pkg.sv",
+    "rtl/cgra_sync.sv",
+    "rtl/cgra_reset_sync.sv",
+    "rtl/cgra_clock_gate.sv",
+    "rtl/cgra_sram_256x64.sv",
+    "rtl/cgra_sram_256x128.sv",
+    "rtl/cgra_tile.sv",
+    "rtl/cgra_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333},
+    {"port": "ahb_hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ahb_hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "cgra_cluster_tb",
+    "files": ["tb/cgra_cluster_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cgra_arith.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "cgra_tile"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/cluster_func.sdc"]},
+  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

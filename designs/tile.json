@@ -1,0 +1,27 @@
+{
+  "top": "cgra_tile",
+  "files": [
+    "rtl/cgra_pkg.sv",
+    "rtl/cgra_clock_gate.sv",
+    "rtl/cgra_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "cgra_tile_tb",
+    "files": ["tb/cgra_tile_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cgra_arith.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/tile_func.sdc"]},
+  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
