@@ -4,9 +4,20 @@
     "rtl/cgra_pkg.sv",
     "rtl/cgra_sync.sv",
     "rtl/cgra_reset_sync.sv",
-    "rtl/cgra_clock_gate.sv",
     "rtl/cgra_sram_256x64.sv",
     "rtl/cgra_sram_256x128.sv",
+    "rtl/cgra_clock_gate.sv",
+    "rtl/cgra_lzc.sv",
+    "rtl/cgra_round_pack.sv",
+    "rtl/cgra_fu.sv",
+    "rtl/cgra_reduce_align.sv",
+    "rtl/cgra_reduce_accumulate.sv",
+    "rtl/cgra_reduce_chain.sv",
+    "rtl/cgra_reduce_round.sv",
+    "rtl/cgra_tile_fifo.sv",
+    "rtl/cgra_tile_switch.sv",
+    "rtl/cgra_tile_config.sv",
+    "rtl/cgra_fire_control.sv",
     "rtl/cgra_tile.sv",
     "rtl/cgra_cluster.sv"
   ],
