@@ -12,6 +12,11 @@ import subprocess
 from checklib import ROOT, CannotRun
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+SCAN_FLOP = re.compile(r"^SDF[HL]")
+LOCKUP = re.compile(r"^DLL")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 @dataclasses.dataclass
@@ -293,6 +298,123 @@ def placed_pin_box(component, master, shape):
     if mirror_y:
         y1, y2 = height - y2, height - y1
     return (component.x + x1, component.y + y1, component.x + x2, component.y + y2)
+
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design, self.masters = design, masters
+        self.net_of = {}
+        for net, connections in design.nets.items():
+            for connection in connections:
+                self.net_of[connection] = net
+        self.roots = {}
+
+    def master(self, instance):
+        return self.masters[self.design.components[instance].master]
+
+    def direction(self, instance, pin):
+        if instance == "PIN":
+            port = self.design.pins.get(pin)
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port.direction if port else "", "INOUT")
+        return self.master(instance).pins.get(pin, {}).get("direction", "")
+
+    def sinks(self, net):
+        return [(instance, pin) for instance, pin in self.design.nets.get(net, []) if self.direction(instance, pin) == "INPUT"]
+
+    def driver(self, net):
+        drivers = [(instance, pin) for instance, pin in self.design.nets.get(net, []) if self.direction(instance, pin) == "OUTPUT"]
+        return drivers[0] if len(drivers) == 1 else None
+
+    def output_net(self, instance, names):
+        for name in names:
+            if (instance, name) in self.net_of:
+                return self.net_of[(instance, name)]
+        return None
+
+    def next_elements(self, net, inverted=False, depth=0):
+        found = []
+        if net is None or depth > 64:
+            return found
+        for instance, pin in self.sinks(net):
+            if instance == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("port", pin, inverted))
+                continue
+            cell = self.design.components[instance].master
+            if self.master(instance).is_block and pin.startswith("scan_in"):
+                found.append(("tile", (instance, pin), inverted))
+            elif SCAN_FLOP.match(cell) and pin == "SI":
+                found.append(("flop", instance, inverted))
+            elif LOCKUP.match(cell) and pin == "D":
+                found.append(("latch", instance, inverted))
+            elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
+                found += self.next_elements(self.output_net(instance, ["Y"]), inverted ^ bool(INVERTER.match(cell)), depth + 1)
+        return found
+
+    def clock_root(self, instance):
+        pin = "CLK"
+        if self.master(instance).is_block:
+            pin = "core_clk"
+        net = self.net_of.get((instance, pin))
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in self.roots:
+                return self.roots[net]
+            source = self.driver(net)
+            if source is None:
+                return None
+            driver, driver_pin = source
+            if driver == "PIN":
+                self.roots[net] = driver_pin
+                return driver_pin
+            cell = self.design.components[driver].master
+            if CLOCK_GATE.match(cell):
+                net = self.net_of.get((driver, "CLK"))
+            elif BUFFER.match(cell) or INVERTER.match(cell):
+                net = self.net_of.get((driver, "A"))
+            else:
+                return None
+        return None
+
+
+def trace_chains(netlist, design):
+    chains = {}
+    for port in sorted(design.pins):
+        match = re.fullmatch(r"scan_in\[(\d+)\]", port)
+        if match is None:
+            continue
+        elements, net, inverted = [], design_net_of_port(design, port), False
+        end = None
+        while net is not None and len(elements) < 200000:
+            found = netlist.next_elements(net, inverted)
+            if len(found) != 1:
+                end = f"{len(found)} scan sinks after {elements[-1][1] if elements else port}"
+                break
+            kind, what, inverted = found[0]
+            if kind == "port":
+                end = what
+                break
+            elements.append((kind, what))
+            if kind == "tile":
+                instance, pin = what
+                net = netlist.net_of.get((instance, pin.replace("scan_in", "scan_out")))
+            else:
+                net = netlist.output_net(what, ["QN", "Q"])
+                inverted ^= netlist.output_net(what, ["QN"]) is not None
+        chains[int(match[1])] = (elements, end, inverted)
+    return chains
+
+
+def design_net_of_port(design, port):
+    for net, connections in design.nets.items():
+        if ("PIN", port) in connections:
+            return net
+    return None
 
 
 # ==============================================================================
