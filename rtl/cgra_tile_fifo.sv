@@ -1,0 +1,89 @@
+// -----------------------------------------------------------------------------
+// cgra_tile_fifo.sv : tile FIFO with per-entry gated storage
+// -----------------------------------------------------------------------------
+// DEPTH must be a power of two, because the pointers wrap by overflow
+module cgra_tile_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head_data,
+  output logic             filled
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   count_next;
+  logic [WIDTH-1:0]        entries [DEPTH];
+
+  // ===========================================================================
+  // Storage
+  // ===========================================================================
+
+  // Each entry has its own clock gate, so only the written entry is clocked.
+  // The gate is held open in reset to match every other gate in the tile.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic             entry_enable;
+    logic [WIDTH-1:0] word;
+
+    assign entry_enable = (push && write_pointer == POINTER_BITS'(entry)) || !rst_n;
+
+    cgra_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (entry_enable),
+      .test_enable (test_enable),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= push_data;
+    end
+
+    assign entries[entry] = word;
+  end
+
+  assign head_data = entries[read_pointer];
+
+  // ===========================================================================
+  // Pointers and occupancy
+  // ===========================================================================
+
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      filled        <= 1'b0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= read_pointer + 1'b1;
+      count  <= count_next;
+      filled <= count_next != '0;
+    end
+  end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  // Senders hold credits, so neither of these can happen in a correct system
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  underflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pop && count == '0));
+
+endmodule
