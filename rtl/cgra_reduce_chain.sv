@@ -1,0 +1,279 @@
+// -----------------------------------------------------------------------------
+// cgra_reduce_chain.sv : segment sums, west and east partial sums
+// -----------------------------------------------------------------------------
+module cgra_reduce_chain
+  import cgra_pkg::*;
+#(
+  parameter int ROUND_LATENCY = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_enable,
+
+  // Configuration
+  input  logic                    chain_first,
+  input  logic                    chain_last,
+  input  logic [9:0]              window,
+
+  // Segments closed by firings, in order
+  input  logic                    segment_close,
+  input  logic                    segment_run_last,
+  output logic                    slot_release,
+
+  // Local segment sums from the accumulator
+  input  logic                    local_valid,
+  input  logic [PSUM_WIDTH-1:0]   local_sum,
+  input  logic [PSUM_FLAGS-1:0]   local_flags,
+
+  // West port registers and credit
+  input  logic                    west_valid,
+  input  logic [PSUM_WIDTH-1:0]   west_sum,
+  input  logic [PSUM_FLAGS-1:0]   west_flags,
+  output logic                    west_credit,
+
+  // East port
+  input  logic                    east_credit,
+  output logic                    east_valid,
+  output logic [PSUM_WIDTH-1:0]   east_sum,
+  output logic [PSUM_FLAGS-1:0]   east_flags,
+
+  // Output FIFO write at the chain end
+  output logic                    out_write,
+  output logic [RESULT_WIDTH-1:0] out_data,
+
+  output logic                    busy
+);
+
+  localparam int ENTRY_WIDTH  = PSUM_WIDTH + PSUM_FLAGS;
+  localparam int CREDIT_BITS  = $clog2(PSUM_CREDITS + 1);
+  localparam int LAST_BITS    = $clog2(PSUM_CREDITS);
+
+  logic                   local_filled;
+  logic [ENTRY_WIDTH-1:0] local_head;
+  logic                   buffer_filled;
+  logic [ENTRY_WIDTH-1:0] buffer_head;
+  logic                   buffer_push;
+  logic                   buffer_pop;
+
+  logic                  west_ready;
+  logic [PSUM_WIDTH-1:0] west_head_sum;
+  logic [PSUM_FLAGS-1:0] west_head_flags;
+  logic                  combine;
+  logic                  west_take;
+  logic [PSUM_WIDTH-1:0] addend;
+  logic [PSUM_FLAGS-1:0] addend_flags;
+
+  logic [CREDIT_BITS-1:0] east_credits;
+  logic [CREDIT_BITS-1:0] east_credits_next;
+  logic                   east_ok;
+
+  logic [PSUM_CREDITS-1:0] run_last_bits;
+  logic [LAST_BITS-1:0]    run_last_write;
+  logic [LAST_BITS-1:0]    run_last_read;
+
+  logic                     round_valid;
+  logic                     total_run_last;
+  logic [ROUND_LATENCY-1:0] round_marks;
+  logic [ROUND_LATENCY-1:0] round_run_last;
+  logic                     rounded_valid;
+  logic [31:0]              rounded;
+  logic                     rounded_run_last;
+
+  logic [1:0]       lane;
+  logic [2:0][31:0] lanes;
+
+  // ===========================================================================
+  // Local sums waiting for their west partner
+  // ===========================================================================
+
+  cgra_tile_fifo #(
+    .WIDTH (ENTRY_WIDTH),
+    .DEPTH (PSUM_CREDITS)
+  ) u_local (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (local_valid),
+    .push_data   ({local_flags, local_sum}),
+    .pop         (combine),
+    .head_data   (local_head),
+    .filled      (local_filled)
+  );
+
+  // Run-end marks in segment order, one per reserved slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_last_write <= '0;
+      run_last_read  <= '0;
+    end else begin
+      if (segment_close)
+        run_last_write <= run_last_write + 1'b1;
+      if (combine)
+        run_last_read <= run_last_read + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_close)
+      run_last_bits[run_last_write] <= segment_run_last;
+  end
+
+  // ===========================================================================
+  // West receive buffer
+  // ===========================================================================
+
+  // A partial sum that finds its local partner waiting skips the buffer, so
+  // one hop is the east register of the sender and the west register here.
+  cgra_tile_fifo #(
+    .WIDTH (ENTRY_WIDTH),
+    .DEPTH (PSUM_CREDITS)
+  ) u_buffer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (buffer_push),
+    .push_data   ({west_flags, west_sum}),
+    .pop         (buffer_pop),
+    .head_data   (buffer_head),
+    .filled      (buffer_filled)
+  );
+
+  assign west_ready      = buffer_filled || west_valid;
+  assign west_head_sum   = buffer_filled ? buffer_head[PSUM_WIDTH-1:0] : west_sum;
+  assign west_head_flags = buffer_filled ? buffer_head[ENTRY_WIDTH-1:PSUM_WIDTH] : west_flags;
+
+  assign west_take   = combine && !chain_first;
+  assign buffer_pop  = west_take && buffer_filled;
+  assign buffer_push = west_valid && !chain_first && !(west_take && !buffer_filled);
+
+  // ===========================================================================
+  // Local plus west
+  // ===========================================================================
+
+  assign combine = local_filled
+                && (chain_first || west_ready)
+                && (chain_last || east_ok);
+
+  assign slot_release = combine;
+
+  assign addend       = chain_first ? '0 : west_head_sum;
+  assign addend_flags = chain_first ? '0 : west_head_flags;
+
+  // The total register is the east port register and the rounding input
+  always_ff @(posedge clk) begin
+    if (combine) begin
+      east_sum       <= local_head[PSUM_WIDTH-1:0] + addend;
+      east_flags     <= local_head[ENTRY_WIDTH-1:PSUM_WIDTH] | addend_flags;
+      total_run_last <= run_last_bits[run_last_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_valid  <= 1'b0;
+      round_valid <= 1'b0;
+      west_credit <= 1'b0;
+    end else begin
+      east_valid  <= combine && !chain_last;
+      round_valid <= combine && chain_last;
+      west_credit <= west_take;
+    end
+  end
+
+  // ===========================================================================
+  // East credits
+  // ===========================================================================
+
+  assign east_credits_next = east_credits
+                           - CREDIT_BITS'(combine && !chain_last)
+                           + CREDIT_BITS'(east_credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_credits <= CREDIT_BITS'(PSUM_CREDITS);
+      east_ok      <= 1'b0;
+    end else begin
+      east_credits <= east_credits_next;
+      east_ok      <= east_credits_next != '0;
+    end
+  end
+
+  // ===========================================================================
+  // Chain-end rounding
+  // ===========================================================================
+
+  cgra_reduce_round u_round (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (round_valid),
+    .in_total   (east_sum),
+    .in_flags   (east_flags),
+    .window     (window),
+    .out_valid  (rounded_valid),
+    .out_result (rounded)
+  );
+
+  // Run-end mark alongside the rounding pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_marks    <= '0;
+      round_run_last <= '0;
+    end else begin
+      round_marks    <= ROUND_LATENCY'({round_marks, round_valid});
+      round_run_last <= ROUND_LATENCY'({round_run_last, round_valid && total_run_last});
+    end
+  end
+
+  assign rounded_run_last = round_run_last[ROUND_LATENCY-1];
+
+  // ===========================================================================
+  // Packing
+  // ===========================================================================
+
+  // Segment 4m + j goes to lane j, and a run's last segment flushes a
+  // partial entry with zeros above it
+  assign out_write = rounded_valid && (lane == 2'd3 || rounded_run_last);
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_pack
+    if (slot < 3) begin : g_stored
+      assign out_data[32*slot +: 32] = lane > 2'(slot) ? lanes[slot]
+                                     : lane == 2'(slot) ? rounded
+                                     : 32'd0;
+    end else begin : g_top
+      assign out_data[32*slot +: 32] = lane == 2'd3 ? rounded : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane <= '0;
+    else if (rounded_valid)
+      lane <= out_write ? 2'd0 : lane + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rounded_valid && !out_write)
+      lanes[lane] <= rounded;
+  end
+
+  // ===========================================================================
+  // Status
+  // ===========================================================================
+
+  assign busy = local_filled
+             || buffer_filled
+             || west_valid
+             || west_credit
+             || east_valid
+             || round_valid
+             || round_marks != '0
+             || lane != 2'd0;
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  round_latency_check : assert property (@(posedge clk) disable iff (!rst_n)
+    rounded_valid == round_marks[ROUND_LATENCY-1]);
+
+endmodule
