@@ -193,6 +193,7 @@ module cgra_reduce_check
       $display("MISMATCH step %0d %s: got %h expected %h", step, what, seen, wanted);
   endtask
 
+  // -1 is a bubble and -2 a firing that a reset discards
   function automatic int firing_at(input int step);
     if (step < 1)
       return -1;
@@ -213,12 +214,12 @@ module cgra_reduce_check
       report("fu out_valid", step, PSUM_WIDTH'(fu_out_valid), '0);
 
     line = firing_at(step - TAP_DELAY);
-    if (prod_valid !== {FU_COUNT{line >= 0}})
+    if (line != -2 && prod_valid !== {FU_COUNT{line >= 0}})
       report("prod_valid", step, PSUM_WIDTH'(prod_valid), PSUM_WIDTH'(line >= 0));
 
     // Placement, value plus increment
     line = firing_at(step - ALIGN_DELAY);
-    for (int unit = 0; unit < FU_COUNT; unit++) begin
+    for (int unit = 0; unit < FU_COUNT && line != -2; unit++) begin
       if (align_valid[unit] !== (line >= 0))
         report($sformatf("align out_valid[%0d]", unit), step, PSUM_WIDTH'(align_valid[unit]), PSUM_WIDTH'(line >= 0));
       else if (line >= 0) begin
@@ -234,7 +235,9 @@ module cgra_reduce_check
 
     // Segment totals
     line = firing_at(step - SEGMENT_DELAY);
-    if (total_valid !== (line >= 0 && vectors[line][1 + 2 * FU_COUNT] == 1))
+    if (line == -2)
+      ;
+    else if (total_valid !== (line >= 0 && vectors[line][1 + 2 * FU_COUNT] == 1))
       report("total out_valid", step, PSUM_WIDTH'(total_valid), PSUM_WIDTH'(line >= 0));
     else if (total_valid) begin
       segments_checked++;
@@ -294,11 +297,16 @@ module cgra_reduce_check
     fire = 1'b1;
     step++;
     issued[step] = line;
-    in_valid     = line >= 0;
+    in_valid     = line != -1;
     if (line >= 0) begin
       for (int unit = 0; unit < FU_COUNT; unit++) begin
         a[unit] = vectors[line][1 + 2 * unit][15:0];
         b[unit] = vectors[line][2 + 2 * unit][15:0];
+      end
+    end else if (line == -2) begin
+      for (int unit = 0; unit < FU_COUNT; unit++) begin
+        a[unit] = 16'h3F80 | 16'(next_random() & 32'h807F);
+        b[unit] = 16'h4000 | 16'(next_random() & 32'h807F);
       end
     end
 
@@ -320,8 +328,25 @@ module cgra_reduce_check
       @(negedge clk);
   endtask
 
+  // A reset in mid-segment, with fire low, must leave nothing behind
+  task automatic reset_in_segment();
+    repeat (SEGMENT_DELAY + 3)
+      advance(-2);
+    rst_n = 1'b0;
+    repeat (3)
+      @(negedge clk);
+    rst_n = 1'b1;
+    for (int back = 0; back <= SEGMENT_DELAY + 1; back++)
+      if (step - back >= 1)
+        issued[step - back] = -1;
+    @(negedge clk);
+    if (prod_valid !== '0 || align_valid !== '0 || total_valid !== 1'b0)
+      report("valid after reset", step, PSUM_WIDTH'({prod_valid, align_valid, total_valid}), '0);
+  endtask
+
   initial begin
     string folder;
+    int    windows;
 
     if (!$value$plusargs("vectors=%s", folder))
       folder = ".";
@@ -352,10 +377,14 @@ module cgra_reduce_check
     rst_n = 1'b1;
     @(negedge clk);
 
+    windows = 0;
     for (int line = 0; line < line_count; line++) begin
       case (int'(vectors[line][0]))
         0: begin
           drain();
+          if (windows % 10 == 0)
+            reset_in_segment();
+          windows++;
           window = vectors[line][1][9:0];
         end
         1:
