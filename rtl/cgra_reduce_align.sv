@@ -62,7 +62,8 @@ module cgra_reduce_align
   logic               far_below;
   logic               placed;
 
-  assign position  = $signed({2'd0, in_exp_sum}) + 11'sd16 - $signed({1'b0, window});
+  assign position = $signed({2'd0, in_exp_sum}) + 11'sd16 - $signed({1'b0, window});
+
   // P x 2^k reaches 2^66 at position 67 for a 16-bit P and 68 for a 15-bit P
   assign above     = (position >= 11'sd68) | ((position == 11'sd67) & in_mant[15]);
   assign far_below = position < 11'sd0;
