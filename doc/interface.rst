@@ -55,8 +55,9 @@ given in the following table.
    * - ``core_rst_n`` low
      - Every tile, address generator, feeder, write-back and network port
        returns to its reset state. ``net_rd_ready`` and ``net_wr_valid`` are
-       0. Commands in flight are abandoned. Scratchpad and staging contents
-       are kept.
+       0 from the fourth cycle after ``core_rst_n`` falls until it rises; a
+       beat transferred before then is dropped. Commands in flight are
+       abandoned. Scratchpad and staging contents are kept.
      - Commands not yet read by the core side are dropped. ``STATUS.CORE_RESET``
        reads 1 and a write of ``CMD_HI`` gets an ERROR response, until the
        core side has left reset and the queue is cleared on both sides.
@@ -77,7 +78,7 @@ cluster's reset tree. While it is low every tile clock gate is open.
 ================
 
 The cluster's ports are listed in the following table. Network and AHB-Lite
-ports are sampled and driven by registers next to the pins.
+ports are driven by registers next to the pins.
 
 .. list-table:: ``cgra_cluster`` ports
    :header-rows: 1
@@ -153,9 +154,10 @@ ports are sampled and driven by registers next to the pins.
 Both streams use valid/ready. A beat is transferred on a rising edge of
 ``core_clk`` with valid and ready both 1. ``net_wr_valid``, ``net_wr_data``
 and ``net_wr_last`` hold their values while ``net_wr_valid`` is 1 and
-``net_wr_ready`` is 0. ``net_rd_ready`` may be 1 while no LOAD is active only
-for the two beats that the skid buffer can take; beats are otherwise accepted
-only by an active LOAD.
+``net_wr_ready`` is 0. ``net_rd_ready`` comes from a register. While no LOAD
+is active the skid buffer takes at most two beats, which the next LOAD
+writes first. ``net_wr_ready`` steers the output register directly, so a
+STORE sends one beat in every cycle in which ``net_wr_ready`` is 1.
 
 4. AHB-Lite registers
 =====================
@@ -174,7 +176,10 @@ response takes two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then
 * a write of ``CMD_HI`` while ``STATUS.CORE_RESET`` is 1.
 
 Writes to read-only registers are ignored with an OKAY response. IDLE and
-BUSY transfers get a zero-wait OKAY.
+BUSY transfers get a zero-wait OKAY. After ``ahb_hresetn`` is released,
+``ahb_hreadyout`` is 1 in the first cycle, and a transfer that arrives
+before the slave's internal logic has left reset (at most 4 ``ahb_hclk``
+cycles) is given wait states until it can be completed.
 
 4.2 Register map
 ----------------
@@ -203,7 +208,7 @@ The registers are listed in the following table. Reset values apply after
    * - 0x08
      - ``STATUS``
      - R
-     - see below
+     - 0x4 or 0x5
      - bit 0 ``CORE_RESET``, bit 1 ``QUEUE_FULL``, bit 2 ``QUEUE_EMPTY``
    * - 0x0C
      - ``DONE_COUNT``
@@ -227,13 +232,15 @@ The command queue holds 8 commands. A write of ``CMD_HI`` to a full queue is
 held with wait states until an entry frees. ``QUEUE_EMPTY`` is 1 when every
 pushed command has been read by the dispatcher. ``CORE_RESET`` is 1 while the
 core domain is in reset and until both sides of the queue have been cleared
-after it.
+after it. A write of ``CMD_HI`` held by a full queue when ``CORE_RESET``
+rises completes with ERROR and pushes nothing.
 
 A write of ``CMD_LO`` followed by a write of ``CMD_HI`` in the next data
 phase pushes the new ``CMD_LO`` value. A read of ``DONE_COUNT`` in the same
 cycle as a completion returns either the old or the new count; the order is
 free. A write of 1 to ``IRQ_STATUS[0]`` in the same cycle as a completion
-leaves the bit set.
+leaves the bit set. A NOTIFY that completes while ``ahb_hresetn`` is low may
+or may not be counted after the reset; the order is free.
 
 5. Commands
 ===========
@@ -263,7 +270,7 @@ finish.
      - CONFIG
      - ``FIRST`` 59:57, ``LAST`` 56:54, ``REG`` 51:48, ``DATA`` 31:0
      - at once
-     - every word is sent
+     - every word is sent (none if ``FIRST`` > ``LAST``)
    * - 0x2
      - PATTERN
      - ``AGU`` 57:56, ``STRIDE_J`` 43:32, ``STRIDE_I`` 27:16,
@@ -376,7 +383,8 @@ counted it.
 
 A LOAD followed by a RUN that reads the same banks needs no barrier, because
 RUN waits for the fill. A RUN followed by a STORE of its results needs a
-BARRIER between them.
+BARRIER between them, and so does a RUN followed by a LOAD that overwrites
+rows the RUN reads; without it the order of those reads and writes is free.
 
 6. Tile
 =======
@@ -496,8 +504,8 @@ dispatcher keeps one barrier outstanding.
 
 A configuration word is ``{HOP[39:36], REG[35:32], DATA[31:0]}``. A tile that
 receives a word with ``HOP`` = 0 writes ``DATA`` to its register ``REG``; any
-other word leaves on ``east_cfg`` one cycle later with ``HOP`` decreased by
-one. The dispatcher sends ``HOP`` = ``t`` to address tile ``t``.
+other word leaves on ``east_cfg`` two cycles after it arrived (the input and
+the output register), in order, with ``HOP`` decreased by one. The dispatcher sends ``HOP`` = ``t`` to address tile ``t``.
 
 .. list-table:: Tile registers (reset value 0)
    :header-rows: 1
@@ -527,13 +535,19 @@ one. The dispatcher sends ``HOP`` = ``t`` to address tile ``t``.
      - bits 7:0 ``K`` (write interval minus one)
    * - 11
      - ``FIRE``
-     - bits 15:0 are added to the remaining firing count
+     - bits 15:0 start a run of that many firings
    * - 12 to 15
      - 
      - reserved; writes are ignored
 
-Registers other than ``FIRE`` should be written only while the tile is idle,
-that is after a barrier.
+A write of ``FIRE`` starts a run only when the remaining count is 0 and the
+pipeline and reduction buffers are empty; at any other time it is ignored.
+A write of 0 starts nothing. Other registers should be written only between
+runs, that is after a barrier.
+
+``FU_COUNT`` is 4, and the formats of this section are defined for that
+count (four lanes per output entry, units 0 to 3 in neighbour pairs 0-1 and
+2-3, 2^13 summands at most).
 
 6.3 Firing
 ----------
@@ -545,10 +559,15 @@ promised plus this firing's, and, in reduction mode, the reduction unit has
 room for the segment that the firing belongs to. Each firing decrements the
 remaining count.
 
-A run is the sequence of firings that starts when the remaining count leaves
-0 and ends with the firing that brings it back to 0. Firings are numbered
-``n`` = 0, 1, 2, ... within a run. At the start of a run the reuse, segment
-and output counters restart.
+A run is the sequence of firings started by one ``FIRE`` write. Firings are
+numbered ``n`` = 0, 1, 2, ... within a run. At the start of a run the reuse,
+segment and output counters restart.
+
+The tile does not check its configuration against the streams. A stream that
+RUN sends to a tile whose ``USE_`` bit is 0, tiles of one stream with
+different reuse or firing counts, a reduction tile 7 without ``CHAIN_LAST``,
+or a chain whose first tile lacks ``CHAIN_FIRST`` stall the cluster; the
+barrier then never completes, and ``core_rst_n`` is the recovery.
 
 Lanes: FIFO A's head entry gives lanes 0 to 3 (lane ``i`` is bits
 ``16i+15:16i``), FIFO B's head lanes 4 to 7. A FIFO whose ``USE_`` bit is 0
@@ -659,10 +678,13 @@ A ``CHAIN_LAST`` tile rounds each total to FP32 and packs four into an output
 entry, segment ``4m + j`` in lane ``j``. The last segment of a run writes a
 partial entry whose unused lanes are 0.
 
-Rounding at the chain end: if ``ABOVE`` or ``SPECIAL`` is set the result is
-0x7FC00000. Otherwise ``T x 2^(WINDOW - 268)`` is rounded as in rules 4 and 5
+Rounding at the chain end: if ``SPECIAL`` is set the result is 0x7FC00000.
+If only ``ABOVE`` is set it is 0x7FC00001, a NaN whose payload tells a window
+overflow from a NaN input. Otherwise ``T x 2^(WINDOW - 268)`` is rounded as in rules 4 and 5
 of section 6.5, and ``T`` = 0 gives +0.0. ``BELOW`` does not change the
-result; it travels with the sum for a later stage.
+result. The flags of every total leave on ``east_psum_flags``; at the chain
+end they are visible only through the two NaN codes. An infinite operand
+gives NaN here, unlike the multiply-add, because the window has no infinity.
 
 A tile keeps up to four finished segment sums waiting for their west partial
 sums, and its receive buffer holds four. A firing that would end a fifth
@@ -672,13 +694,26 @@ full rate when ``SEG_LEN`` >= 7 (segments of 8 firings or more).
 6.7 Barrier tokens
 ------------------
 
-A token that arrives on the west port is held until the tile is quiet, as
-section 5.6 defines, and then sent east with its tag, one cycle long.
+A token that arrives on the west port is held until the tile is quiet and
+then sent east with its tag, one cycle long. The tile is quiet when the
+remaining count is 0, the pipeline, reduction buffers and output FIFO are
+empty, ``result_valid`` and ``east_psum_valid`` are low, and every result and
+partial-sum credit has returned. The input FIFOs need not be empty.
 
 6.8 Clock gating
 ----------------
 
-The tile's clock is gated at its entry. The gate closes when the remaining
-count is 0, the FIFOs, pipeline and reduction buffers are empty, no token is
-held and every output valid and credit register is low. A valid on any input
-port opens it again. Gating changes no result and no credit count.
+The tile's clock is gated at its entry. The gate closes when the tile is
+quiet, its input FIFOs are empty, no token is held, no configuration word is
+pending and every output valid and credit register is low. A valid or a
+credit pulse on any input port opens it again. Gating changes no result and
+no credit count.
+
+6.9 Throughput
+--------------
+
+In reduction mode every tile fires every cycle when its FIFOs are fed and
+``SEG_LEN`` >= 7, which is 32 multiply-adds per cycle. In elementwise mode
+each staging bank takes one result per cycle for two tiles, so a tile writes
+at most one entry every two cycles and ``K`` >= 1 keeps full rate. Each
+tile's half of a staging bank holds 128 entries and wraps silently.
