@@ -51,17 +51,20 @@ module cgra_reduce_chain
   logic                   local_filled;
   logic [ENTRY_WIDTH-1:0] local_head;
   logic                   buffer_filled;
+  logic                   buffer_filled_next;
   logic [ENTRY_WIDTH-1:0] buffer_head;
   logic                   buffer_push;
   logic                   buffer_pop;
 
   logic                  west_ready;
-  logic [PSUM_WIDTH-1:0] west_head_sum;
-  logic [PSUM_FLAGS-1:0] west_head_flags;
   logic                  combine;
   logic                  west_take;
   logic [PSUM_WIDTH-1:0] addend;
   logic [PSUM_FLAGS-1:0] addend_flags;
+  logic                  select_buffer;
+  logic                  select_port;
+  logic                  total_enable;
+  logic                  total_clk;
 
   logic [CREDIT_BITS-1:0] east_credits;
   logic [CREDIT_BITS-1:0] east_credits_next;
@@ -97,7 +100,8 @@ module cgra_reduce_chain
     .push_data   ({local_flags, local_sum}),
     .pop         (combine),
     .head_data   (local_head),
-    .filled      (local_filled)
+    .filled      (local_filled),
+    .filled_next ()
   );
 
   // Run-end marks in segment order, one per reserved slot
@@ -135,12 +139,11 @@ module cgra_reduce_chain
     .push_data   ({west_flags, west_sum}),
     .pop         (buffer_pop),
     .head_data   (buffer_head),
-    .filled      (buffer_filled)
+    .filled      (buffer_filled),
+    .filled_next (buffer_filled_next)
   );
 
-  assign west_ready      = buffer_filled || west_valid;
-  assign west_head_sum   = buffer_filled ? buffer_head[PSUM_WIDTH-1:0] : west_sum;
-  assign west_head_flags = buffer_filled ? buffer_head[ENTRY_WIDTH-1:PSUM_WIDTH] : west_flags;
+  assign west_ready = buffer_filled || west_valid;
 
   assign west_take   = combine && !chain_first;
   assign buffer_pop  = west_take && buffer_filled;
@@ -156,16 +159,38 @@ module cgra_reduce_chain
 
   assign slot_release = combine;
 
-  assign addend       = chain_first ? '0 : west_head_sum;
-  assign addend_flags = chain_first ? '0 : west_head_flags;
-
-  // The total register is the east port register and the rounding input
+  // The addend selects are registered copies, so the 80-bit add starts from
+  // flops and not from the decode of the buffer state
   always_ff @(posedge clk) begin
-    if (combine) begin
-      east_sum       <= local_head[PSUM_WIDTH-1:0] + addend;
-      east_flags     <= local_head[ENTRY_WIDTH-1:PSUM_WIDTH] | addend_flags;
-      total_run_last <= run_last_bits[run_last_read];
+    if (!rst_n) begin
+      select_buffer <= 1'b0;
+      select_port   <= 1'b0;
+    end else begin
+      select_buffer <= buffer_filled_next && !chain_first;
+      select_port   <= !buffer_filled_next && !chain_first;
     end
+  end
+
+  assign addend       = ({PSUM_WIDTH{select_buffer}} & buffer_head[PSUM_WIDTH-1:0])
+                      | ({PSUM_WIDTH{select_port}} & west_sum);
+  assign addend_flags = ({PSUM_FLAGS{select_buffer}} & buffer_head[ENTRY_WIDTH-1:PSUM_WIDTH])
+                      | ({PSUM_FLAGS{select_port}} & west_flags);
+
+  // The total register is the east port register and the rounding input.
+  // It has a clock gate of its own in place of a load enable on 84 flops.
+  assign total_enable = combine || !rst_n;
+
+  cgra_clock_gate u_total_gate (
+    .clk_in      (clk),
+    .enable      (total_enable),
+    .test_enable (test_enable),
+    .clk_out     (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    east_sum       <= local_head[PSUM_WIDTH-1:0] + addend;
+    east_flags     <= local_head[ENTRY_WIDTH-1:PSUM_WIDTH] | addend_flags;
+    total_run_last <= run_last_bits[run_last_read];
   end
 
   always_ff @(posedge clk) begin

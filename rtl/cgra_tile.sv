@@ -169,7 +169,8 @@ module cgra_tile
     .push_data   (feed_a_data_q),
     .pop         (pop_a),
     .head_data   (head_a),
-    .filled      (a_filled)
+    .filled      (a_filled),
+    .filled_next ()
   );
 
   cgra_tile_fifo #(
@@ -183,7 +184,8 @@ module cgra_tile
     .push_data   (feed_b_data_q),
     .pop         (pop_b),
     .head_data   (head_b),
-    .filled      (b_filled)
+    .filled      (b_filled),
+    .filled_next ()
   );
 
   always_ff @(posedge tile_clk) begin
@@ -478,7 +480,8 @@ module cgra_tile
     .push_data   (out_push_data),
     .pop         (out_pop),
     .head_data   (out_head),
-    .filled      (out_filled)
+    .filled      (out_filled),
+    .filled_next ()
   );
 
   // ===========================================================================

@@ -13,7 +13,8 @@ module cgra_tile_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic [WIDTH-1:0] head_data,
-  output logic             filled
+  output logic             filled,
+  output logic             filled_next
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -58,7 +59,8 @@ module cgra_tile_fifo #(
   // Pointers and occupancy
   // ===========================================================================
 
-  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign count_next  = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign filled_next = count_next != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,7 +74,7 @@ module cgra_tile_fifo #(
       if (pop)
         read_pointer <= read_pointer + 1'b1;
       count  <= count_next;
-      filled <= count_next != '0;
+      filled <= filled_next;
     end
   end
 
