@@ -272,7 +272,7 @@ def write(path, lines):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder for the vector files")
     parser.add_argument("--units", type=int, required=True, help="FU_COUNT")
     parser.add_argument("--seed", type=int, default=1)
