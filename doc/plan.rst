@@ -249,7 +249,15 @@ falls short.
 The ``core_clk`` pin is at the south centre. The top tree reaches every tile
 clock pin within 250 ps and the tile's own tree is planned at 330 ps, against
 limits of 650 ps and 380 ps. Skew is at most 120 ps across tiles and 60 ps
-inside a tile. Clock wires are estimated on M5, whose resistance is less
+inside a tile.
+
+The top's own registers are balanced to the tiles' port registers, not to
+the tile clock pins. A feeder register clocked at the tile pin's 250 ps
+would launch about 330 ps before the tile's input register captures, and
+each of the 1,064 feed inputs would then need about 300 ps of hold delay.
+The tile's Liberty model carries its insertion delay, so the top's tree
+builder sees the tile's clock pin as a sink about 330 ps deep and places the
+top's registers near 580 ps, within the 650 ps limit. Clock wires are estimated on M5, whose resistance is less
 than half the platform default.
 
 7. Power
