@@ -1,0 +1,67 @@
+// -----------------------------------------------------------------------------
+// cgra_completion.sv : NOTIFY handshake into the AHB domain
+// -----------------------------------------------------------------------------
+module cgra_completion (
+  // Core side
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic notify,
+  output logic notify_done,
+
+  // AHB side
+  input  logic ahb_hclk,
+  input  logic ahb_rst_n,
+  output logic completion
+);
+
+  logic request;
+  logic acknowledge;
+  logic request_synced;
+  logic acknowledge_synced;
+
+  // ---------------------------------------------------------------------------
+  // Core side
+  // ---------------------------------------------------------------------------
+
+  cgra_sync u_acknowledge_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (acknowledge),
+    .q     (acknowledge_synced)
+  );
+
+  // A new request waits for the previous acknowledge to fall, so one that
+  // is left over from before a core reset is never taken as an answer
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      request <= 1'b0;
+    else if (request && acknowledge_synced)
+      request <= 1'b0;
+    else if (notify && !acknowledge_synced)
+      request <= 1'b1;
+  end
+
+  assign notify_done = request & acknowledge_synced;
+
+  // ---------------------------------------------------------------------------
+  // AHB side
+  // ---------------------------------------------------------------------------
+
+  cgra_sync u_request_sync (
+    .clk   (ahb_hclk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_synced)
+  );
+
+  always_ff @(posedge ahb_hclk) begin
+    if (!ahb_rst_n)
+      acknowledge <= 1'b0;
+    else
+      acknowledge <= request_synced;
+  end
+
+  // One count for each rising request
+  assign completion = ahb_rst_n & request_synced & !acknowledge;
+
+endmodule
