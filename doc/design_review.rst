@@ -126,3 +126,94 @@ plusargs entry.
      - The plan states 6 cycles; 16 FIFO entries cover the 11-cycle credit
        loop.
      - assertion in the feeder
+
+3. Findings on the specification
+================================
+
+The findings on the interface specification are listed in the following
+table.
+
+.. list-table:: Specification findings
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Tile 0 sends its last total and gates off; the credit that tile 1
+       returns two cycles later reaches a counter behind the closed gate.
+       After four runs tile 0 has no credits and the chain hangs.
+     - high
+     - Credit pulses open the tile gate, and a tile is quiet only with every
+       result and partial-sum credit returned.
+     - RUNS_S1
+   * - S2
+     - A ``FIRE`` write sent during a run reaches tile 7 about 21 cycles
+       after tile 0, so the tiles split their firings into different runs
+       and segments pair wrongly from then on.
+     - high
+     - ``FIRE`` starts a run only in an empty tile and is otherwise ignored.
+     - RUNS_S2
+   * - S3
+     - A stream sent to a tile with ``USE_A`` = 0, unequal reuse counts or a
+       reduction tile 7 without ``CHAIN_LAST`` stall the cluster with no
+       stated outcome.
+     - high
+     - The outcome (a stall, recovered by core reset) is stated as a rule
+       for software; the hardware does not check it.
+     - not tested; stated as a software rule
+   * - S4
+     - A window overflow and a NaN input both give 0x7FC00000 at the chain
+       end, and ``BELOW`` is lost there.
+     - high
+     - A window overflow gives 0x7FC00001. ``BELOW`` stays visible on the
+       tile's east partial-sum port only.
+     - RUNS_S4
+   * - S5
+     - At ``K`` = 0 a staging bank shared by two tiles caps elementwise mode
+       at 16 multiply-adds per cycle.
+     - medium
+     - Stated: elementwise full rate needs ``K`` >= 1, and each tile's
+       staging half wraps after 128 entries.
+     - not tested; stated limit
+   * - S6
+     - The network ports stay live for three cycles after ``core_rst_n``
+       falls, while the reset table said they were closed.
+     - medium
+     - Stated: ready and valid are 0 from the fourth cycle, earlier beats
+       are dropped.
+     - RUNS_R6
+   * - S7
+     - A LOAD that overwrites rows a running RUN still reads can win a bank
+       in an idle cycle.
+     - medium
+     - Stated: a BARRIER is needed, and without it the order is free.
+     - not tested; order free
+   * - S8
+     - Top registers balanced to the tile clock pins launch about 330 ps
+       before the tile's input registers capture.
+     - medium
+     - The top's registers are balanced to the tiles' port registers
+       through the tile's Liberty insertion delay.
+     - flat timing script at FF
+   * - S9
+     - ``net_wr_ready`` sampled by a register halves the stream rate.
+     - medium
+     - Stated: ``net_wr_ready`` steers the output register directly, within
+       the 420 ps input budget.
+     - RUNS_R4
+   * - S10
+     - ``FU_COUNT`` other than 4 breaks the output format, the neighbour
+       pairs or the guard bits.
+     - low
+     - The formats are defined for 4 units, the value used.
+     - not tested; parameter fixed
+
+Two findings were rejected. The SRAM hold of 55 ps is correct, because the
+typical-only SRAM view carries a 10% derate, not 5%. The firing rule keeps
+the requirement's stream-state predicates as the ``USE_A`` and ``USE_B``
+bits and its barrier counters as the run's firing count, which a barrier
+token waits for.
