@@ -23,6 +23,47 @@ name = "shift"
 sdc  = ["constraints/tile_shift.sdc"]
 
 # ==============================================================================
+# Port budgets
+# ==============================================================================
+
+# The tile's own budgets, derived in its functional constraints: 500 ps
+# outside each port, -60 ps of hold margin on the west and east inputs, and
+# the half-period scan path behind each chain's lockup latch.
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.29]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [-0.06, 0.58]
+
+[[timing.port]]
+name      = ["west_*", "east_*"]
+modes     = ["func"]
+input_ns  = [-0.06, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Shift mode: 20% of the 10 ns period outside every port
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 
