@@ -27,6 +27,7 @@ module cgra_reduce_round
   logic [PSUM_WIDTH-1:0] magnitude;
   logic                  magnitude_sign;
   logic                  magnitude_nan;
+  logic                  magnitude_overflow;
   logic signed [10:0]    magnitude_exponent;
 
   always_ff @(posedge clk) begin
@@ -36,12 +37,14 @@ module cgra_reduce_round
       magnitude_valid <= in_valid;
   end
 
-  // ABOVE or SPECIAL gives NaN. The biased FP32 exponent of bit 79 is
+  // ABOVE or SPECIAL gives NaN, and ABOVE without SPECIAL sets payload bit 0
+  // to mark a window overflow. The biased FP32 exponent of bit 79 is
   // WINDOW - 268 + 79 + 127.
   always_ff @(posedge clk) begin
     magnitude          <= in_total[PSUM_WIDTH-1] ? -in_total : in_total;
     magnitude_sign     <= in_total[PSUM_WIDTH-1];
     magnitude_nan      <= in_flags[2] | in_flags[1];
+    magnitude_overflow <= in_flags[1] & ~in_flags[2];
     magnitude_exponent <= $signed({1'b0, window}) - 11'sd62;
   end
 
@@ -65,6 +68,7 @@ module cgra_reduce_round
   logic [COUNT_BITS-1:0] count_shift;
   logic                  count_sign;
   logic                  count_nan;
+  logic                  count_overflow;
   logic                  count_zero;
   logic signed [10:0]    count_exponent;
 
@@ -80,6 +84,7 @@ module cgra_reduce_round
     count_shift     <= leading_zeros;
     count_sign      <= magnitude_sign;
     count_nan       <= magnitude_nan;
+    count_overflow  <= magnitude_overflow;
     count_zero      <= magnitude_all_zero;
     count_exponent  <= magnitude_exponent - $signed({4'd0, leading_zeros});
   end
@@ -99,6 +104,7 @@ module cgra_reduce_round
   logic signed [10:0] round_exponent;
   logic               round_sign;
   logic               round_nan;
+  logic               round_overflow;
   logic               round_zero;
 
   always_ff @(posedge clk) begin
@@ -115,6 +121,7 @@ module cgra_reduce_round
     round_exponent    <= count_exponent;
     round_sign        <= count_sign;
     round_nan         <= count_nan;
+    round_overflow    <= count_overflow;
     round_zero        <= count_zero;
   end
 
@@ -146,7 +153,7 @@ module cgra_reduce_round
   end
 
   always_ff @(posedge clk) begin
-    out_result <= result_next;
+    out_result <= {result_next[31:1], result_next[0] | round_overflow};
   end
 
 endmodule
