@@ -2,23 +2,36 @@
   "top": "cgra_cluster",
   "files": [
     "rtl/cgra_pkg.sv",
-    "rtl/cgra_sync.sv",
-    "rtl/cgra_reset_sync.sv",
-    "rtl/cgra_sram_256x64.sv",
-    "rtl/cgra_sram_256x128.sv",
+    "rtl/cgra_agu.sv",
+    "rtl/cgra_ahb_slave.sv",
     "rtl/cgra_clock_gate.sv",
-    "rtl/cgra_lzc.sv",
-    "rtl/cgra_round_pack.sv",
+    "rtl/cgra_cmd_queue.sv",
+    "rtl/cgra_completion.sv",
+    "rtl/cgra_dispatch.sv",
+    "rtl/cgra_drain.sv",
+    "rtl/cgra_feeder.sv",
+    "rtl/cgra_fill.sv",
+    "rtl/cgra_fire_control.sv",
     "rtl/cgra_fu.sv",
-    "rtl/cgra_reduce_align.sv",
+    "rtl/cgra_lzc.sv",
+    "rtl/cgra_net_read.sv",
+    "rtl/cgra_operand.sv",
     "rtl/cgra_reduce_accumulate.sv",
+    "rtl/cgra_reduce_align.sv",
     "rtl/cgra_reduce_chain.sv",
     "rtl/cgra_reduce_round.sv",
+    "rtl/cgra_reset_sync.sv",
+    "rtl/cgra_reset_tree.sv",
+    "rtl/cgra_round_pack.sv",
+    "rtl/cgra_scratchpad.sv",
+    "rtl/cgra_sram_256x128.sv",
+    "rtl/cgra_sram_256x64.sv",
+    "rtl/cgra_sync.sv",
+    "rtl/cgra_tile.sv",
+    "rtl/cgra_tile_config.sv",
     "rtl/cgra_tile_fifo.sv",
     "rtl/cgra_tile_switch.sv",
-    "rtl/cgra_tile_config.sv",
-    "rtl/cgra_fire_control.sv",
-    "rtl/cgra_tile.sv",
+    "rtl/cgra_writeback.sv",
     "rtl/cgra_cluster.sv"
   ],
   "inc": [],

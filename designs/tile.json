@@ -3,17 +3,17 @@
   "files": [
     "rtl/cgra_pkg.sv",
     "rtl/cgra_clock_gate.sv",
-    "rtl/cgra_lzc.sv",
-    "rtl/cgra_round_pack.sv",
+    "rtl/cgra_fire_control.sv",
     "rtl/cgra_fu.sv",
-    "rtl/cgra_reduce_align.sv",
+    "rtl/cgra_lzc.sv",
     "rtl/cgra_reduce_accumulate.sv",
+    "rtl/cgra_reduce_align.sv",
     "rtl/cgra_reduce_chain.sv",
     "rtl/cgra_reduce_round.sv",
+    "rtl/cgra_round_pack.sv",
+    "rtl/cgra_tile_config.sv",
     "rtl/cgra_tile_fifo.sv",
     "rtl/cgra_tile_switch.sv",
-    "rtl/cgra_tile_config.sv",
-    "rtl/cgra_fire_control.sv",
     "rtl/cgra_tile.sv"
   ],
   "inc": [],

@@ -24,6 +24,46 @@ name = "shift"
 sdc  = ["constraints/cluster_shift.sdc"]
 
 # ==============================================================================
+# Port budgets
+# ==============================================================================
+
+# Ports that the limits leave out, with the budgets of the cluster's
+# functional constraints: chain 4 and scan_out on the bus clock's 1.0 ns,
+# the core chains' inputs and scan_en 100 ps, their outputs 300 ps.
+
+[[timing.port]]
+name      = ["scan_in[4]", "scan_out[4]"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# The clock and the asynchronous reset
+[[timing.port]]
+name      = ["core_clk", "core_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+
+# Shift mode: 20% of the 10 ns period outside every port
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ==============================================================================
 # Macros
 # ==============================================================================
 
@@ -49,6 +89,23 @@ lib  = { slow = "build/tile/views/cgra_tile_ss.lib", typical = "build/tile/views
 scheme = "reset"
 from   = ["core_rst_n"]
 reason = "asynchronous reset pin, asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_queue.read_gray*", "u_cmd_queue.write_gray*",
+          "u_cmd_queue.core_request*", "u_cmd_queue.core_acknowledge*",
+          "u_cmd_queue.ahb_request*", "u_cmd_queue.ahb_acknowledge*"]
+reason = "command queue Gray pointers and clear handshakes, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_completion.request*", "u_completion.acknowledge*"]
+reason = "NOTIFY completion request and acknowledge, a four-phase handshake through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_queue.storage*"]
+reason = "command words, loaded into the core side only when the synchronized write pointer shows them written"
 
 # ==============================================================================
 # Scan
