@@ -3,7 +3,10 @@
 # ------------------------------------------------------------------------------
 
 # The scripts in scripts/ read these templates through 'make print-NAME' and
-# fill in the fields in braces, so that they name no tool themselves.
+# fill in the fields in braces, so that they name no tool themselves. Their
+# targets, and CI's, stand in scripts/checks.mk.
+
+include scripts/checks.mk
 
 # ==============================================================================
 # Simulation
