@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# checks.mk : targets of the project's own checks and of CI
+# ------------------------------------------------------------------------------
+
+PYTHON   ?= python3
+SIGNOFF  ?= signoff
+BUILD    ?= build
+CHECKS    = $(BUILD)/checks
+
+CI_TARGETS    = ci-bench ci-early ci-floorplan
+CHECK_TARGETS = check-floorplan check-four-state check-scan-shift
+
+.PHONY: ci-bench ci-early ci-floorplan $(CHECK_TARGETS)
+
+# ==============================================================================
+# CI on every landing
+# ==============================================================================
+
+# Sources, bench and lock of both levels, the tile first
+ci-bench:
+	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench -j 4 --out $(CHECKS)/tile_bench
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench -j 4 --out $(CHECKS)/cluster_bench
+
+# Constraints and taps of each level as placed
+ci-early: $(BUILD)/tile/placed.def $(BUILD)/cluster/placed.def
+	$(SIGNOFF) run signoff/tile.toml --early $(BUILD)/tile/placed.def -j 4 --out $(CHECKS)/tile_early
+	$(SIGNOFF) run signoff/cluster.toml --early $(BUILD)/cluster/placed.def -j 4 --out $(CHECKS)/cluster_early
+
+ci-floorplan: $(BUILD)/tile/placed.def $(BUILD)/cluster/placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level tile
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level cluster
+
+# ==============================================================================
+# Checks beside a whole sign-off run
+# ==============================================================================
+
+check-floorplan: ci-floorplan
+
+check-four-state:
+	$(PYTHON) scripts/check_four_state.py --level tile
+	$(PYTHON) scripts/check_four_state.py --level cluster
+
+check-scan-shift: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_scan_shift.py --level tile
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_scan_shift.py --level cluster
