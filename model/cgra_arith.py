@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 CANONICAL_NAN = 0x7FC00000
+WINDOW_NAN    = 0x7FC00001
 POSITIVE_ZERO = 0x00000000
 NEGATIVE_ZERO = 0x80000000
 POSITIVE_INF  = 0x7F800000
@@ -171,8 +172,10 @@ def wrap_window(value):
 
 def chain_end_round(total, flags, window):
     """FP32 result of a finished chain sum."""
-    if flags & (FLAG_ABOVE | FLAG_SPECIAL):
+    if flags & FLAG_SPECIAL:
         return CANONICAL_NAN
+    if flags & FLAG_ABOVE:
+        return WINDOW_NAN
     total = wrap_window(total)
     if total == 0:
         return POSITIVE_ZERO

@@ -165,7 +165,10 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(arith.chain_end_round(1 << 14, 0, 254), 0x3F800000)
         self.assertEqual(arith.chain_end_round(-(1 << 14), arith.FLAG_BELOW, 254), 0xBF800000)
         self.assertEqual(arith.chain_end_round(0, 0, 254), 0)
-        self.assertEqual(arith.chain_end_round(5, arith.FLAG_ABOVE, 254), arith.CANONICAL_NAN)
+        self.assertEqual(arith.chain_end_round(5, arith.FLAG_ABOVE, 254), 0x7FC00001)
+        self.assertEqual(arith.chain_end_round(5, arith.FLAG_ABOVE | arith.FLAG_SPECIAL, 254),
+                         arith.CANONICAL_NAN)
+        self.assertEqual(arith.chain_end_round(5, arith.FLAG_SPECIAL, 254), arith.CANONICAL_NAN)
         self.assertEqual(arith.chain_end_round(1, 0, 1023), 0x7F800000)
         self.assertEqual(arith.chain_end_round(-1, 0, 0), 0x80000000)
 
