@@ -8,7 +8,7 @@ BUILD    ?= build
 CHECKS    = $(BUILD)/checks
 
 CI_TARGETS    = ci-bench ci-early ci-floorplan
-CHECK_TARGETS = check-floorplan check-four-state check-scan-shift
+CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-targets
 
 .PHONY: ci-bench ci-early ci-floorplan $(CHECK_TARGETS)
 
@@ -43,3 +43,10 @@ check-four-state:
 check-scan-shift: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_scan_shift.py --level tile
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_scan_shift.py --level cluster
+
+check-flat-timing: $(BUILD)/cluster/final.def $(TILE_VIEWS)/cgra_tile_ss.lib $(TILE_VIEWS)/cgra_tile_ff.lib
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_flat_timing.py
+
+check-targets: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --level tile
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --level cluster

@@ -1,0 +1,139 @@
+# ------------------------------------------------------------------------------
+# flat_timing.tcl : tile boundary slacks and clock arrivals, one view
+# ------------------------------------------------------------------------------
+
+sta::set_thread_count 4
+
+set view      $::env(FLAT_VIEW)
+set out_file  $::env(FLAT_OUT)
+
+# ==============================================================================
+# Libraries and netlists
+# ==============================================================================
+
+source flow/platform.tcl
+foreach lib [concat [dict get $corner_libs $::env(FLAT_CORNER)] $sram_libs] {
+  read_liberty $lib
+}
+if {$view eq "liberty"} {
+  read_liberty $::env(FLAT_TILE_LIB)
+} else {
+  read_verilog $::env(FLAT_TILE_NETLIST)
+}
+read_verilog $::env(FLAT_CLUSTER_NETLIST)
+link_design cgra_cluster
+
+set tiles [get_cells * -filter "ref_name == cgra_tile"]
+if {[llength $tiles] == 0} {
+  error "no cgra_tile instance in the cluster netlist"
+}
+
+# ==============================================================================
+# Parasitics and constraints
+# ==============================================================================
+
+# The driver passes both files; empty names serve only a trial without wires
+if {$::env(FLAT_CLUSTER_SPEF) ne ""} {
+  read_spef $::env(FLAT_CLUSTER_SPEF)
+}
+if {$view eq "flat" && $::env(FLAT_TILE_SPEF) ne ""} {
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 1 > /dev/null
+
+# ==============================================================================
+# Boundary slacks
+# ==============================================================================
+
+# Leaf pins and output ports that take a net's value, through hierarchical
+# pins into blocks
+proc leaf_loads {net skip} {
+  set loads [get_ports -quiet -of_objects $net -filter "direction == output"]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $pin] eq $skip || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin is_hierarchical]} {
+      set inner [get_nets -quiet [get_full_name $pin]]
+      if {$inner ne ""} {
+        lappend loads {*}[leaf_loads $inner ""]
+      }
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+proc worst {pins property} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value ne "" && abs($value) < 1e20} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
+    return none
+  }
+  format %.2f [tcl::mathfunc::min {*}$values]
+}
+
+set out [open $out_file w]
+foreach tile $tiles {
+  set instance [get_full_name $tile]
+  foreach pin [get_pins -of_objects $tile] {
+    set port [get_property $pin lib_pin_name]
+    if {$port eq "core_clk"} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$view eq "liberty"} {
+      set far [list $pin]
+    } elseif {$direction eq "input"} {
+      set far [leaf_loads [get_nets -quiet $instance/$port] ""]
+    } else {
+      set far [leaf_loads [get_nets -quiet -of_objects $pin] [get_full_name $pin]]
+    }
+    puts $out [join [list PIN $instance $port $direction [worst $far slack_max] [worst $far slack_min]] "\t"]
+  }
+}
+
+# ==============================================================================
+# Clock arrivals
+# ==============================================================================
+
+proc rise_arrival {pin} {
+  sta::with_output_to_variable report [list report_arrival -digits 3 $pin]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report -> clock early late]} {
+    return [list $clock $early $late]
+  }
+  return {}
+}
+
+foreach tile $tiles {
+  set arrival [rise_arrival [get_pins [get_full_name $tile]/core_clk]]
+  if {$view eq "liberty" && [llength $arrival]} {
+    puts $out [join [list TILECLOCK [get_full_name $tile] {*}$arrival] "\t"]
+  }
+}
+
+# Registers only: macros and tile views are no sinks of the tree
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match {fakeram*} [get_property [get_cells -of_objects $pin] ref_name]]
+      || [string match {cgra_tile} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [rise_arrival $pin]
+  if {[llength $arrival]} {
+    puts $out [join [list CLOCK [get_full_name $pin] {*}$arrival] "\t"]
+  }
+}
+puts $out "END"
+close $out
