@@ -31,7 +31,6 @@ module cgra_fire_control
   output logic                   fire,
   output logic                   step,
   output logic                   feedback_on,
-  output logic                   element_write,
   output logic                   segment_mark,
 
   // Reduction
@@ -42,7 +41,11 @@ module cgra_fire_control
   input  logic                   chain_busy,
 
   // Output FIFO and result port
+  input  logic                   chain_write,
   input  logic                   out_pop,
+  input  logic                   out_room,
+  output logic                   out_push,
+  output logic                   out_bypass,
   input  logic                   result_valid,
 
   // Barrier token
@@ -60,61 +63,69 @@ module cgra_fire_control
   localparam int HISTORY_BITS = $clog2(FU_ACC_DISTANCE + 1);
 
   // Remaining count
-  logic [15:0] remaining;
-  logic [15:0] remaining_next;
-  logic [15:0] added;
-  logic [15:0] added_next;
-
-  // Run counters and their precomputed matches
-  logic [7:0]              a_count;
-  logic [7:0]              a_count_next;
-  logic [7:0]              b_count;
-  logic [7:0]              b_count_next;
-  logic [7:0]              segment_count;
-  logic [7:0]              segment_count_next;
-  logic [7:0]              output_count;
-  logic [7:0]              output_count_next;
-  logic [7:0]              output_limit;
-  logic [HISTORY_BITS-1:0] history;
-  logic [HISTORY_BITS-1:0] history_next;
-  logic                    a_match;
-  logic                    a_match_next;
-  logic                    b_match;
-  logic                    b_match_next;
-  logic                    segment_match;
-  logic                    segment_match_next;
-  logic                    output_match;
-  logic                    output_match_next;
+  logic [15:0]             remaining;
+  logic [15:0]             remaining_next;
+  logic [15:0]             added;
+  logic [15:0]             added_next;
+  logic                    adding;
+  logic                    adding_one;
+  logic                    remaining_zero;
+  logic                    remaining_one;
+  logic                    remaining_two;
+  logic                    nonzero_fired;
+  logic                    nonzero_held;
+  logic                    one_fired;
+  logic                    one_held;
   logic                    last;
   logic                    last_next;
 
-  // Marks of this firing and of the next one
-  logic  segment_end;
-  logic  segment_end_next;
-  logic  writes;
-  logic  writes_next;
-  logic  output_advance;
+  // Run counters and their precomputed matches
+  logic [7:0]              a_count;
+  logic [7:0]              a_count_fired;
+  logic [7:0]              b_count;
+  logic [7:0]              b_count_fired;
+  logic [7:0]              segment_count;
+  logic [7:0]              segment_count_fired;
+  logic [7:0]              output_count;
+  logic [7:0]              output_count_fired;
+  logic [7:0]              output_limit;
+  logic [HISTORY_BITS-1:0] history;
+  logic [HISTORY_BITS-1:0] history_fired;
+  logic                    a_match;
+  logic                    b_match;
+  logic                    segment_match;
+  logic                    output_match;
+
+  // Marks of this firing
+  logic                    segment_end;
+  logic                    writes;
 
   // Credits, slots and drain
-  logic [CREDIT_BITS-1:0] out_credit;
-  logic [CREDIT_BITS-1:0] out_credit_next;
-  logic [SLOT_BITS-1:0]   slots;
-  logic [SLOT_BITS-1:0]   slots_next;
-  logic [SLOT_BITS-1:0]   pending;
-  logic [SLOT_BITS-1:0]   pending_next;
-  logic [DRAIN_BITS-1:0]  drain_left;
-  logic [DRAIN_BITS-1:0]  drain_left_next;
-  logic                   drain_step;
-  logic                   control_ok;
+  logic [CREDIT_BITS-1:0]  out_credit;
+  logic [CREDIT_BITS-1:0]  out_credit_next;
+  logic [SLOT_BITS-1:0]    slots;
+  logic [SLOT_BITS-1:0]    slots_next;
+  logic [SLOT_BITS-1:0]    pending;
+  logic [SLOT_BITS-1:0]    pending_next;
+  logic [DRAIN_BITS-1:0]   drain_left;
+  logic [DRAIN_BITS-1:0]   drain_left_next;
+  logic                    drain_step;
+  logic                    control_ok;
+  logic                    release_fired;
+  logic                    release_held;
+  logic                    permit_fired;
+  logic                    permit_held;
+  logic                    remaining_empty_next;
 
   // Step-aligned marks
   logic [FU_LATENCY-1:0]   write_marks;
+  logic                    element_write;
 
   // Token
-  logic                   token_held;
-  logic [TOKEN_WIDTH-1:0] token_tag;
-  logic                   quiet;
-  logic                   token_pass;
+  logic                    token_held;
+  logic [TOKEN_WIDTH-1:0]  token_tag;
+  logic                    quiet;
+  logic                    token_pass;
 
   // ===========================================================================
   // Fire
@@ -135,67 +146,115 @@ module cgra_fire_control
   assign segment_run_last = last;
 
   // ===========================================================================
-  // Remaining count
+  // Next state with and without a firing
   // ===========================================================================
+
+  // fire settles late in the cycle, so every next-state term is formed for
+  // both of its values and fire only selects between the two at the end
 
   // A FIRE write reaches the count one cycle after the register file decodes
   // it, so that whether the next firing is the last one can be registered.
   assign added_next     = fire_write ? fire_count : 16'd0;
   assign remaining_next = remaining + added - 16'(fire);
-  assign last_next      = remaining_next == 16'd1 && added_next == 16'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      remaining <= '0;
-      added     <= '0;
-      last      <= 1'b0;
-    end else begin
-      remaining <= remaining_next;
-      added     <= added_next;
-      last      <= last_next;
-    end
-  end
+  // The count's flags come from compares of registers and not from the sum.
+  // A firing implies a nonzero count, so with an add pending the count can
+  // only fall to one when both the count and the add are one.
+  assign remaining_zero = remaining == 16'd0;
+  assign remaining_one  = remaining == 16'd1;
+  assign remaining_two  = remaining == 16'd2;
 
-  // ===========================================================================
-  // Run counters
-  // ===========================================================================
+  assign nonzero_fired = adding || !remaining_one;
+  assign nonzero_held  = adding || !remaining_zero;
+  assign one_fired     = adding ? adding_one && remaining_one : remaining_two;
+  assign one_held      = adding ? adding_one && remaining_zero : remaining_one;
 
   // The last firing of a run clears every counter for the next run
+  assign output_limit        = reduce ? 8'd3 : output_every;
+  assign a_count_fired       = (last || a_match) ? 8'd0 : a_count + 8'd1;
+  assign b_count_fired       = (last || b_match) ? 8'd0 : b_count + 8'd1;
+  assign segment_count_fired = (last || segment_match) ? 8'd0 : segment_count + 8'd1;
+
   always_comb begin
-    a_count_next       = a_count;
-    b_count_next       = b_count;
-    segment_count_next = segment_count;
-    output_count_next  = output_count;
-    history_next       = history;
-    output_advance     = reduce ? segment_end : 1'b1;
+    output_count_fired = output_count;
+    if (last)
+      output_count_fired = 8'd0;
+    else if (!reduce || segment_end)
+      output_count_fired = output_match ? 8'd0 : output_count + 8'd1;
 
-    if (fire) begin
-      a_count_next       = (last || a_match) ? 8'd0 : a_count + 8'd1;
-      b_count_next       = (last || b_match) ? 8'd0 : b_count + 8'd1;
-      segment_count_next = (last || segment_match) ? 8'd0 : segment_count + 8'd1;
-
-      if (last)
-        output_count_next = 8'd0;
-      else if (output_advance)
-        output_count_next = output_match ? 8'd0 : output_count + 8'd1;
-
-      if (last)
-        history_next = '0;
-      else if (history != HISTORY_BITS'(FU_ACC_DISTANCE))
-        history_next = history + 1'b1;
-    end
+    history_fired = history;
+    if (last)
+      history_fired = '0;
+    else if (history != HISTORY_BITS'(FU_ACC_DISTANCE))
+      history_fired = history + 1'b1;
   end
 
-  // Reduction packs four segment sums to an entry
-  assign output_limit = reduce ? 8'd3 : output_every;
+  // Output entries leave by the FIFO or by the bypass to the port register
+  assign release_fired = out_pop || (out_room && (reduce ? chain_write : write_marks[FU_LATENCY-1]));
+  assign release_held  = out_pop || (out_room && (reduce ? chain_write : drain_step && write_marks[FU_LATENCY-1]));
 
-  assign a_match_next       = a_count_next == a_reuse;
-  assign b_match_next       = b_count_next == b_reuse;
-  assign segment_match_next = segment_count_next == segment_length;
-  assign output_match_next  = output_count_next == output_limit;
+  assign out_credit_next = fire ? out_credit + CREDIT_BITS'(release_fired) - CREDIT_BITS'(writes)
+                                : out_credit + CREDIT_BITS'(release_held);
+  assign slots_next      = slots + SLOT_BITS'(slot_release) - SLOT_BITS'(segment_close);
+  assign pending_next    = pending + SLOT_BITS'(segment_close) - SLOT_BITS'(local_arrival);
+
+  // Whether the next firing may happen, for the counts left by each case
+  function automatic logic permit(
+    input logic                   remaining_nonzero,
+    input logic                   remaining_one,
+    input logic                   segment_match_next,
+    input logic                   output_match_next,
+    input logic [CREDIT_BITS-1:0] credit_next,
+    input logic [SLOT_BITS-1:0]   slots_after,
+    input logic                   no_add,
+    input logic                   reduce_mode,
+    input logic                   chain_end
+  );
+    logic last_after;
+    logic segment_end_after;
+    logic writes_after;
+    last_after        = remaining_one && no_add;
+    segment_end_after = segment_match_next || last_after;
+    writes_after      = reduce_mode ? chain_end && segment_end_after && (output_match_next || last_after)
+                                    : output_match_next || last_after;
+    return remaining_nonzero
+        && (!writes_after || credit_next != '0)
+        && (!(reduce_mode && segment_end_after) || slots_after != '0);
+  endfunction
+
+  assign permit_fired = permit(nonzero_fired,
+                               one_fired,
+                               segment_count_fired == segment_length,
+                               output_count_fired == output_limit,
+                               out_credit + CREDIT_BITS'(release_fired) - CREDIT_BITS'(writes),
+                               slots + SLOT_BITS'(slot_release) - SLOT_BITS'(reduce && segment_end),
+                               added_next == 16'd0,
+                               reduce,
+                               chain_last);
+  assign permit_held  = permit(nonzero_held,
+                               one_held,
+                               segment_count == segment_length,
+                               output_count == output_limit,
+                               out_credit + CREDIT_BITS'(release_held),
+                               slots + SLOT_BITS'(slot_release),
+                               added_next == 16'd0,
+                               reduce,
+                               chain_last);
+
+  assign last_next            = (fire ? one_fired : one_held) && added_next == 16'd0;
+  assign remaining_empty_next = fire ? !nonzero_fired : !nonzero_held;
+
+  // ===========================================================================
+  // Control registers
+  // ===========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      remaining     <= '0;
+      added         <= '0;
+      adding        <= 1'b0;
+      adding_one    <= 1'b0;
+      last          <= 1'b0;
       a_count       <= '0;
       b_count       <= '0;
       segment_count <= '0;
@@ -206,53 +265,30 @@ module cgra_fire_control
       segment_match <= 1'b0;
       output_match  <= 1'b0;
       feedback_on   <= 1'b0;
+      out_credit    <= CREDIT_BITS'(OUT_FIFO_DEPTH);
+      slots         <= SLOT_BITS'(PSUM_CREDITS);
+      pending       <= '0;
+      control_ok    <= 1'b0;
     end else begin
-      a_count       <= a_count_next;
-      b_count       <= b_count_next;
-      segment_count <= segment_count_next;
-      output_count  <= output_count_next;
-      history       <= history_next;
-      a_match       <= a_match_next;
-      b_match       <= b_match_next;
-      segment_match <= segment_match_next;
-      output_match  <= output_match_next;
-      feedback_on   <= history_next == HISTORY_BITS'(FU_ACC_DISTANCE);
-    end
-  end
-
-  // ===========================================================================
-  // Output credit and reduction slots
-  // ===========================================================================
-
-  // A firing takes its output entry and its segment slot when it fires, so
-  // the next firing's permission depends on registered counts only.
-  assign out_credit_next = out_credit
-                         - CREDIT_BITS'(fire && writes)
-                         + CREDIT_BITS'(out_pop);
-  assign slots_next      = slots
-                         - SLOT_BITS'(segment_close)
-                         + SLOT_BITS'(slot_release);
-  assign pending_next    = pending
-                         + SLOT_BITS'(segment_close)
-                         - SLOT_BITS'(local_arrival);
-
-  assign segment_end_next = segment_match_next || last_next;
-  assign writes_next      = reduce ? chain_last && segment_end_next && (output_match_next || last_next)
-                                   : output_match_next || last_next;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_credit <= CREDIT_BITS'(OUT_FIFO_DEPTH);
-      slots      <= SLOT_BITS'(PSUM_CREDITS);
-      pending    <= '0;
-      control_ok <= 1'b0;
-    end else begin
-      out_credit <= out_credit_next;
-      slots      <= slots_next;
-      pending    <= pending_next;
-      control_ok <= remaining_next != 16'd0
-                 && (!writes_next || out_credit_next != '0)
-                 && (!(reduce && segment_end_next) || slots_next != '0);
+      remaining     <= remaining_next;
+      added         <= added_next;
+      adding        <= added_next != 16'd0;
+      adding_one    <= added_next == 16'd1;
+      last          <= last_next;
+      a_count       <= fire ? a_count_fired : a_count;
+      b_count       <= fire ? b_count_fired : b_count;
+      segment_count <= fire ? segment_count_fired : segment_count;
+      output_count  <= fire ? output_count_fired : output_count;
+      history       <= fire ? history_fired : history;
+      a_match       <= fire ? a_count_fired == a_reuse : a_count == a_reuse;
+      b_match       <= fire ? b_count_fired == b_reuse : b_count == b_reuse;
+      segment_match <= fire ? segment_count_fired == segment_length : segment_count == segment_length;
+      output_match  <= fire ? output_count_fired == output_limit : output_count == output_limit;
+      feedback_on   <= (fire ? history_fired : history) == HISTORY_BITS'(FU_ACC_DISTANCE);
+      out_credit    <= out_credit_next;
+      slots         <= slots_next;
+      pending       <= pending_next;
+      control_ok    <= fire ? permit_fired : permit_held;
     end
   end
 
@@ -279,7 +315,7 @@ module cgra_fire_control
     end else begin
       drain_left <= drain_left_next;
       drain_step <= reduce ? pending_next != '0
-                           : drain_left_next != '0 && remaining_next == 16'd0;
+                           : drain_left_next != '0 && remaining_empty_next;
     end
   end
 
@@ -297,6 +333,8 @@ module cgra_fire_control
   // Firing n's result is in the unit's output register between steps n + 6
   // and n + 7, so the entry is written on step n + 7
   assign element_write = step && write_marks[FU_LATENCY-1];
+  assign out_push      = reduce ? chain_write : element_write;
+  assign out_bypass    = out_push && out_room;
 
   // A segment mark reaches the accumulator with the aligned products of the
   // firing that closed the segment
@@ -353,6 +391,10 @@ module cgra_fire_control
   // Checks
   // ===========================================================================
 
+  last_check : assert property (@(posedge clk) disable iff (!rst_n)
+    last == (remaining == 16'd1 && added == 16'd0));
+  count_check : assert property (@(posedge clk) disable iff (!rst_n)
+    control_ok |-> remaining != 16'd0);
   second_token_check : assert property (@(posedge clk) disable iff (!rst_n)
     !(token_held && west_token_valid));
   credit_check : assert property (@(posedge clk) disable iff (!rst_n)

@@ -247,14 +247,17 @@ module cgra_tile
   logic fire;
   logic step;
   logic feedback_on;
-  logic element_write;
   logic segment_mark;
   logic segment_close;
   logic segment_run_last;
   logic local_valid;
   logic slot_release;
   logic chain_busy;
+  logic chain_write;
   logic out_pop;
+  logic out_room;
+  logic out_push;
+  logic out_bypass;
   logic idle_ready;
 
   cgra_fire_control #(
@@ -279,14 +282,17 @@ module cgra_tile
     .fire             (fire),
     .step             (step),
     .feedback_on      (feedback_on),
-    .element_write    (element_write),
     .segment_mark     (segment_mark),
     .segment_close    (segment_close),
     .segment_run_last (segment_run_last),
     .local_arrival    (local_valid),
     .slot_release     (slot_release),
     .chain_busy       (chain_busy),
+    .chain_write      (chain_write),
     .out_pop          (out_pop),
+    .out_room         (out_room),
+    .out_push         (out_push),
+    .out_bypass       (out_bypass),
     .result_valid     (result_valid),
     .west_token_valid (west_token_valid_q),
     .west_token_tag   (west_token_tag_q),
@@ -389,7 +395,6 @@ module cgra_tile
   logic                    reduce_stepped;
   logic [PSUM_WIDTH-1:0]   local_sum;
   logic [PSUM_FLAGS-1:0]   local_flags;
-  logic                    chain_write;
   logic [RESULT_WIDTH-1:0] chain_data;
 
   cgra_reduce_accumulate u_accumulate (
@@ -451,7 +456,8 @@ module cgra_tile
   // Output FIFO
   // ===========================================================================
 
-  logic                    out_push;
+  logic                    out_store;
+  logic                    out_release;
   logic [RESULT_WIDTH-1:0] out_push_data;
   logic [RESULT_WIDTH-1:0] element_data;
   logic [RESULT_WIDTH-1:0] out_head;
@@ -466,7 +472,6 @@ module cgra_tile
     end
   end
 
-  assign out_push      = reduce ? chain_write : element_write;
   assign out_push_data = reduce ? chain_data : element_data;
 
   cgra_tile_fifo #(
@@ -476,7 +481,7 @@ module cgra_tile
     .clk         (tile_clk),
     .rst_n       (reset_n),
     .test_enable (scan_en),
-    .push        (out_push),
+    .push        (out_store),
     .push_data   (out_push_data),
     .pop         (out_pop),
     .head_data   (out_head),
@@ -491,11 +496,20 @@ module cgra_tile
   logic [RESULT_CREDIT_BITS-1:0] result_credits;
   logic [RESULT_CREDIT_BITS-1:0] result_credits_next;
   logic                          result_ok;
+  logic                          result_enable;
+  logic                          result_clk;
 
-  assign out_pop = out_filled && result_ok;
+  // A result that finds the FIFO empty and a credit at hand goes straight to
+  // the port register. Without this the output credit of a firing is held
+  // for nine cycles, and eight entries cannot keep elementwise runs with
+  // K = 0 at full rate.
+  assign out_pop     = out_filled && result_ok;
+  assign out_room    = !out_filled && result_ok;
+  assign out_store   = out_push && !out_bypass;
+  assign out_release = out_pop || out_bypass;
 
   assign result_credits_next = result_credits
-                             - RESULT_CREDIT_BITS'(out_pop)
+                             - RESULT_CREDIT_BITS'(out_release)
                              + RESULT_CREDIT_BITS'(result_credit_q);
 
   always_ff @(posedge tile_clk) begin
@@ -506,13 +520,23 @@ module cgra_tile
     end else begin
       result_credits <= result_credits_next;
       result_ok      <= result_credits_next != '0;
-      result_valid   <= out_pop;
+      result_valid   <= out_release;
     end
   end
 
-  always_ff @(posedge tile_clk) begin
-    if (out_pop)
-      result_data <= out_head;
+  // The data register has its own gate, so the load decision drives one
+  // enable and the 128 data inputs see only the registered FIFO state
+  assign result_enable = out_release || !reset_n;
+
+  cgra_clock_gate u_result_gate (
+    .clk_in      (tile_clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .clk_out     (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data <= out_filled ? out_head : out_push_data;
   end
 
   // ===========================================================================

@@ -494,6 +494,38 @@ module cgra_tile_unit_tb;
     check_products(0, 20, "credit run");
 
     // -------------------------------------------------------------------------
+    // Elementwise full rate: one entry per firing with a prompt write-back
+    // -------------------------------------------------------------------------
+    fire_count[0] = 0;
+    make_feed(0, 200, 200);
+    repeat (30) @(negedge clk);
+    send_cfg(0, REG_FIRE, 32'd200);
+    wait_idle();
+    check_products(0, 200, "full-rate run");
+    $display("FIGURE elementwise_firings_per_cycle %0.3f",
+             real'(fire_count[0]) / real'(fire_last[0] - fire_first[0] + 1));
+    check_count("full-rate run cycles", fire_last[0] - fire_first[0] + 1, 200);
+
+    // -------------------------------------------------------------------------
+    // FIRE writes that land while the tile fires extend or restart its runs
+    // -------------------------------------------------------------------------
+    fire_count[0] = 0;
+    make_feed(0, 60, 60);
+    firings = 0;
+    while (firings < 60) begin
+      int count;
+      count = $urandom_range(1, 4);
+      if (firings + count > 60)
+        count = 60 - firings;
+      send_cfg(0, REG_FIRE, 32'(count));
+      firings += count;
+      repeat ($urandom_range(0, 4)) @(negedge clk);
+    end
+    wait_idle();
+    check_products(0, 60, "run with FIRE writes in flight");
+    check_count("firings with FIRE writes in flight", fire_count[0], 60);
+
+    // -------------------------------------------------------------------------
     // Reset in mid-traffic, then a run
     // -------------------------------------------------------------------------
     hold[0] = 1'b1;

@@ -34,4 +34,7 @@ verilator --binary --timing --assert -j 4 --threads 1 --top-module cgra_tile_uni
   > "$build/build.log" 2>&1 || { echo "build failed, see $build/build.log"; exit 1; }
 
 "$build/obj/cgra_tile_unit_tb" +verilator+error+limit+100 "$@" | tee "$build/run.log"
+
+# A failed assertion inside the tile is reported apart from the bench's count
+! grep -q "%Error" "$build/run.log"
 grep -q "^PASS" "$build/run.log"
