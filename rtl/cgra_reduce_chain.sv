@@ -63,8 +63,14 @@ module cgra_reduce_chain
   logic [PSUM_FLAGS-1:0] addend_flags;
   logic                  select_buffer;
   logic                  select_port;
-  logic                  total_enable;
-  logic                  total_clk;
+  logic [PSUM_WIDTH-1:0] total_sum;
+  logic [PSUM_FLAGS-1:0] total_flags;
+  logic                  east_enable;
+  logic                  east_clk;
+  logic                  round_enable;
+  logic                  round_clk;
+  logic [PSUM_WIDTH-1:0] round_sum;
+  logic [PSUM_FLAGS-1:0] round_flags;
 
   logic [CREDIT_BITS-1:0] east_credits;
   logic [CREDIT_BITS-1:0] east_credits_next;
@@ -176,20 +182,36 @@ module cgra_reduce_chain
   assign addend_flags = ({PSUM_FLAGS{select_buffer}} & buffer_head[ENTRY_WIDTH-1:PSUM_WIDTH])
                       | ({PSUM_FLAGS{select_port}} & west_flags);
 
-  // The total register is the east port register and the rounding input.
-  // It has a clock gate of its own in place of a load enable on 84 flops.
-  assign total_enable = combine || !rst_n;
+  // The east port register and the rounding input are separate registers
+  // with gates of their own, so the port flops drive nothing but the port
+  assign total_sum   = local_head[PSUM_WIDTH-1:0] + addend;
+  assign total_flags = local_head[ENTRY_WIDTH-1:PSUM_WIDTH] | addend_flags;
 
-  cgra_clock_gate u_total_gate (
+  assign east_enable  = (combine && !chain_last) || !rst_n;
+  assign round_enable = (combine && chain_last) || !rst_n;
+
+  cgra_clock_gate u_east_gate (
     .clk_in      (clk),
-    .enable      (total_enable),
+    .enable      (east_enable),
     .test_enable (test_enable),
-    .clk_out     (total_clk)
+    .clk_out     (east_clk)
   );
 
-  always_ff @(posedge total_clk) begin
-    east_sum       <= local_head[PSUM_WIDTH-1:0] + addend;
-    east_flags     <= local_head[ENTRY_WIDTH-1:PSUM_WIDTH] | addend_flags;
+  cgra_clock_gate u_round_gate (
+    .clk_in      (clk),
+    .enable      (round_enable),
+    .test_enable (test_enable),
+    .clk_out     (round_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    east_sum   <= total_sum;
+    east_flags <= total_flags;
+  end
+
+  always_ff @(posedge round_clk) begin
+    round_sum      <= total_sum;
+    round_flags    <= total_flags;
     total_run_last <= run_last_bits[run_last_read];
   end
 
@@ -231,8 +253,8 @@ module cgra_reduce_chain
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (round_valid),
-    .in_total   (east_sum),
-    .in_flags   (east_flags),
+    .in_total   (round_sum),
+    .in_flags   (round_flags),
     .window     (window),
     .out_valid  (rounded_valid),
     .out_result (rounded)
