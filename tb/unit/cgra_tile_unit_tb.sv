@@ -235,6 +235,7 @@ module cgra_tile_unit_tb;
   int west_credits;
   int token_count;
   int token_time;
+  int token_cycle;
   logic [TOKEN_WIDTH-1:0] token_seen;
   int fire_count [TILES];
   int fire_first [TILES];
@@ -254,8 +255,9 @@ module cgra_tile_unit_tb;
         west_credits++;
       if (token_valid[TILES]) begin
         token_count++;
-        token_time = $time;
-        token_seen = token_tag[TILES];
+        token_time  = $time;
+        token_cycle = cycle;
+        token_seen  = token_tag[TILES];
       end
       for (int tile = 0; tile < TILES; tile++) begin
         if (tile_fire[tile]) begin
@@ -638,6 +640,18 @@ module cgra_tile_unit_tb;
       join_any
       disable fork;
       check_count("tile clock edges while idle", edges, 0);
+    end
+
+    // A token crosses an idle row at two cycles a tile
+    begin
+      int start;
+      token_count = 0;
+      send_token(4'd9);
+      start       = cycle - 1;
+      repeat (2 * TILES + 4) @(negedge clk);
+      check_count("tokens across the idle row", token_count, 1);
+      check_count("token tag across the idle row", int'(token_seen), 9);
+      $display("FIGURE idle_row_token_cycles %0d", token_cycle - start);
     end
     reset_tiles(16);
     send_cfg(0, REG_MODE, MODE_USE_A | MODE_USE_B);
