@@ -48,9 +48,11 @@ module cgra_cluster
   // Resets
   logic [TILE_COUNT-1:0]       tile_rst_n;
   logic                        dispatch_rst_n;
-  logic                        stream_rst_n;
-  logic                        feed_rst_n;
-  logic                        writeback_rst_n;
+  logic                        fill_rst_n;
+  logic [1:0]                  operand_rst_n;
+  logic                        drain_rst_n;
+  logic [SLICE_COUNT-1:0]      feed_rst_n;
+  logic [SLICE_COUNT-1:0]      writeback_rst_n;
   logic                        ahb_rst_n;
 
   // Command queue and completion
@@ -150,7 +152,9 @@ module cgra_cluster
     .core_rst_n      (core_rst_n),
     .tile_rst_n      (tile_rst_n),
     .dispatch_rst_n  (dispatch_rst_n),
-    .stream_rst_n    (stream_rst_n),
+    .fill_rst_n      (fill_rst_n),
+    .operand_rst_n   (operand_rst_n),
+    .drain_rst_n     (drain_rst_n),
     .feed_rst_n      (feed_rst_n),
     .writeback_rst_n (writeback_rst_n)
   );
@@ -253,7 +257,7 @@ module cgra_cluster
 
   cgra_net_read u_net_read (
     .clk          (core_clk),
-    .rst_n        (stream_rst_n),
+    .rst_n        (fill_rst_n),
     .net_rd_valid (net_rd_valid),
     .net_rd_data  (net_rd_data),
     .net_rd_last  (net_rd_last),
@@ -266,7 +270,7 @@ module cgra_cluster
 
   cgra_fill u_fill (
     .clk           (core_clk),
-    .rst_n         (stream_rst_n),
+    .rst_n         (fill_rst_n),
     .scan_en       (scan_en),
     .set_pattern   (set_pattern[0]),
     .stride_j      (stride_j),
@@ -292,7 +296,7 @@ module cgra_cluster
 
   cgra_operand u_operand_a (
     .clk         (core_clk),
-    .rst_n       (stream_rst_n),
+    .rst_n       (operand_rst_n[0]),
     .scan_en     (scan_en),
     .set_pattern (set_pattern[1]),
     .stride_j    (stride_j),
@@ -309,7 +313,7 @@ module cgra_cluster
 
   cgra_operand u_operand_b (
     .clk         (core_clk),
-    .rst_n       (stream_rst_n),
+    .rst_n       (operand_rst_n[1]),
     .scan_en     (scan_en),
     .set_pattern (set_pattern[2]),
     .stride_j    (stride_j),
@@ -344,7 +348,7 @@ module cgra_cluster
   for (genvar tile = 0; tile < TILE_COUNT; tile++) begin : gen_feeder
     cgra_feeder u_feeder (
       .clk           (core_clk),
-      .rst_n         (feed_rst_n),
+      .rst_n         (feed_rst_n[tile/2]),
       .scan_en       (scan_en),
       .distribute_a  (distribute_a[tile/2]),
       .distribute_b  (distribute_b[tile/2]),
@@ -390,7 +394,7 @@ module cgra_cluster
     .DRAIN_SLOTS (2**DRAIN_TAG_WIDTH)
   ) u_drain (
     .clk               (core_clk),
-    .rst_n             (stream_rst_n),
+    .rst_n             (drain_rst_n),
     .scan_en           (scan_en),
     .set_pattern       (set_pattern[3]),
     .stride_j          (stride_j),

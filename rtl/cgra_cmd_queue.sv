@@ -181,7 +181,9 @@ module cgra_cmd_queue
   // Read pointer
   assign read_binary_next  = read_binary + POINTER_WIDTH'(1);
   assign queue_has_command = !read_closed & (read_gray != write_gray_synced);
-  assign load_command      = queue_has_command & (!command_valid | command_pop);
+  // The register refills in the cycle after a pop, which keeps the
+  // dispatcher's decision off the pointer logic
+  assign load_command      = queue_has_command & !command_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || read_closed) begin

@@ -71,7 +71,16 @@ module cgra_dispatch
   logic [1:0] pattern_unit;
   logic       token_back;
   logic       token_seen;
-  logic [3:0] agu_busy;
+  logic       fill_busy_q;
+  logic       operand_a_busy_q;
+  logic       operand_b_busy_q;
+  logic       drain_busy_q;
+  logic       writeback_idle_q;
+  logic       fill_started;
+  logic       operand_a_started;
+  logic       operand_b_started;
+  logic       drain_started;
+  logic       results_cleared;
   logic [3:0] agu_free;
   logic       fill_free;
   logic       operand_a_free;
@@ -93,15 +102,41 @@ module cgra_dispatch
   // Resource state
   // ---------------------------------------------------------------------------
 
-  // A start or reset sent in the last cycle counts as busy, because the
-  // unit shows it one edge later
-  assign fill_free      = !fill_busy & !fill_start;
-  assign operand_a_free = !operand_a_busy & !operand_a_start;
-  assign operand_b_free = !operand_b_busy & !operand_b_start;
-  assign drain_free     = !drain_busy & !drain_start;
-  assign writeback_free = writeback_idle & !results_reset;
-  assign agu_busy       = {drain_busy, operand_b_busy, operand_a_busy, fill_busy} | set_pattern;
-  assign agu_free       = ~agu_busy & {drain_free, operand_b_free, operand_a_free, fill_free};
+  // Unit state is registered here, because the units sit far from the
+  // dispatcher. A start counts as busy for the two cycles before the unit's
+  // own busy flag arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_busy_q       <= 1'b0;
+      operand_a_busy_q  <= 1'b0;
+      operand_b_busy_q  <= 1'b0;
+      drain_busy_q      <= 1'b0;
+      writeback_idle_q  <= 1'b0;
+      fill_started      <= 1'b0;
+      operand_a_started <= 1'b0;
+      operand_b_started <= 1'b0;
+      drain_started     <= 1'b0;
+      results_cleared   <= 1'b0;
+    end else begin
+      fill_busy_q       <= fill_busy;
+      operand_a_busy_q  <= operand_a_busy;
+      operand_b_busy_q  <= operand_b_busy;
+      drain_busy_q      <= drain_busy;
+      writeback_idle_q  <= writeback_idle;
+      fill_started      <= fill_start;
+      operand_a_started <= operand_a_start;
+      operand_b_started <= operand_b_start;
+      drain_started     <= drain_start;
+      results_cleared   <= results_reset;
+    end
+  end
+
+  assign fill_free      = !fill_busy_q & !fill_start & !fill_started;
+  assign operand_a_free = !operand_a_busy_q & !operand_a_start & !operand_a_started;
+  assign operand_b_free = !operand_b_busy_q & !operand_b_start & !operand_b_started;
+  assign drain_free     = !drain_busy_q & !drain_start & !drain_started;
+  assign writeback_free = writeback_idle_q & !results_reset & !results_cleared;
+  assign agu_free       = {drain_free, operand_b_free, operand_a_free, fill_free};
 
   // Token return port register
   always_ff @(posedge clk) begin

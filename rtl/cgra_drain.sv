@@ -42,7 +42,10 @@ module cgra_drain
   logic [9:0]              address;
   logic                    issue;
   logic [TAG_WIDTH-1:0]    issue_tag;
-  logic [TAG_WIDTH-1:0]    output_tag;
+  logic [DRAIN_SLOTS-1:0]  output_select;
+  logic                    head_valid;
+  logic [RESULT_WIDTH-1:0] head_data;
+  logic                    head_last;
   logic [TAG_WIDTH:0]      allocated;
   logic [DRAIN_SLOTS-1:0]  slot_valid;
   logic [DRAIN_SLOTS-1:0]  slot_last;
@@ -87,17 +90,22 @@ module cgra_drain
     assign drain_request[bank] = issue & (address[9:8] == 2'(bank));
   end
 
+  // The output slot is one-hot, so its data select and its valid bit are
+  // separate paths
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_tag  <= '0;
-      output_tag <= '0;
-      allocated  <= '0;
+      issue_tag     <= '0;
+      output_select <= DRAIN_SLOTS'(1);
+      allocated     <= '0;
     end else begin
       if (issue)
         issue_tag <= issue_tag + TAG_WIDTH'(1);
       if (load)
-        output_tag <= output_tag + TAG_WIDTH'(1);
-      allocated <= allocated + (TAG_WIDTH+1)'(issue) - (TAG_WIDTH+1)'(load);
+        output_select <= {output_select[DRAIN_SLOTS-2:0], output_select[DRAIN_SLOTS-1]};
+      if (issue && !load)
+        allocated <= allocated + (TAG_WIDTH+1)'(1);
+      else if (load && !issue)
+        allocated <= allocated - (TAG_WIDTH+1)'(1);
     end
   end
 
@@ -143,7 +151,7 @@ module cgra_drain
         slot_valid[slot] <= 1'b0;
       else if (slot_write[slot])
         slot_valid[slot] <= 1'b1;
-      else if (load && output_tag == TAG_WIDTH'(slot))
+      else if (load && output_select[slot])
         slot_valid[slot] <= 1'b0;
     end
 
@@ -161,9 +169,20 @@ module cgra_drain
   // Output register
   // ---------------------------------------------------------------------------
 
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    for (int slot = 0; slot < DRAIN_SLOTS; slot++) begin
+      head_data = head_data | ({RESULT_WIDTH{output_select[slot]}} & slot_data[slot]);
+      head_last = head_last | (output_select[slot] & slot_last[slot]);
+    end
+  end
+
+  assign head_valid = |(slot_valid & output_select);
+
   // net_wr_ready steers the load directly, so the register moves on in the
   // cycle that the network takes its beat
-  assign load = slot_valid[output_tag] & (!out_valid | net_wr_ready);
+  assign load = head_valid & (!out_valid | net_wr_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -176,8 +195,8 @@ module cgra_drain
 
   always_ff @(posedge clk) begin
     if (load) begin
-      out_data <= slot_data[output_tag];
-      out_last <= slot_last[output_tag];
+      out_data <= head_data;
+      out_last <= head_last;
     end
   end
 

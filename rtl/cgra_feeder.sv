@@ -70,6 +70,7 @@ module cgra_feeder
 
     logic [COUNT_WIDTH-1:0] credits;
     logic [COUNT_WIDTH-1:0] credits_next;
+    logic                   credit_ok_next;
 
     // Credit port register
     always_ff @(posedge clk) begin
@@ -79,8 +80,24 @@ module cgra_feeder
         credit_q[stream] <= credit_pin[stream];
     end
 
-    // FIFO credits, one spent per distributed word
-    assign credits_next = credits - COUNT_WIDTH'(distribute[stream]) + COUNT_WIDTH'(credit_q[stream]);
+    // FIFO credits, one spent per distributed word. The flag is chosen from
+    // compares of the present count to keep the adder off its path.
+    always_comb begin
+      case ({distribute[stream], credit_q[stream]})
+        2'b10: begin
+          credits_next   = credits - COUNT_WIDTH'(1);
+          credit_ok_next = (credits >= COUNT_WIDTH'(CREDIT_MARGIN + 1));
+        end
+        2'b01: begin
+          credits_next   = credits + COUNT_WIDTH'(1);
+          credit_ok_next = (credits >= COUNT_WIDTH'(CREDIT_MARGIN - 1));
+        end
+        default: begin
+          credits_next   = credits;
+          credit_ok_next = (credits >= COUNT_WIDTH'(CREDIT_MARGIN));
+        end
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -88,7 +105,7 @@ module cgra_feeder
         credit_ok[stream] <= 1'b0;
       end else begin
         credits           <= credits_next;
-        credit_ok[stream] <= (credits_next >= COUNT_WIDTH'(CREDIT_MARGIN));
+        credit_ok[stream] <= credit_ok_next;
       end
     end
 

@@ -5,7 +5,7 @@ module cgra_scratchpad
   import cgra_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic [TILE_COUNT/2-1:0] rst_n,
   input  logic                    scan_en,
 
   // Operand streams
@@ -51,7 +51,7 @@ module cgra_scratchpad
     assign fill_here = fill_valid & (fill_address[10:9] == 2'(slice));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[slice]) begin
         dist_a_valid    <= 1'b0;
         dist_b_valid    <= 1'b0;
         dist_fill_valid <= 1'b0;
@@ -120,7 +120,7 @@ module cgra_scratchpad
 
       // Bank address register, the read wins
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n[slice]) begin
           bank_enable <= 1'b0;
           bank_write  <= 1'b0;
           bank_read   <= 1'b0;
@@ -145,14 +145,14 @@ module cgra_scratchpad
       );
 
       always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n[slice])
           read_valid[BANK] <= 1'b0;
         else
           read_valid[BANK] <= bank_read;
       end
 
       // The fill issues only in cycles without operand reads
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_request && write_request));
+      assert property (@(posedge clk) disable iff (rst_n[slice] !== 1'b1) !(read_request && write_request));
 
     end
 

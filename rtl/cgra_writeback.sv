@@ -7,7 +7,7 @@ module cgra_writeback
   parameter int DRAIN_SLOTS = 8
 ) (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic [STAGE_BANKS-1:0]        rst_n,
   input  logic                          scan_en,
 
   // Tile result ports
@@ -34,7 +34,8 @@ module cgra_writeback
   localparam int QUEUE_INDEX  = $clog2(DRAIN_SLOTS);
 
   logic [TILE_COUNT-1:0]   port_valid;
-  logic [TILE_COUNT-1:0]   buffer_ready;
+  logic [TILE_COUNT-1:0]   ready_next;
+  logic [TILE_COUNT-1:0]   buffer_filled;
   logic [RESULT_WIDTH-1:0] buffer_head [TILE_COUNT];
   logic [6:0]              row_pointer [TILE_COUNT];
   logic [TILE_COUNT-1:0]   take;
@@ -46,6 +47,8 @@ module cgra_writeback
 
   for (genvar tile = 0; tile < TILE_COUNT; tile++) begin : gen_tile
 
+    localparam int SLICE = tile / 2;
+
     logic                    port_clk;
     logic                    entry_clk;
     logic [RESULT_WIDTH-1:0] port_data;
@@ -53,6 +56,7 @@ module cgra_writeback
     logic [INDEX_WIDTH-1:0]  write_index;
     logic [INDEX_WIDTH-1:0]  read_index;
     logic [INDEX_WIDTH:0]    fill_count;
+    logic [INDEX_WIDTH:0]    fill_count_next;
 
     // Result port registers
     cgra_clock_gate u_port_gate (
@@ -63,7 +67,7 @@ module cgra_writeback
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n[SLICE])
         port_valid[tile] <= 1'b0;
       else
         port_valid[tile] <= result_valid[tile];
@@ -88,7 +92,7 @@ module cgra_writeback
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[SLICE]) begin
         write_index <= '0;
         read_index  <= '0;
         fill_count  <= '0;
@@ -97,16 +101,18 @@ module cgra_writeback
           write_index <= write_index + INDEX_WIDTH'(1);
         if (take[tile])
           read_index <= read_index + INDEX_WIDTH'(1);
-        fill_count <= fill_count + (INDEX_WIDTH+1)'(port_valid[tile]) - (INDEX_WIDTH+1)'(take[tile]);
+        fill_count <= fill_count_next;
       end
     end
 
-    assign buffer_ready[tile] = (fill_count != '0);
-    assign buffer_head[tile]  = entries[read_index];
+    assign fill_count_next     = fill_count + (INDEX_WIDTH+1)'(port_valid[tile]) - (INDEX_WIDTH+1)'(take[tile]);
+    assign ready_next[tile]    = (fill_count_next != '0);
+    assign buffer_filled[tile] = (fill_count != '0);
+    assign buffer_head[tile]   = entries[read_index];
 
     // One credit back for each result written to staging
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n[SLICE])
         result_credit[tile] <= 1'b0;
       else
         result_credit[tile] <= take[tile];
@@ -114,14 +120,16 @@ module cgra_writeback
 
     // Row pointer, wrapping within the tile's half of the bank
     always_ff @(posedge clk) begin
-      if (!rst_n || results_reset)
+      if (!rst_n[SLICE] || results_reset)
         row_pointer[tile] <= '0;
       else if (take[tile])
         row_pointer[tile] <= row_pointer[tile] + 7'd1;
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n[SLICE] !== 1'b1)
       !(port_valid[tile] && fill_count == (INDEX_WIDTH+1)'(BUFFER_DEPTH)));
+    assert property (@(posedge clk) disable iff (rst_n[SLICE] !== 1'b1)
+      !(take[tile] && fill_count == '0));
 
   end
 
@@ -135,8 +143,9 @@ module cgra_writeback
     localparam int ODD  = 2 * bank + 1;
 
     logic                    turn;
-    logic                    select_even;
-    logic                    select_odd;
+    logic                    grant_even;
+    logic                    grant_odd;
+    logic                    grant_odd_next;
     logic                    write_request;
     logic [7:0]              write_row;
     logic [RESULT_WIDTH-1:0] write_data;
@@ -160,21 +169,29 @@ module cgra_writeback
     logic [TAG_WIDTH-1:0]    return_tag;
     logic [RESULT_WIDTH-1:0] return_data;
 
-    // Round robin between the pair, each tile's results in order
-    assign select_odd    = buffer_ready[ODD] & (!buffer_ready[EVEN] | turn);
-    assign select_even   = buffer_ready[EVEN] & !select_odd;
-    assign write_request = select_even | select_odd;
-    assign take[EVEN]    = select_even;
-    assign take[ODD]     = select_odd;
-    assign write_row     = select_odd ? {1'b1, row_pointer[ODD]} : {1'b0, row_pointer[EVEN]};
-    assign write_data    = select_odd ? buffer_head[ODD] : buffer_head[EVEN];
+    // Round robin between the pair, each tile's results in order. The grant
+    // is decided a cycle ahead from the buffers' next fill, so the 128-bit
+    // write select comes straight from a register.
+    assign grant_odd_next = ready_next[ODD] & (!ready_next[EVEN] | (grant_even | (turn & !grant_odd)));
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
-        turn <= 1'b0;
-      else if (write_request)
-        turn <= select_even;
+      if (!rst_n[bank]) begin
+        grant_even <= 1'b0;
+        grant_odd  <= 1'b0;
+        turn       <= 1'b0;
+      end else begin
+        grant_odd  <= grant_odd_next;
+        grant_even <= ready_next[EVEN] & !grant_odd_next;
+        if (write_request)
+          turn <= grant_even;
+      end
     end
+
+    assign write_request = grant_even | grant_odd;
+    assign take[EVEN]    = grant_even;
+    assign take[ODD]     = grant_odd;
+    assign write_row     = grant_odd ? {1'b1, row_pointer[ODD]} : {1'b0, row_pointer[EVEN]};
+    assign write_data    = grant_odd ? buffer_head[ODD] : buffer_head[EVEN];
 
     // Drain read queue. It holds one entry per drain slot, so it never
     // overflows.
@@ -189,7 +206,7 @@ module cgra_writeback
     assign read_request = (queue_count != '0) & !write_request;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[bank]) begin
         queue_write <= '0;
         queue_read  <= '0;
         queue_count <= '0;
@@ -204,7 +221,7 @@ module cgra_writeback
 
     // Bank address register
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[bank]) begin
         bank_enable <= 1'b0;
         bank_write  <= 1'b0;
         bank_read   <= 1'b0;
@@ -242,7 +259,7 @@ module cgra_writeback
 
     // Read register, returned to the drain with its slot
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[bank]) begin
         sram_valid         <= 1'b0;
         drain_return[bank] <= 1'b0;
       end else begin
@@ -272,7 +289,7 @@ module cgra_writeback
 
     assign bank_busy[bank] = bank_write;
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n[bank] !== 1'b1)
       !(drain_request[bank] && queue_count == (QUEUE_INDEX+1)'(DRAIN_SLOTS)));
 
   end
@@ -281,6 +298,6 @@ module cgra_writeback
   // Idle
   // ---------------------------------------------------------------------------
 
-  assign idle = !(|port_valid) & !(|buffer_ready) & !(|bank_busy);
+  assign idle = !(|port_valid) & !(|buffer_filled) & !(|bank_busy);
 
 endmodule

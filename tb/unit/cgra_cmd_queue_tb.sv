@@ -57,7 +57,9 @@ module cgra_cmd_queue_tb;
     .core_rst_n      (core_rst_n),
     .tile_rst_n      (tile_rst_n),
     .dispatch_rst_n  (dispatch_rst_n),
-    .stream_rst_n    (),
+    .fill_rst_n      (),
+    .operand_rst_n   (),
+    .drain_rst_n     (),
     .feed_rst_n      (),
     .writeback_rst_n ()
   );
