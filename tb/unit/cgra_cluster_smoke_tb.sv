@@ -9,8 +9,6 @@ module cgra_cluster_smoke_tb;
 
   localparam real CORE_HALF = 0.4165;
   localparam real AHB_HALF  = 1.25;
-  localparam int  ROWS      = 4;
-  localparam int  BEATS     = ROWS * TILE_COUNT;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -145,12 +143,14 @@ module cgra_cluster_smoke_tb;
     return command;
   endfunction
 
-  // Small integers are exact in BF16
+  // Integers with at most eight significant bits are exact in BF16
   function automatic logic [15:0] bf16_of(input int value);
     int exponent = 0;
     while ((value >> (exponent + 1)) != 0)
       exponent++;
-    return {1'b0, 8'(127 + exponent), 7'((value << (7 - exponent)) & 8'h7f)};
+    if (exponent > 7)
+      return {1'b0, 8'(127 + exponent), 7'(value >> (exponent - 7))};
+    return {1'b0, 8'(127 + exponent), 7'(value << (7 - exponent))};
   endfunction
 
   function automatic int operand_value(input int tile, input int row, input int lane);
@@ -161,18 +161,20 @@ module cgra_cluster_smoke_tb;
   // Network streams
   // ---------------------------------------------------------------------------
 
-  task automatic send_operands();
+  // Operand A lanes are small integers and B lanes a power of two, so every
+  // product is exact
+  task automatic send_operands(input int rows, input logic [15:0] b_lane);
     for (int tile = 0; tile < TILE_COUNT; tile++) begin
-      for (int row = 0; row < ROWS; row++) begin
+      for (int row = 0; row < rows; row++) begin
         logic [127:0] beat;
         for (int lane = 0; lane < 4; lane++) begin
           beat[16*lane +: 16]      = bf16_of(operand_value(tile, row, lane));
-          beat[64 + 16*lane +: 16] = 16'h3f80;
+          beat[64 + 16*lane +: 16] = b_lane;
         end
         @(negedge core_clk);
         net_rd_valid = 1'b1;
         net_rd_data  = beat;
-        net_rd_last  = (tile == TILE_COUNT - 1) && (row == ROWS - 1);
+        net_rd_last  = (tile == TILE_COUNT - 1) && (row == rows - 1);
         do @(posedge core_clk); while (!net_rd_ready);
       end
     end
@@ -194,12 +196,143 @@ module cgra_cluster_smoke_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Sequence
+  // Command groups
   // ---------------------------------------------------------------------------
+
+  task automatic configure_products();
+    push(configure(0, 7, 0, 32'h18));
+    for (int unit = 0; unit < 4; unit++)
+      push(configure(0, 7, 1 + unit, 32'(unit | ((4 + unit) << 3))));
+  endtask
+
+  function automatic logic [63:0] run(input int base);
+    return {4'h4, 42'd0, 2'b11, 8'(base), 8'(base)};
+  endfunction
+
+  function automatic logic [63:0] load(input int base);
+    return {4'h3, 49'd0, 11'(base)};
+  endfunction
+
+  function automatic logic [63:0] store(input int base);
+    return {4'h5, 50'd0, 10'(base)};
+  endfunction
+
+  localparam logic [63:0] BARRIER = 64'h6000_0000_0000_0005;
+  localparam logic [63:0] NOTIFY  = 64'h7000_0000_0000_0000;
+
+  // Beats of one STORE: beat 'rows*j + i' holds result i of tile j, which is
+  // a times the B lane
+  task automatic check_store(input int first, input int rows, input int scale, input string name);
+    for (int beat = 0; beat < rows * TILE_COUNT; beat++) begin
+      logic [127:0] expected;
+      if (first + beat >= received.size()) begin
+        $error("%s: beat %0d missing", name, beat);
+        errors++;
+        return;
+      end
+      for (int lane = 0; lane < 4; lane++)
+        expected[32*lane +: 32] = {bf16_of(scale * operand_value(beat / rows, beat % rows, lane)), 16'h0};
+      if (received[first + beat] !== expected) begin
+        $error("%s: beat %0d is %h, expected %h", name, beat, received[first + beat], expected);
+        errors++;
+      end
+      if (received_last[first + beat] !== (beat == rows * TILE_COUNT - 1)) begin
+        $error("%s: beat %0d has net_wr_last %b", name, beat, received_last[first + beat]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic wait_done(input int count);
+    logic [31:0] value;
+    int          polls = 0;
+    do begin
+      ahb_read(32'h0C, value);
+      polls++;
+    end while (value < count && polls < 4000);
+    if (value != count) begin
+      $error("DONE_COUNT is %0d, expected %0d", value, count);
+      errors++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequences
+  // ---------------------------------------------------------------------------
+
+  // One CONFIG, LOAD, RUN, BARRIER, STORE, NOTIFY pass
+  task automatic sequence_basic();
+    localparam int ROWS = 4;
+    push(pattern(0, 256, 1, TILE_COUNT - 1, ROWS - 1));
+    push(load(0));
+    fork
+      send_operands(ROWS, 16'h3f80);
+    join_none
+    configure_products();
+    push(pattern(1, 0, 1, 0, ROWS - 1));
+    push(pattern(2, 0, 1, 0, ROWS - 1));
+    push(configure(0, 7, 11, ROWS));
+    push(run(0));
+    push(BARRIER);
+    push(pattern(3, 128, 1, TILE_COUNT - 1, ROWS - 1));
+    push(store(0));
+    push(NOTIFY);
+    wait_done(1);
+    if (!irq) begin
+      $error("irq is low after NOTIFY");
+      errors++;
+    end
+    if (received.size() != ROWS * TILE_COUNT) begin
+      $error("received %0d beats, expected %0d", received.size(), ROWS * TILE_COUNT);
+      errors++;
+    end
+    check_store(0, ROWS, 1, "store");
+  endtask
+
+  // A LOAD that runs beside a RUN's reads, and a STORE beside its result
+  // writes. The first LOAD's beats are held back until the rest is queued,
+  // so the later commands start back to back.
+  task automatic sequence_contention();
+    localparam int ROWS = 16;
+    push(pattern(0, 256, 1, TILE_COUNT - 1, ROWS - 1));
+    push(load(0));
+    configure_products();
+    push(pattern(1, 0, 1, 0, ROWS - 1));
+    push(pattern(2, 0, 1, 0, ROWS - 1));
+    push(configure(0, 7, 11, ROWS));
+    push(run(0));
+    push(BARRIER);
+    push(configure(0, 7, 11, ROWS));
+    push(run(0));
+    push(load(100));
+    push(pattern(3, 128, 1, TILE_COUNT - 1, ROWS - 1));
+    push(store(0));
+    fork
+      begin
+        send_operands(ROWS, 16'h3f80);
+        send_operands(ROWS, 16'h4000);
+      end
+    join_none
+    push(BARRIER);
+    push(store(ROWS));
+    push(configure(0, 7, 11, ROWS));
+    push(run(100));
+    push(BARRIER);
+    push(store(2 * ROWS));
+    push(NOTIFY);
+    wait_done(1);
+    if (received.size() != 3 * ROWS * TILE_COUNT) begin
+      $error("received %0d beats, expected %0d", received.size(), 3 * ROWS * TILE_COUNT);
+      errors++;
+    end
+    check_store(0, ROWS, 1, "store beside results");
+    check_store(ROWS * TILE_COUNT, ROWS, 1, "store after barrier");
+    check_store(2 * ROWS * TILE_COUNT, ROWS, 2, "store of the load beside reads");
+  endtask
 
   initial begin
     logic [31:0] value;
-    int          wait_cycles;
+    int          polls;
 
     repeat (4) @(posedge ahb_hclk);
     ahb_hresetn = 1'b1;
@@ -207,72 +340,21 @@ module cgra_cluster_smoke_tb;
     core_rst_n = 1'b1;
 
     // Wait for the queue handshakes after both resets
-    wait_cycles = 0;
+    polls = 0;
     do begin
       ahb_read(32'h08, value);
-      wait_cycles++;
-    end while (value[0] && wait_cycles < 200);
+      polls++;
+    end while (value[0] && polls < 200);
     if (value != 32'h4) begin
       $error("STATUS after reset is %h, expected 00000004", value);
       errors++;
     end
-
     ahb_write(32'h10, 32'h1);
 
-    // LOAD four rows into every tile's banks
-    push(pattern(0, 256, 1, TILE_COUNT - 1, ROWS - 1));
-    push(64'h3000_0000_0000_0000);
-    fork
-      send_operands();
-    join_none
-
-    // Elementwise products a x 1.0 on all four units
-    push(configure(0, 7, 0, 32'h18));
-    for (int unit = 0; unit < 4; unit++)
-      push(configure(0, 7, 1 + unit, 32'(unit | ((4 + unit) << 3))));
-    push(pattern(1, 0, 1, 0, ROWS - 1));
-    push(pattern(2, 0, 1, 0, ROWS - 1));
-    push(configure(0, 7, 11, ROWS));
-
-    // RUN, BARRIER, STORE, NOTIFY
-    push(64'h4000_0000_0003_0000);
-    push(64'h6000_0000_0000_0005);
-    push(pattern(3, 128, 1, TILE_COUNT - 1, ROWS - 1));
-    push(64'h5000_0000_0000_0000);
-    push(64'h7000_0000_0000_0000);
-
-    wait_cycles = 0;
-    do begin
-      ahb_read(32'h0C, value);
-      wait_cycles++;
-    end while (value == 0 && wait_cycles < 2000);
-    if (value != 1) begin
-      $error("DONE_COUNT is %0d, expected 1", value);
-      errors++;
-    end
-    if (!irq) begin
-      $error("irq is low after NOTIFY");
-      errors++;
-    end
-
-    // Beat 4j+i holds result i of tile j
-    if (received.size() != BEATS) begin
-      $error("received %0d beats, expected %0d", received.size(), BEATS);
-      errors++;
-    end
-    for (int beat = 0; beat < received.size() && beat < BEATS; beat++) begin
-      logic [127:0] expected;
-      for (int lane = 0; lane < 4; lane++)
-        expected[32*lane +: 32] = {bf16_of(operand_value(beat / ROWS, beat % ROWS, lane)), 16'h0};
-      if (received[beat] !== expected) begin
-        $error("beat %0d is %h, expected %h", beat, received[beat], expected);
-        errors++;
-      end
-      if (received_last[beat] !== (beat == BEATS - 1)) begin
-        $error("beat %0d has net_wr_last %b", beat, received_last[beat]);
-        errors++;
-      end
-    end
+    if ($test$plusargs("contention"))
+      sequence_contention();
+    else
+      sequence_basic();
 
     if (errors == 0)
       $display("BENCH PASS");
@@ -283,7 +365,7 @@ module cgra_cluster_smoke_tb;
 
   // Watchdog
   initial begin
-    #20000;
+    #100000;
     $error("watchdog expired");
     $display("BENCH FAIL (watchdog)");
     $finish;

@@ -21,13 +21,24 @@ for file in "${files[@]}"; do
   sources+=("$root/$file")
 done
 
+# Runs of each check, by their plusargs
+declare -A runs=(
+  [cgra_cmd_queue_tb]="+seed=1"
+  [cgra_cluster_smoke_tb]="+basic +contention"
+)
+
 status=0
 for check in "${checks[@]}"; do
   verilator --binary --timing --assert -j 4 --threads 1 --top-module "$check" \
     -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/$check" -o "$check" "${sources[@]}" "$root/tb/unit/$check.sv" \
     > "$build/$check.build.log" 2>&1 || { echo "$check: build failed, see $build/$check.build.log"; status=1; continue; }
-  "$build/$check/$check" +verilator+error+limit+100 | tee "$build/$check.log" | tail -n 5
-  grep -q "^BENCH PASS" "$build/$check.log" || status=1
+  for run in ${runs[$check]:-+default}; do
+    log="$build/$check.${run#+}.log"
+    echo "$check $run"
+    "$build/$check/$check" +verilator+error+limit+100 "$run" > "$log" 2>&1 || true
+    grep -E "BENCH|Error" "$log" | head -n 5
+    grep -q "^BENCH PASS" "$log" || status=1
+  done
 done
 
 exit $status
