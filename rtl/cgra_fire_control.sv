@@ -39,6 +39,8 @@ module cgra_fire_control
   input  logic                   local_arrival,
   input  logic                   slot_release,
   input  logic                   chain_busy,
+  input  logic                   chain_empty,
+  input  logic                   psums_returned,
 
   // Output FIFO and result port
   input  logic                   chain_write,
@@ -47,6 +49,7 @@ module cgra_fire_control
   output logic                   out_push,
   output logic                   out_bypass,
   input  logic                   result_valid,
+  input  logic                   results_returned,
 
   // Barrier token
   input  logic                   west_token_valid,
@@ -76,6 +79,7 @@ module cgra_fire_control
   logic                    nonzero_held;
   logic                    one_fired;
   logic                    one_held;
+  logic                    fire_accept;
   logic                    last;
   logic                    last_next;
 
@@ -152,22 +156,30 @@ module cgra_fire_control
   // fire settles late in the cycle, so every next-state term is formed for
   // both of its values and fire only selects between the two at the end
 
-  // A FIRE write reaches the count one cycle after the register file decodes
-  // it, so that whether the next firing is the last one can be registered.
-  assign added_next     = fire_write ? fire_count : 16'd0;
-  assign remaining_next = remaining + added - 16'(fire);
+  // A FIRE write is taken only by a tile that has finished its last run,
+  // and it reaches the count one cycle after the register file decodes it,
+  // so that whether the next firing is the last one can be registered
+  assign fire_accept = fire_write
+                    && remaining_zero
+                    && !adding
+                    && drain_left == '0
+                    && pending == '0
+                    && slots == SLOT_BITS'(PSUM_CREDITS)
+                    && chain_empty;
 
-  // The count's flags come from compares of registers and not from the sum.
-  // A firing implies a nonzero count, so with an add pending the count can
-  // only fall to one when both the count and the add are one.
+  assign added_next     = fire_accept ? fire_count : 16'd0;
+  assign remaining_next = adding ? added : remaining - 16'(fire);
+
+  // The count's flags come from compares of registers. A count is loaded
+  // only while it is zero, so a load and a firing never meet.
   assign remaining_zero = remaining == 16'd0;
   assign remaining_one  = remaining == 16'd1;
   assign remaining_two  = remaining == 16'd2;
 
-  assign nonzero_fired = adding || !remaining_one;
+  assign nonzero_fired = !remaining_one;
   assign nonzero_held  = adding || !remaining_zero;
-  assign one_fired     = adding ? adding_one && remaining_one : remaining_two;
-  assign one_held      = adding ? adding_one && remaining_zero : remaining_one;
+  assign one_fired     = remaining_two;
+  assign one_held      = adding ? adding_one : remaining_one;
 
   // The last firing of a run clears every counter for the next run
   assign output_limit        = reduce ? 8'd3 : output_every;
@@ -353,15 +365,17 @@ module cgra_fire_control
   // Barrier token
   // ===========================================================================
 
-  assign quiet = remaining == 16'd0
-              && added == 16'd0
-              && !fire_write
+  assign quiet = remaining_zero
+              && !adding
+              && !fire_accept
               && drain_left == '0
               && pending == '0
               && slots == SLOT_BITS'(PSUM_CREDITS)
               && out_credit == CREDIT_BITS'(OUT_FIFO_DEPTH)
               && !chain_busy
-              && !result_valid;
+              && !result_valid
+              && results_returned
+              && psums_returned;
 
   assign token_pass = quiet && (token_held || west_token_valid);
 
@@ -395,6 +409,8 @@ module cgra_fire_control
     last == (remaining == 16'd1 && added == 16'd0));
   count_check : assert property (@(posedge clk) disable iff (!rst_n)
     control_ok |-> remaining != 16'd0);
+  load_check : assert property (@(posedge clk) disable iff (!rst_n)
+    adding |-> remaining == 16'd0 && !fire);
   second_token_check : assert property (@(posedge clk) disable iff (!rst_n)
     !(token_held && west_token_valid));
   credit_check : assert property (@(posedge clk) disable iff (!rst_n)

@@ -41,7 +41,9 @@ module cgra_reduce_chain
   output logic                    out_write,
   output logic [RESULT_WIDTH-1:0] out_data,
 
-  output logic                    busy
+  output logic                    busy,
+  output logic                    empty,
+  output logic                    credits_returned
 );
 
   localparam int ENTRY_WIDTH  = PSUM_WIDTH + PSUM_FLAGS;
@@ -306,6 +308,15 @@ module cgra_reduce_chain
   // ===========================================================================
   // Status
   // ===========================================================================
+
+  // Buffers and rounding that a new run must find empty
+  assign empty = !local_filled
+              && !buffer_filled
+              && !round_valid
+              && round_marks == '0
+              && lane == 2'd0;
+
+  assign credits_returned = east_credits == CREDIT_BITS'(PSUM_CREDITS);
 
   assign busy = local_filled
              || buffer_filled

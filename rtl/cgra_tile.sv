@@ -253,6 +253,9 @@ module cgra_tile
   logic local_valid;
   logic slot_release;
   logic chain_busy;
+  logic chain_empty;
+  logic psums_returned;
+  logic results_returned;
   logic chain_write;
   logic out_pop;
   logic out_room;
@@ -288,12 +291,15 @@ module cgra_tile
     .local_arrival    (local_valid),
     .slot_release     (slot_release),
     .chain_busy       (chain_busy),
+    .chain_empty      (chain_empty),
+    .psums_returned   (psums_returned),
     .chain_write      (chain_write),
     .out_pop          (out_pop),
     .out_room         (out_room),
     .out_push         (out_push),
     .out_bypass       (out_bypass),
     .result_valid     (result_valid),
+    .results_returned (results_returned),
     .west_token_valid (west_token_valid_q),
     .west_token_tag   (west_token_tag_q),
     .east_token_valid (east_token_valid),
@@ -449,7 +455,9 @@ module cgra_tile
     .east_flags       (east_psum_flags),
     .out_write        (chain_write),
     .out_data         (chain_data),
-    .busy             (chain_busy)
+    .busy             (chain_busy),
+    .empty            (chain_empty),
+    .credits_returned (psums_returned)
   );
 
   // ===========================================================================
@@ -503,6 +511,8 @@ module cgra_tile
   // the port register. Without this the output credit of a firing is held
   // for nine cycles, and eight entries cannot keep elementwise runs with
   // K = 0 at full rate.
+  assign results_returned = result_credits == RESULT_CREDIT_BITS'(RESULT_CREDITS);
+
   assign out_pop     = out_filled && result_ok;
   assign out_room    = !out_filled && result_ok;
   assign out_store   = out_push && !out_bypass;

@@ -54,6 +54,7 @@ module cgra_tile_unit_tb;
   logic                    result_credit [TILES];
   logic [TILE_CHAINS-1:0]  scan_out      [TILES];
   logic                    tile_idle     [TILES];
+  logic                    tile_quiet    [TILES];
   logic                    tile_fire     [TILES];
   logic                    tile_clock    [TILES];
 
@@ -101,6 +102,7 @@ module cgra_tile_unit_tb;
     );
 
     assign tile_idle[tile]  = u_tile.idle;
+    assign tile_quiet[tile] = u_tile.u_fire_control.quiet;
     assign tile_fire[tile]  = u_tile.fire;
     assign tile_clock[tile] = u_tile.tile_clk;
   end
@@ -312,6 +314,22 @@ module cgra_tile_unit_tb;
     end
   endtask
 
+  // A tile with operands left over is quiet but never idle
+  task automatic wait_quiet(int tile);
+    int cycles;
+    cycles = 0;
+    repeat (4) @(negedge clk);
+    while (!tile_quiet[tile]) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 5000) begin
+        $error("tile %0d never went quiet", tile);
+        errors++;
+        return;
+      end
+    end
+  endtask
+
   task automatic check_entry(int tile, logic [RESULT_WIDTH-1:0] expected, string what);
     logic [RESULT_WIDTH-1:0] actual;
     if (received[tile].size() == 0) begin
@@ -368,9 +386,9 @@ module cgra_tile_unit_tb;
   endtask
 
   // Products without addend, one entry per firing
-  task automatic check_products(int tile, int firings, string what);
+  task automatic check_products(int tile, int first, int firings, string what);
     logic [RESULT_WIDTH-1:0] entry;
-    for (int firing = 0; firing < firings; firing++) begin
+    for (int firing = first; firing < first + firings; firing++) begin
       for (int unit = 0; unit < 4; unit++)
         entry[32*unit +: 32] = unit < FU_COUNT
                              ? fp32(lanes_a[firing][unit] * lanes_b[firing][unit]) : 32'd0;
@@ -493,7 +511,7 @@ module cgra_tile_unit_tb;
     check_count("firings without credit return", returned_a[0], RESULT_CREDITS + OUT_FIFO_DEPTH);
     hold[0] = 1'b0;
     wait_idle();
-    check_products(0, 20, "credit run");
+    check_products(0, 0, 20, "credit run");
 
     // -------------------------------------------------------------------------
     // Elementwise full rate: one entry per firing with a prompt write-back
@@ -503,29 +521,47 @@ module cgra_tile_unit_tb;
     repeat (30) @(negedge clk);
     send_cfg(0, REG_FIRE, 32'd200);
     wait_idle();
-    check_products(0, 200, "full-rate run");
+    check_products(0, 0, 200, "full-rate run");
     $display("FIGURE elementwise_firings_per_cycle %0.3f",
              real'(fire_count[0]) / real'(fire_last[0] - fire_first[0] + 1));
     check_count("full-rate run cycles", fire_last[0] - fire_first[0] + 1, 200);
 
     // -------------------------------------------------------------------------
-    // FIRE writes that land while the tile fires extend or restart its runs
+    // A FIRE write during a run, or of zero, starts nothing
     // -------------------------------------------------------------------------
     fire_count[0] = 0;
-    make_feed(0, 60, 60);
-    firings = 0;
-    while (firings < 60) begin
-      int count;
-      count = $urandom_range(1, 4);
-      if (firings + count > 60)
-        count = 60 - firings;
-      send_cfg(0, REG_FIRE, 32'(count));
-      firings += count;
-      repeat ($urandom_range(0, 4)) @(negedge clk);
-    end
+    make_feed(0, 30, 30);
+    send_cfg(0, REG_FIRE, 32'd20);
+    repeat (4) @(negedge clk);
+    send_cfg(0, REG_FIRE, 32'd10);
+    send_cfg(0, REG_FIRE, 32'd0);
+    wait_quiet(0);
+    check_products(0, 0, 20, "run with FIRE writes during it");
+    check_count("firings of a run with FIRE writes during it", fire_count[0], 20);
+    send_cfg(0, REG_FIRE, 32'd0);
+    repeat (20) @(negedge clk);
+    check_count("firings after a FIRE of zero", fire_count[0], 20);
+    send_cfg(0, REG_FIRE, 32'd10);
     wait_idle();
-    check_products(0, 60, "run with FIRE writes in flight");
-    check_count("firings with FIRE writes in flight", fire_count[0], 60);
+    check_products(0, 20, 10, "run after the ignored writes");
+    check_count("firings after the ignored writes", fire_count[0], 30);
+
+    // -------------------------------------------------------------------------
+    // The token waits for every result credit to return
+    // -------------------------------------------------------------------------
+    hold[0]     = 1'b1;
+    token_count = 0;
+    make_feed(0, 3, 3);
+    send_cfg(0, REG_FIRE, 32'd3);
+    repeat (30) @(negedge clk);
+    check_count("results sent before the token", received[0].size(), 3);
+    send_token(4'd3);
+    repeat (40) @(negedge clk);
+    check_count("tokens passed with result credits out", token_count, 0);
+    hold[0] = 1'b0;
+    repeat (2 * TILES + 8) @(negedge clk);
+    check_count("tokens passed once the credits returned", token_count, 1);
+    check_products(0, 0, 3, "run before the token");
 
     // -------------------------------------------------------------------------
     // Reset in mid-traffic, then a run
@@ -541,7 +577,7 @@ module cgra_tile_unit_tb;
     make_feed(0, 5, 5);
     send_cfg(0, REG_FIRE, 32'd5);
     wait_idle();
-    check_products(0, 5, "run after reset in traffic");
+    check_products(0, 0, 5, "run after reset in traffic");
     check_count("FIFO A credits after reset", returned_a[0], 5);
 
     // -------------------------------------------------------------------------
@@ -659,7 +695,7 @@ module cgra_tile_unit_tb;
     make_feed(0, 3, 3);
     send_cfg(0, REG_FIRE, 32'd3);
     wait_idle();
-    check_products(0, 3, "run after reset while idle");
+    check_products(0, 0, 3, "run after reset while idle");
 
     if (errors == 0)
       $display("PASS cgra_tile_unit_tb");
