@@ -185,19 +185,20 @@ module cgra_drain
   assign load = head_valid & (!out_valid | net_wr_ready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       out_valid <= 1'b0;
-    else if (load)
+      out_last  <= 1'b0;
+    end else if (load) begin
       out_valid <= 1'b1;
-    else if (net_wr_ready)
+      out_last  <= head_last;
+    end else if (net_wr_ready) begin
       out_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load)
       out_data <= head_data;
-      out_last <= head_last;
-    end
   end
 
   assign net_wr_valid = out_valid;

@@ -23,7 +23,7 @@ done
 
 # Runs of each check, by their plusargs
 declare -A runs=(
-  [cgra_cmd_queue_tb]="+seed=1"
+  [cgra_cmd_queue_tb]="+resets"
   [cgra_cluster_smoke_tb]="+basic +contention"
 )
 
