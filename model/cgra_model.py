@@ -1,0 +1,316 @@
+# -----------------------------------------------------------------------------
+# cgra_model.py : untimed reference model of the tile and cluster
+# -----------------------------------------------------------------------------
+
+from collections import deque
+
+import cgra_arith as arith
+
+FU_COUNT       = 4
+TILE_COUNT     = 8
+IN_FIFO_DEPTH  = 16
+
+REG_MODE       = 0
+REG_FU_SEL     = 1
+REG_BIAS       = 7
+REG_REUSE      = 8
+REG_REDUCTION  = 9
+REG_OUT_EVERY  = 10
+REG_FIRE       = 11
+
+MODE_REDUCE      = 1
+MODE_CHAIN_FIRST = 2
+MODE_CHAIN_LAST  = 4
+MODE_USE_A       = 8
+MODE_USE_B       = 16
+
+OP_NOP      = 0x0
+OP_CONFIG   = 0x1
+OP_PATTERN  = 0x2
+OP_LOAD     = 0x3
+OP_RUN      = 0x4
+OP_STORE    = 0x5
+OP_BARRIER  = 0x6
+OP_NOTIFY   = 0x7
+OP_RESULTS  = 0x8
+
+
+class ModelError(Exception):
+    """A program that the model cannot give one defined outcome for."""
+
+
+def lane(word, index):
+    return (word >> (16 * index)) & 0xFFFF
+
+
+def signed12(value):
+    value &= 0xFFF
+    return value - 0x1000 if value & 0x800 else value
+
+
+# -----------------------------------------------------------------------------
+# Tile
+# -----------------------------------------------------------------------------
+
+class Tile:
+    """One tile, advanced a whole run at a time."""
+
+    def __init__(self, index=0, fu_count=FU_COUNT):
+        self.index = index
+        self.fu_count = fu_count
+        self.reset()
+
+    def reset(self):
+        self.regs = [0] * 16
+        self.fifo_a = deque()
+        self.fifo_b = deque()
+        self.remaining = 0
+        self.west = deque()
+        self.waiting = deque()
+        self.results = []
+        self.east = []
+        self.forwarded = []
+        self.packing = 0
+
+    # Configuration
+    def take_word(self, word):
+        hop = (word >> 36) & 0xF
+        if hop != 0:
+            self.forwarded.append(word - (1 << 36))
+            return
+        self.write(((word >> 32) & 0xF), word & 0xFFFFFFFF)
+
+    def write(self, reg, data):
+        # A FIRE write while a run is under way is ignored
+        if reg == REG_FIRE:
+            if self.remaining == 0:
+                self.remaining = data & 0xFFFF
+        elif reg < 12:
+            self.regs[reg] = data & 0xFFFFFFFF
+
+    def field(self, reg, low, width):
+        return (self.regs[reg] >> low) & ((1 << width) - 1)
+
+    # Firing
+    def start_run(self):
+        """Fire the whole remaining count as one run."""
+        count = self.remaining
+        if count == 0:
+            return
+        mode = self.regs[REG_MODE]
+        use_a = bool(mode & MODE_USE_A)
+        use_b = bool(mode & MODE_USE_B)
+        reuse_a = self.field(REG_REUSE, 0, 8)
+        reuse_b = self.field(REG_REUSE, 8, 8)
+        pops_a = self.pop_count(count, reuse_a) if use_a else 0
+        pops_b = self.pop_count(count, reuse_b) if use_b else 0
+        if pops_a > len(self.fifo_a) or pops_b > len(self.fifo_b):
+            raise ModelError(f"tile {self.index}: run of {count} needs {pops_a}/{pops_b} "
+                             f"entries, FIFOs hold {len(self.fifo_a)}/{len(self.fifo_b)}")
+        self.remaining = 0
+        if mode & MODE_REDUCE:
+            self.reduce_run(count, use_a, use_b, reuse_a, reuse_b)
+        else:
+            self.elementwise_run(count, use_a, use_b, reuse_a, reuse_b)
+
+    @staticmethod
+    def pop_count(count, reuse):
+        pops = count // (reuse + 1)
+        if count % (reuse + 1):
+            pops += 1
+        return pops
+
+    def operands(self, count, use_a, use_b, reuse_a, reuse_b):
+        """Head words of FIFO A and B for each firing, popping as the tile does."""
+        for n in range(count):
+            last = n == count - 1
+            word_a = self.fifo_a[0] if use_a else 0
+            word_b = self.fifo_b[0] if use_b else 0
+            yield n, last, word_a, word_b
+            if use_a and (n % (reuse_a + 1) == reuse_a or last):
+                self.fifo_a.popleft()
+            if use_b and (n % (reuse_b + 1) == reuse_b or last):
+                self.fifo_b.popleft()
+
+    def lanes(self, word_a, word_b, unit):
+        select = self.regs[REG_FU_SEL + unit]
+        words = [lane(word_a, i) for i in range(4)] + [lane(word_b, i) for i in range(4)]
+        return words[select & 7], words[(select >> 3) & 7], (select >> 6) & 3
+
+    def elementwise_run(self, count, use_a, use_b, reuse_a, reuse_b):
+        every = self.field(REG_OUT_EVERY, 0, 8)
+        history = []
+        for n, last, word_a, word_b in self.operands(count, use_a, use_b, reuse_a, reuse_b):
+            row = []
+            for unit in range(self.fu_count):
+                a, b, c_sel = self.lanes(word_a, word_b, unit)
+                if c_sel == 0:
+                    c = arith.POSITIVE_ZERO
+                elif c_sel == 3:
+                    c = self.regs[REG_BIAS]
+                else:
+                    source = unit if c_sel == 1 else unit ^ 1
+                    c = history[n - 6][source] if n >= 6 and source < self.fu_count else 0
+                row.append(arith.fma(a, b, c))
+            history.append(row)
+            if n % (every + 1) == every or last:
+                entry = 0
+                for unit in range(min(4, self.fu_count)):
+                    entry |= row[unit] << (32 * unit)
+                self.results.append(entry)
+
+    def reduce_run(self, count, use_a, use_b, reuse_a, reuse_b):
+        segment_length = self.field(REG_REDUCTION, 0, 8) + 1
+        window = self.field(REG_REDUCTION, 16, 10)
+        total = 0
+        flags = 0
+        segment = 0
+        for n, last, word_a, word_b in self.operands(count, use_a, use_b, reuse_a, reuse_b):
+            for unit in range(self.fu_count):
+                a, b, _ = self.lanes(word_a, word_b, unit)
+                value, flag = arith.place_product(a, b, window)
+                total += value
+                flags |= flag
+            if (n + 1) % segment_length == 0 or last:
+                self.waiting.append((arith.wrap_window(total), flags, segment, last, window))
+                segment += 1
+                total = 0
+                flags = 0
+        self.resolve()
+
+    # Partial sums
+    def take_west(self, total, flags):
+        self.west.append((total, flags))
+        self.resolve()
+
+    def resolve(self):
+        mode = self.regs[REG_MODE]
+        while self.waiting:
+            if mode & MODE_CHAIN_FIRST:
+                west_total, west_flags = 0, 0
+            elif self.west:
+                west_total, west_flags = self.west.popleft()
+            else:
+                return
+            local, flags, segment, last, window = self.waiting.popleft()
+            total = arith.wrap_window(local + west_total)
+            flags |= west_flags
+            if mode & MODE_CHAIN_LAST:
+                self.pack(arith.chain_end_round(total, flags, window), segment, last)
+            else:
+                self.east.append((total, flags))
+
+    def pack(self, value, segment, last):
+        lane_index = segment % 4
+        if lane_index == 0:
+            self.packing = 0
+        self.packing |= value << (32 * lane_index)
+        if lane_index == 3 or last:
+            self.results.append(self.packing)
+            self.packing = 0
+
+
+# -----------------------------------------------------------------------------
+# Cluster
+# -----------------------------------------------------------------------------
+
+class Cluster:
+    """Cluster executing a command program, producing network write beats."""
+
+    def __init__(self, fu_count=FU_COUNT):
+        self.fu_count = fu_count
+        self.scratchpad = [[None] * 256 for _ in range(16)]
+        self.staging = [[None] * 256 for _ in range(4)]
+        self.done_count = 0
+        self.core_reset()
+
+    def core_reset(self):
+        """Core reset: scratchpad and staging keep their contents."""
+        self.tiles = [Tile(t, self.fu_count) for t in range(TILE_COUNT)]
+        self.patterns = [(0, 0, 0, 0)] * 4
+        self.pointers = [0, 128, 0, 128, 0, 128, 0, 128]
+        self.read_beats = deque()
+        self.beats = []
+
+    def addresses(self, agu, base, modulus):
+        stride_j, stride_i, count_j, count_i = self.patterns[agu]
+        for j in range(count_j + 1):
+            for i in range(count_i + 1):
+                yield (base + i * stride_i + j * stride_j) % modulus
+
+    def execute(self, command):
+        opcode = (command >> 60) & 0xF
+        if opcode == OP_CONFIG:
+            first = (command >> 57) & 7
+            last = (command >> 54) & 7
+            reg = (command >> 48) & 0xF
+            for tile in range(first, last + 1):
+                self.tiles[tile].write(reg, command & 0xFFFFFFFF)
+        elif opcode == OP_PATTERN:
+            agu = (command >> 56) & 3
+            self.patterns[agu] = (signed12(command >> 32), signed12(command >> 16),
+                                  (command >> 8) & 0xFF, command & 0xFF)
+        elif opcode == OP_LOAD:
+            self.load(command & 0x7FF)
+        elif opcode == OP_RUN:
+            self.run(command)
+        elif opcode == OP_STORE:
+            self.store(command & 0x3FF)
+        elif opcode == OP_BARRIER:
+            self.settle()
+        elif opcode == OP_NOTIFY:
+            self.done_count += 1
+        elif opcode == OP_RESULTS:
+            self.settle()
+            self.pointers = [0, 128] * 4
+
+    def load(self, base):
+        for address in self.addresses(0, base, 1 << 11):
+            if not self.read_beats:
+                raise ModelError("LOAD has run out of network beats")
+            data, last = self.read_beats.popleft()
+            pair = address >> 8
+            row = address & 0xFF
+            self.scratchpad[2 * pair][row] = data & ((1 << 64) - 1)
+            self.scratchpad[2 * pair + 1][row] = data >> 64
+            if last:
+                break
+
+    def run(self, command):
+        for stream, agu, base, on in ((0, 1, command & 0xFF, (command >> 16) & 1),
+                                      (1, 2, (command >> 8) & 0xFF, (command >> 17) & 1)):
+            if not on:
+                continue
+            for row in self.addresses(agu, base, 1 << 8):
+                for tile in range(TILE_COUNT):
+                    word = self.scratchpad[2 * tile + stream][row]
+                    if word is None:
+                        raise ModelError(f"RUN reads unwritten row {row} of bank {2 * tile + stream}")
+                    fifo = self.tiles[tile].fifo_b if stream else self.tiles[tile].fifo_a
+                    fifo.append(word)
+
+    def settle(self):
+        """Finish every run and move results into staging, as a barrier does."""
+        for tile in self.tiles:
+            tile.start_run()
+        for index, tile in enumerate(self.tiles[:-1]):
+            for total, flags in tile.east:
+                self.tiles[index + 1].take_west(total, flags)
+            tile.east = []
+        for index, tile in enumerate(self.tiles):
+            if len(tile.fifo_a) > IN_FIFO_DEPTH or len(tile.fifo_b) > IN_FIFO_DEPTH:
+                raise ModelError(f"tile {index} keeps more unused operands than its FIFO holds")
+            if tile.waiting:
+                raise ModelError(f"tile {index} waits for west partial sums")
+            for entry in tile.results:
+                bank = index // 2
+                half = (index % 2) * 128
+                self.staging[bank][self.pointers[index]] = entry
+                self.pointers[index] = half + (self.pointers[index] + 1 - half) % 128
+            tile.results = []
+
+    def store(self, base):
+        rows = list(self.addresses(3, base, 1 << 10))
+        for position, address in enumerate(rows):
+            data = self.staging[address >> 8][address & 0xFF]
+            self.beats.append((data, position == len(rows) - 1))
