@@ -125,10 +125,11 @@ module cgra_cmd_queue
       storage[write_binary[INDEX_WIDTH-1:0]] <= push_command;
   end
 
-  // Status
-  assign queue_full    = (write_gray == {~read_gray_synced[POINTER_WIDTH-1:POINTER_WIDTH-2],
-                                          read_gray_synced[POINTER_WIDTH-3:0]});
-  assign queue_empty   = (write_gray == read_gray_synced);
+  // Status. A closed queue reads as empty, because its commands are
+  // dropped and the synchronized read pointer may still be on its way to 0.
+  assign queue_full    = !write_closed & (write_gray == {~read_gray_synced[POINTER_WIDTH-1:POINTER_WIDTH-2],
+                                                          read_gray_synced[POINTER_WIDTH-3:0]});
+  assign queue_empty   = write_closed | (write_gray == read_gray_synced);
   assign push_ready    = !write_closed & !queue_full;
   assign core_in_reset = core_request_synced | ahb_acknowledge;
 

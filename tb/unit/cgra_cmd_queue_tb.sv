@@ -247,6 +247,11 @@ module cgra_cmd_queue_tb;
       $error("CMD_LO written in the first cycle after reset reads %h", value);
       errors++;
     end
+    ahb_read(32'h08, value);
+    if (value != 32'h4 && value != 32'h5) begin
+      $error("STATUS after reset is %h", value);
+      errors++;
+    end
     wait_core_ready();
 
     // Plain traffic
