@@ -446,13 +446,14 @@ module cgra_fu (
       round_valid <= normalize_valid;
   end
 
-  // Exact cancellation gives +0.0
+  // Exact cancellation gives +0.0, but an infinite addend keeps its sign even
+  // when the finite product's significand cancels it in the adder
   always_ff @(posedge clk_round) begin
     round_significand <= significand_next;
     round_guard       <= guard_next;
     round_sticky      <= sticky_next;
     round_exponent    <= exponent_next;
-    round_sign        <= normalize_sign & ~(sum_zero & ~sum_carry & ~normalize_zero);
+    round_sign        <= normalize_sign & ~(sum_zero & ~sum_carry & ~normalize_zero & ~normalize_infinity);
     round_nan         <= normalize_nan;
     round_infinity    <= normalize_infinity;
     round_zero        <= normalize_zero | (sum_zero & ~sum_carry);
