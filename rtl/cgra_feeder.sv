@@ -40,7 +40,7 @@ module cgra_feeder
   // distribution is one edge after the address register.
   localparam int FEED_LIMIT   = 6;
   localparam int TILE_STAGES  = 2;
-  localparam int DIST_TO_PORT = FEED_LIMIT - TILE_STAGES - 1;
+  localparam int DISTRIBUTION_TO_PORT = FEED_LIMIT - TILE_STAGES - 1;
 
   logic [1:0]                  distribute;
   logic [1:0]                  read_valid;
@@ -123,7 +123,7 @@ module cgra_feeder
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(distribute[stream], DIST_TO_PORT) |-> port_valid[stream]);
+      $past(distribute[stream], DISTRIBUTION_TO_PORT) |-> port_valid[stream]);
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (credits <= COUNT_WIDTH'(IN_FIFO_DEPTH)) && !(credits == '0 && distribute[stream]));

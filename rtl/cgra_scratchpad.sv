@@ -31,17 +31,17 @@ module cgra_scratchpad
 
   for (genvar slice = 0; slice < SLICE_COUNT; slice++) begin : gen_slice
 
-    logic                    dist_a_valid;
-    logic [7:0]              dist_a_address;
-    logic                    dist_b_valid;
-    logic [7:0]              dist_b_address;
-    logic                    dist_fill_valid;
-    logic                    dist_fill_tile;
-    logic [7:0]              dist_fill_row;
+    logic                    distributed_a_valid;
+    logic [7:0]              distributed_a_address;
+    logic                    distributed_b_valid;
+    logic [7:0]              distributed_b_address;
+    logic                    distributed_fill_valid;
+    logic                    distributed_fill_tile;
+    logic [7:0]              distributed_fill_row;
     logic                    fill_here;
-    logic                    dist_clk;
+    logic                    distribution_clk;
     logic                    stage_clk;
-    logic [2*FEED_WIDTH-1:0] dist_fill_data;
+    logic [2*FEED_WIDTH-1:0] distributed_fill_data;
     logic [2*FEED_WIDTH-1:0] stage_fill_data;
 
     // -------------------------------------------------------------------------
@@ -52,48 +52,48 @@ module cgra_scratchpad
 
     always_ff @(posedge clk) begin
       if (!rst_n[slice]) begin
-        dist_a_valid    <= 1'b0;
-        dist_b_valid    <= 1'b0;
-        dist_fill_valid <= 1'b0;
+        distributed_a_valid    <= 1'b0;
+        distributed_b_valid    <= 1'b0;
+        distributed_fill_valid <= 1'b0;
       end else begin
-        dist_a_valid    <= operand_a_issue;
-        dist_b_valid    <= operand_b_issue;
-        dist_fill_valid <= fill_here;
+        distributed_a_valid    <= operand_a_issue;
+        distributed_b_valid    <= operand_b_issue;
+        distributed_fill_valid <= fill_here;
       end
     end
 
     always_ff @(posedge clk) begin
-      dist_a_address <= operand_a_address;
-      dist_b_address <= operand_b_address;
-      dist_fill_tile <= fill_address[8];
-      dist_fill_row  <= fill_address[7:0];
+      distributed_a_address <= operand_a_address;
+      distributed_b_address <= operand_b_address;
+      distributed_fill_tile <= fill_address[8];
+      distributed_fill_row  <= fill_address[7:0];
     end
 
     // Fill data is clocked only for a beat to this slice
-    cgra_clock_gate u_dist_gate (
+    cgra_clock_gate u_distribution_gate (
       .clk_in      (clk),
       .enable      (fill_here),
       .test_enable (scan_en),
-      .clk_out     (dist_clk)
+      .clk_out     (distribution_clk)
     );
 
-    always_ff @(posedge dist_clk) begin
-      dist_fill_data <= fill_data;
+    always_ff @(posedge distribution_clk) begin
+      distributed_fill_data <= fill_data;
     end
 
     cgra_clock_gate u_stage_gate (
       .clk_in      (clk),
-      .enable      (dist_fill_valid),
+      .enable      (distributed_fill_valid),
       .test_enable (scan_en),
       .clk_out     (stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin
-      stage_fill_data <= dist_fill_data;
+      stage_fill_data <= distributed_fill_data;
     end
 
-    assign distribute_a[slice] = dist_a_valid;
-    assign distribute_b[slice] = dist_b_valid;
+    assign distribute_a[slice] = distributed_a_valid;
+    assign distribute_b[slice] = distributed_b_valid;
 
     // -------------------------------------------------------------------------
     // Banks
@@ -114,9 +114,9 @@ module cgra_scratchpad
       logic [7:0] bank_address;
       logic       bank_read;
 
-      assign read_request  = IS_B ? dist_b_valid : dist_a_valid;
-      assign read_address  = IS_B ? dist_b_address : dist_a_address;
-      assign write_request = dist_fill_valid & (dist_fill_tile == TILE_BIT);
+      assign read_request  = IS_B ? distributed_b_valid : distributed_a_valid;
+      assign read_address  = IS_B ? distributed_b_address : distributed_a_address;
+      assign write_request = distributed_fill_valid & (distributed_fill_tile == TILE_BIT);
 
       // Bank address register, the read wins
       always_ff @(posedge clk) begin
@@ -132,7 +132,7 @@ module cgra_scratchpad
       end
 
       always_ff @(posedge clk) begin
-        bank_address <= read_request ? read_address : dist_fill_row;
+        bank_address <= read_request ? read_address : distributed_fill_row;
       end
 
       cgra_sram_256x64 u_sram (
