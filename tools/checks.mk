@@ -18,6 +18,9 @@ FOUR_STATE_SIM = poppy sim --threads 1 --build-threads 4 --seed 1 --top {top} -f
 # Netlist run with the kit cell models, without specify blocks
 SCAN_SHIFT_SIM = poppy sim --threads 4 --build-threads 4 --seed 1 -nospecify --top {top} -f {filelist}
 
+# Bench run with a second top that dumps one window of activity
+POWER_SIM = poppy sim --threads 4 --build-threads 4 --seed 1 -nospecify --top {top} --top {window} -f {filelist}
+
 # ==============================================================================
 # Queries
 # ==============================================================================
