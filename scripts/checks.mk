@@ -8,7 +8,7 @@ BUILD    ?= build
 CHECKS    = $(BUILD)/checks
 
 CI_TARGETS    = ci-bench ci-early ci-floorplan
-CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-targets
+CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-targets check-power-ratio
 
 .PHONY: ci-bench ci-early ci-floorplan $(CHECK_TARGETS)
 
@@ -50,3 +50,6 @@ check-flat-timing: $(BUILD)/cluster/final.def $(TILE_VIEWS)/cgra_tile_ss.lib $(T
 check-targets: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --level tile
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --level cluster
+
+check-power-ratio: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_power_ratio.py
