@@ -45,10 +45,21 @@
   ],
   "bench": {
     "top": "cgra_cluster_tb",
-    "files": ["tb/cgra_cluster_tb.sv"],
+    "files": ["tb/cgra_tb_pkg.sv", "tb/cgra_cluster_tb.sv"],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases/cluster_*.hex"],
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=stream",
+      "+test=fma",
+      "+test=reduce",
+      "+test=barrier",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=commands"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cgra_arith.py",

@@ -23,10 +23,17 @@
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "cgra_tile_tb",
-    "files": ["tb/cgra_tile_tb.sv"],
+    "files": ["tb/cgra_tb_pkg.sv", "tb/cgra_tile_tb.sv"],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases/tile_*.hex"],
+    "plusargs": [
+      "+test=fma",
+      "+test=elementwise",
+      "+test=reduce",
+      "+test=chain",
+      "+test=rate",
+      "+test=reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cgra_arith.py",

@@ -123,3 +123,5 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 
 [power]
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

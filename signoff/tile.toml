@@ -77,5 +77,6 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 # Power
 # ==============================================================================
 
+# The rate run keeps the tile firing every cycle
 [power]
-workload = "test=workload"
+workload = "test=rate"
