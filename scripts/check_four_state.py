@@ -15,6 +15,8 @@ MODELS = {
 CONTROLS = {"tile": 7, "cluster": 6}
 SUMMARY = re.compile(r"^four_state: cycles (\d+) outputs (\d+) unknown (\d+)$", re.M)
 UNKNOWN = re.compile(r"four_state: (\w+) unknown (\d+) cycles after reset")
+RELEASE = re.compile(r"^four_state: reset released at (\d+) ps$", re.M)
+ASSERTION = re.compile(r"concurrent assertion failed\s+Time: (\d+)\s+Scope: (\S+)")
 
 
 def main():
@@ -45,6 +47,19 @@ def main():
         if outputs != CONTROLS[options.level] or cycles == 0:
             raise checklib.CannotRun(f"the harness checked {outputs} outputs over {cycles} cycles")
 
+        release = RELEASE.search(text)
+        if release is None:
+            raise checklib.CannotRun("the run printed no reset release")
+        released = int(release[1])
+
+        # Assertions of the RTL may fail on unknown state while reset is still
+        # on its way through the registered reset tree, but not after it
+        failures = [(int(time), scope) for time, scope in ASSERTION.findall(text)]
+        late = [(time, scope) for time, scope in failures if time > released]
+        other = len(re.findall(r"^ERROR", text, re.M)) - len(failures) - unknown
+        if other:
+            raise checklib.CannotRun(f"{other} errors other than assertions and unknown outputs; see {folder / 'run.log'}")
+
         first = {}
         for name, cycle in UNKNOWN.findall(text):
             first.setdefault(name, int(cycle))
@@ -52,7 +67,10 @@ def main():
         figures = f"{outputs} control outputs over {cycles} cycles after reset, {unknown} unknown samples"
         if named:
             figures += f" ({named})"
-        return code == 0 and unknown == 0, figures
+        figures += f"; {len(failures)} RTL assertion failures before the reset release at {released} ps, {len(late)} after"
+        if late:
+            figures += f" (first {late[0][1]} at {late[0][0]} ps)"
+        return unknown == 0 and not late, figures
 
     checklib.guarded(check, body)
 

@@ -71,6 +71,7 @@ module four_state_cluster;
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
     core_rst_n <= 1'b1;
     wait (ahb_hresetn);
+    $display("four_state: reset released at %0d ps", $time);
 
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge core_clk);
