@@ -19,10 +19,10 @@ WINDOW_NS = 1000.0
 FIGURE = re.compile(r"^FIGURE (\w+) ([-0-9.eE+]+)$", re.M)
 MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv"]
 
-# Runs of the cluster bench and the figures that bound their windows
-RUNS = {
-    "idle": ("+test=idle", "idle_start_ns", "idle_end_ns"),
-    "full": ("+test=workload", "workload_start_ns", "workload_end_ns"),
+# Windows of the cluster bench's runs, by the figures that bound them
+WINDOWS = {
+    "+test=idle": ("idle_start_ns", "idle_end_ns"),
+    "+test=workload": ("workload_start_ns", "workload_end_ns"),
 }
 
 
@@ -72,8 +72,11 @@ def standard_cell_mw(report):
 
 def main():
     parser = argparse.ArgumentParser(description="Idle standard-cell power of the cluster against its sustained workload")
+    parser.add_argument("--idle-run", default="+test=idle", choices=WINDOWS, help="the idle run")
+    parser.add_argument("--full-run", default="+test=workload", choices=WINDOWS, help="the sustained run")
     parser.add_argument("--minutes", type=float, default=120)
     options = parser.parse_args()
+    runs = {"idle": options.idle_run, "full": options.full_run}
 
     def body():
         if shutil.which("sta") is None:
@@ -99,7 +102,8 @@ def main():
                  checklib.ROOT / "rtl/cgra_pkg.sv", tile_netlist, cluster_netlist]
 
         power = {}
-        for run, (plusarg, start, end) in RUNS.items():
+        for run, plusarg in runs.items():
+            start, end = WINDOWS[plusarg]
             # The RTL run gives the window, the netlist run its activity
             code, text = simulate(f"{run}_rtl", [*rtl, *(checklib.ROOT / name for name in models), *bench_files, window],
                                   [plusarg], folder, bench["top"], options.minutes)
