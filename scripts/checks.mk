@@ -7,10 +7,10 @@ SIGNOFF  ?= signoff
 BUILD    ?= build
 CHECKS    = $(BUILD)/checks
 
-CI_TARGETS    = ci-bench ci-early ci-floorplan
+CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan
 CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-targets check-power-ratio
 
-.PHONY: ci-bench ci-early ci-floorplan $(CHECK_TARGETS)
+.PHONY: ci-bench ci-route ci-early ci-floorplan $(CHECK_TARGETS)
 
 # ==============================================================================
 # CI on every landing
@@ -20,6 +20,11 @@ CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-tim
 ci-bench:
 	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench -j 4 --out $(CHECKS)/tile_bench
 	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench -j 4 --out $(CHECKS)/cluster_bench
+
+# Slack, overflow and router DRC of each routed level, unless pending
+ci-route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
+	$(PYTHON) scripts/check_route.py --level tile
+	$(PYTHON) scripts/check_route.py --level cluster
 
 # Constraints and taps of each level as placed
 ci-early: $(BUILD)/tile/placed.def $(BUILD)/cluster/placed.def
