@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# tools.mk : commands, options and versions of the tools
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Synthesis: gatesyn
+# ==============================================================================
+
+SYNTH          := gatesyn
+SYNTH_VERSION  := $(shell gatesyn --version 2>/dev/null | head -1)
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_EFFORT   ?= medium
+SYNTH_RUN       = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ==============================================================================
+# Place and route: laypnr, which takes OpenROAD's commands
+# ==============================================================================
+
+PNR            := laypnr
+PNR_VERSION    := $(shell laypnr -version 2>/dev/null | head -1)
+PNR_RUN         = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+
+# Hooks that the flow's stages source at fixed points
+export HOOK_BEFORE_CTS := tools/hooks/before_cts.tcl
+PNR_HOOKS      := $(HOOK_BEFORE_CTS)
+
+# ==============================================================================
+# Simulation: Poppy
+# ==============================================================================
+
+SIM            := poppy
+SIM_VERSION    := $(shell poppy --version 2>/dev/null | head -1)
+SIM_RUN         = $(SIM) sim
+
+# ==============================================================================
+# Equivalence: eqcheck
+# ==============================================================================
+
+EQUIV          := eqcheck
+EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null | head -1)
+EQUIV_RUN       = $(EQUIV) --config
+
+TOOL_VERSIONS   = $(SYNTH_VERSION) | $(PNR_VERSION) | $(SIM_VERSION) | $(EQUIV_VERSION)
+
+# ==============================================================================
+# Equivalence job
+# ==============================================================================
+
+comma := ,
+space := $(subst ,, )
+
+# eqcheck refuses links and inputs in its working folder, so it runs in the
+# real folder of the synthesis output, with the inputs one folder below.
+# Arguments: level folder, top, netlist, black boxes, RTL, clocks, libraries
+define equiv_check
+	@mkdir -p $(1)/synth/inputs
+	$(SYNTH) ref --top $(2) $(foreach box,$(4),--blackbox $(box)) --remove-port scan_out \
+	  $(foreach lib,$(7),--lib $(lib)) -o $(1)/synth/inputs/reference.v $(5) > $(1)/logs/9_equiv_reference.log 2>&1
+	python3 tools/eq_netlist.py $(3) $(1)/synth/inputs/netlist.v scan_out
+	sed -e "s|TOP|$(2)|g" \
+	    -e "s|LIBRARIES|$(subst $(space),$(comma) ,$(foreach lib,$(7),'$(lib)'))|" \
+	    -e "s|CLOCKS|$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))|" \
+	    -e "s|^EXTRA|$(if $(word 2,$(6)),control_rule: off)|" tools/equiv.yaml > $(1)/synth/equiv.yaml
+	cd $$(realpath $(1)/synth) && $(EQUIV_RUN) equiv.yaml > ../logs/9_equiv.log 2>&1 \
+	  || { tail -20 ../logs/9_equiv.log; exit 1; }
+	@tail -3 $(1)/logs/9_equiv.log
+endef
