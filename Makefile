@@ -1,0 +1,256 @@
+# ------------------------------------------------------------------------------
+# Makefile : both levels from RTL to GDS, views and sign-off
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+-include tools/checks.mk
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD         ?= build
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+PNR_THREADS   ?= 8
+SYNTH_THREADS ?= 4
+SIGNOFF       ?= signoff
+
+.DEFAULT_GOAL := all
+
+LEVELS        := tile cluster
+STAGES        := 1_floorplan 2_place 3_cts 4_grt 5_route 6_final
+
+# ==============================================================================
+# Kit views for synthesis
+# ==============================================================================
+
+LIB_DIR        = $(PLATFORM_DIR)/lib/NLDM
+SLOW_CELL_LIBS = $(foreach vt,LVT SLVT, \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SRAM_LIBS      = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SRAM_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+LAYER_MAP      = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Function alone matters to the equivalence check
+EQUIV_LIBS     = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(SRAM_LIBS)
+
+# DFFHQx4 has no scan twin, and the smallest drives crowd the pins
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*
+TIE_HIGH       = TIEHIx1_ASAP7_75t_L H
+TIE_LOW        = TIELOx1_ASAP7_75t_L L
+
+# ==============================================================================
+# Designs
+# ==============================================================================
+
+# The design descriptions list each level's RTL in compile order
+design_files   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+tile_RTL      := $(call design_files,designs/tile.json)
+tile_TOP       = cgra_tile
+tile_SDC       = constraints/tile_func.sdc
+tile_MACROS    =
+tile_LIBS      = $(SLOW_CELL_LIBS) $(SRAM_LIBS)
+tile_CLOCKS    = core_clk
+
+TILE_VIEWS     = $(BUILD)/tile/views
+cluster_RTL   := $(call design_files,designs/cluster.json)
+cluster_TOP    = cgra_cluster
+cluster_SDC    = constraints/cluster_func.sdc
+cluster_MACROS = cgra_tile
+cluster_LIBS   = $(SLOW_CELL_LIBS) $(SRAM_LIBS) $(TILE_VIEWS)/cgra_tile_ss.lib
+cluster_CLOCKS = core_clk ahb_hclk
+cluster_VIEWS  = $(TILE_VIEWS)/cgra_tile.lef $(TILE_VIEWS)/cgra_tile_ss.lib \
+                 $(TILE_VIEWS)/cgra_tile_ff.lib
+cluster_GDS    = $(BUILD)/tile/final.gds
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stamp is rewritten only when the sums of its inputs change, so a stage
+# reruns on a change of content and never on a date alone
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) $(1); echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ==============================================================================
+# Stages of one level
+# ==============================================================================
+
+FLOW_COMMON = flow/load.tcl flow/platform.tcl
+
+define level_rules
+$(1)_DIR   = $(BUILD)/$(1)
+$(1)_ENV   = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+$(1)_FLOW  = $(FLOW_COMMON) flow/$(1).tcl $(PNR_HOOKS)
+
+# Synthesis
+$(BUILD)/$(1)/stamps/synth.sum: $($(1)_RTL) $(SYNTH_SCRIPT) $($(1)_SDC) $($(1)_LIBS) FORCE
+	$$(call stamp,,$(SYNTH_EFFORT) $(DONT_USE))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sum
+	@mkdir -p $(BUILD)/$(1)/logs
+	SYNTH_TOP=$($(1)_TOP) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_NETLIST=$$@ \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$($(1)_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" \
+	SYNTH_RC_FILE=$(PLATFORM_DIR)/setRC.tcl SYNTH_RTL="$($(1)_RTL)" SYNTH_BLACKBOX="$($(1)_MACROS)" \
+	SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/logs/0_synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/0_synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(BUILD)/$(1)/logs/0_synth.log || true
+
+# Floorplan
+$(BUILD)/$(1)/stamps/1_floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_SDC) $($(1)_FLOW) \
+    flow/floorplan.tcl flow/scan_swap.tcl $(wildcard flow/$(1)_*.tcl) $($(1)_VIEWS) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/1_floorplan.sum
+	$$(call run_stage,$(1),1_floorplan,floorplan)
+
+# Placement
+$(BUILD)/$(1)/stamps/2_place.sum: $(BUILD)/$(1)/1_floorplan.odb $($(1)_SDC) $($(1)_FLOW) \
+    flow/place.tcl flow/scan_stitch.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/2_place.sum
+	$$(call run_stage,$(1),2_place,place)
+
+# Clock tree
+$(BUILD)/$(1)/stamps/3_cts.sum: $(BUILD)/$(1)/2_place.odb $($(1)_SDC) $($(1)_FLOW) flow/cts.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/stamps/3_cts.sum
+	$$(call run_stage,$(1),3_cts,cts)
+
+# Global route
+$(BUILD)/$(1)/stamps/4_grt.sum: $(BUILD)/$(1)/3_cts.odb $($(1)_SDC) $($(1)_FLOW) flow/grt.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/4_grt.odb: $(BUILD)/$(1)/stamps/4_grt.sum
+	$$(call run_stage,$(1),4_grt,grt)
+
+# Detailed route
+$(BUILD)/$(1)/stamps/5_route.sum: $(BUILD)/$(1)/4_grt.odb $($(1)_SDC) $($(1)_FLOW) flow/route.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route.sum
+	$$(call run_stage,$(1),5_route,route)
+
+# ECO, fill and final views
+$(BUILD)/$(1)/stamps/6_final.sum: $(BUILD)/$(1)/5_route.odb $($(1)_SDC) $($(1)_FLOW) \
+    flow/final.tcl flow/eco.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final.sum
+	$$(call run_stage,$(1),6_final,final)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final.spef: \
+    $(BUILD)/$(1)/6_final.odb
+
+# GDS merge and picture
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $($(1)_GDS)
+	klayout -zz -r flow/gds.py -rd def_file=$$< -rd out_file=$$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(if $($(1)_MACROS),$(TILE_VIEWS)/cgra_tile.lef)" \
+	  -rd gds_files="$(CELL_GDS) $($(1)_GDS)" > $(BUILD)/$(1)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
+
+$(BUILD)/$(1)/reports/$(1).png: $(BUILD)/$(1)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$< IMAGE_FILE=$$@ \
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(if $($(1)_MACROS),$(TILE_VIEWS)/cgra_tile.lef)" \
+	  openroad -no_init -exit flow/image.tcl > $(BUILD)/$(1)/logs/7_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/7_image.log; exit 1; }
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/2_place.odb
+$(BUILD)/$(1)/5_route.v: $(BUILD)/$(1)/5_route.odb
+
+# Equivalence of the routed netlist with the RTL
+$(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/5_route.v $($(1)_RTL) tools/equiv.yaml tools/eq_netlist.py
+	$$(call equiv_check,$(BUILD)/$(1),$($(1)_TOP),$$<,$($(1)_MACROS),$($(1)_RTL),$($(1)_CLOCKS),$(EQUIV_LIBS))
+	touch $$@
+
+.PHONY: $(1) $(1)-synth $(1)-equiv $(addprefix $(1)-,$(STAGES))
+$(1)-equiv: $(BUILD)/$(1)/equiv.ok
+$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/$(1).png
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(foreach stage,$(STAGES),$(eval $(1)-$(stage): $(BUILD)/$(1)/$(stage).odb))
+endef
+
+# Runs one stage in the background-safe way: log, database, short failure tail
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	$($(1)_ENV) $(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@grep -E "^(WNS|TNS|Hold WNS|Overflow|Cells|Area)" $(BUILD)/$(1)/reports/$(2).txt || true
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ==============================================================================
+# Tile views for the cluster
+# ==============================================================================
+
+# One session a corner, from constraints without the driving cells, so that
+# each view keeps its own clock-to-output and no port counts a driver twice
+$(TILE_VIEWS)/views.sdc: $(tile_SDC)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(TILE_VIEWS)/cgra_tile_%.lib: $(BUILD)/tile/6_final.odb $(TILE_VIEWS)/views.sdc flow/views.tcl $(tile_FLOW)
+	$(tile_ENV) VIEW_CORNER=$* VIEWS_SDC=$(TILE_VIEWS)/views.sdc VIEWS_DIR=$(TILE_VIEWS) \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/tile/logs/8_views_$*.log 2>&1 \
+	  || { tail -30 $(BUILD)/tile/logs/8_views_$*.log; exit 1; }
+
+$(TILE_VIEWS)/cgra_tile.lef: $(TILE_VIEWS)/cgra_tile_ss.lib
+
+$(TILE_VIEWS)/cgra_tile.gds: $(BUILD)/tile/final.gds
+	cp $< $@
+
+$(TILE_VIEWS)/cgra_tile.v: $(BUILD)/tile/final.v
+	cp $< $@
+
+$(TILE_VIEWS)/cgra_tile.spef: $(BUILD)/tile/final.spef
+	cp $< $@
+
+$(TILE_VIEWS)/cgra_tile.sdc: $(BUILD)/tile/final.sdc
+	cp $< $@
+
+TILE_HANDOFF = $(addprefix $(TILE_VIEWS)/cgra_tile, .lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc)
+
+.PHONY: views
+views: $(TILE_HANDOFF)
+
+# ==============================================================================
+# Whole runs
+# ==============================================================================
+
+.PHONY: all signoff route ci clean-tile clean-cluster
+
+all: tile views cluster
+
+route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
+
+# Every level is signed off whole, the tile first, then the project's own checks
+signoff: all
+	$(SIGNOFF) run signoff/tile.toml
+	$(SIGNOFF) run signoff/cluster.toml
+	$(MAKE) $(CHECK_TARGETS)
+
+ci: route $(BUILD)/tile/equiv.ok $(BUILD)/cluster/equiv.ok $(CI_TARGETS)
+
+clean-tile clean-cluster: clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : repair of the last violations on the routed design
+# ------------------------------------------------------------------------------
+
+# Repairs run on the extracted wires. Only nets whose cells were added,
+# resized or moved lose their wires, and the router joins them again.
+set eco_setup [worst_slack -max -corner slow]
+set eco_hold  [worst_slack -min]
+puts [format "ECO start: setup %.1f ps, hold %.1f ps" $eco_setup $eco_hold]
+
+if {$eco_setup < 0 || $eco_hold < 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  if {$eco_setup < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
+  detailed_placement
+  global_route -end_incremental
+
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "ECO: $touched nets to route again"
+
+  detailed_route \
+    -output_drc      $report_dir/6_final_drc.rpt \
+    -droute_end_iter $route_iterations \
+    -verbose         1
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/6_final_eco.spef
+  read_spef  $build_dir/6_final_eco.spef
+}

@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# place.tcl : global placement, scan stitching, repair and legalization
+# ------------------------------------------------------------------------------
+
+set stage_input      $::env(BUILD_DIR)/1_floorplan.odb
+set clock_tree_built 0
+source flow/load.tcl
+
+# ==============================================================================
+# First placement
+# ==============================================================================
+
+# Wire length only: it gives the flop locations for stitching
+global_placement -density $place_density -overflow 0.3
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+source flow/scan_stitch.tcl
+
+# ==============================================================================
+# Timing-driven placement
+# ==============================================================================
+
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# ==============================================================================
+# Repair and legalization
+# ==============================================================================
+
+estimate_parasitics -placement
+repair_design
+foreach {cell pin} [list $tie_high H $tie_low L] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_report 2_place
+write_db $build_dir/2_place.odb
+write_def $build_dir/placed.def

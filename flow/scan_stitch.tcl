@@ -1,0 +1,199 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl : scan chains stitched by flop location
+# ------------------------------------------------------------------------------
+
+# Each chain in scan_plan names its clock, the net it starts from, where it
+# ends and whether a lockup latch closes it. The flops of one clock are shared
+# among that clock's chains in bands of rising y, and each band is walked in
+# columns along the chain's direction, up one column and down the next.
+
+# ==============================================================================
+# Flops by clock
+# ==============================================================================
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set flops_by_clock [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend flops_by_clock [clock_source [$inst findITerm CLK]] $inst
+  }
+}
+dict for {clock flops} $flops_by_clock {
+  puts "Scan flops on [expr {$clock eq {} ? {no clock} : $clock}]: [llength $flops]"
+}
+if {[dict exists $flops_by_clock ""]} {
+  error "scan flops whose clock could not be traced to a port"
+}
+
+# ==============================================================================
+# Order
+# ==============================================================================
+
+# Columns are as wide as makes the vertical and horizontal runs of a band
+# about equal: sqrt(3 x band area / flops)
+proc band_order {flops direction} {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [location $flop] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
+  set column [expr {max(1.0, sqrt(3.0 * $width * $height / [llength $flops]))}]
+  set x_min  [tcl::mathfunc::min {*}$xs]
+
+  set keyed {}
+  foreach flop $flops x $xs y $ys {
+    set index [expr {int(($x - $x_min) / $column)}]
+    if {$direction eq "east_to_west"} {
+      set index [expr {-$index}]
+    }
+    set rise [expr {($index % 2) == 0 ? $y : -$y}]
+    lappend keyed [list $index $rise $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
+}
+
+# ==============================================================================
+# Stitching
+# ==============================================================================
+
+proc output_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# An end is a port or an instance pin; a port keeps its bterm and takes the
+# chain's last net, and its old driver (a tie cell) is removed
+proc join_end {net end} {
+  global block
+  set port [$block findBTerm $end]
+  if {$port ne "NULL"} {
+    set old [$port getNet]
+    if {$old ne "NULL" && $old ne $net} {
+      foreach pin [$old getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+          if {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+          }
+        }
+      }
+      $port disconnect
+      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+    $port connect $net
+    return
+  }
+  lassign [split $end /] inst_name pin
+  [[$block findInst $inst_name] findITerm $pin] connect $net
+}
+
+proc start_net {start} {
+  global block
+  set port [$block findBTerm $start]
+  if {$port ne "NULL"} {
+    return [$port getNet]
+  }
+  lassign [split $start /] inst_name pin
+  output_net [$block findInst $inst_name] $pin
+}
+
+set db [ord::get_db]
+set chain_file [open $build_dir/scan_chains.tsv w]
+puts $chain_file "chain\tposition\tinstance\tcell\tclock"
+
+set chain_index 0
+foreach clock [lsort -unique [lmap chain $scan_plan {lindex $chain 0}]] {
+  set chains [lsearch -all -inline -index 0 $scan_plan $clock]
+  set flops [dict get $flops_by_clock $clock]
+
+  # Bands of rising y, one for each chain of this clock
+  set by_y [lsort -real -index 0 [lmap flop $flops {list [lindex [location $flop] 1] $flop}]]
+  set per_chain [expr {double([llength $by_y]) / [llength $chains]}]
+
+  set band 0
+  foreach chain $chains {
+    lassign $chain clock start end direction lockup
+    set first [expr {int(round($band * $per_chain))}]
+    set last  [expr {int(round(($band + 1) * $per_chain)) - 1}]
+    set order [band_order [lmap entry [lrange $by_y $first $last] {lindex $entry 1}] $direction]
+
+    # A synchronizer's first stage never ends a chain
+    foreach pattern $scan_never_last {
+      if {[llength $order] > 1 && [string match $pattern [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+      }
+    }
+
+    set net [start_net $start]
+    set position 0
+    foreach flop $order {
+      [$flop findITerm SI] connect $net
+      set net [output_net $flop QN]
+      puts $chain_file "$chain_index\t[incr position]\t[$flop getName]\t[[$flop getMaster] getName]\t$clock"
+    }
+
+    if {$lockup} {
+      set tail [lindex $order end]
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain_index"]
+      lassign [location $tail] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_${chain_index}_q"]
+      [$latch findITerm Q] connect $net
+      puts $chain_file "$chain_index\t[incr position]\t[$latch getName]\t$lockup_latch\t$clock"
+    }
+    join_end $net $end
+    puts "Chain $chain_index on $clock: $position cells from $start to $end"
+    incr chain_index
+    incr band
+  }
+}
+close $chain_file
