@@ -27,11 +27,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM views are typical only, so they get 10% in place of 5%
+# The SRAM views are typical only, so they get 10% in place of 5%. Their
+# setup and hold limits grow by 10% on both sides, since a smaller hold
+# limit would help.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late  -cell_check 1.10 $sram_cells
 
 # ==============================================================================
