@@ -6,10 +6,14 @@ include  = "signoff/cluster.limits.toml"
 design   = "designs/cluster.json"
 patience = 4
 
+# A layout of another folder is judged with -D layout=FOLDER
+[vars]
+layout = "build/cluster"
+
 [files]
-synth = "build/cluster/synth.v"
-def   = "build/cluster/final.def"
-gds   = "build/cluster/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ==============================================================================
 # Modes
