@@ -558,11 +558,11 @@ module cgra_tile_tb;
       $display("group %0d: %0d pops in %0d cycles", group_index, pop_cycles.size(),
                pop_cycles[pop_cycles.size() - 1] - pop_cycles[0] + 1);
 
-    // Reset while idle: the clock gate must let it through
+    // Reset while idle: the clock gate must let it through, and the next
+    // group's inputs arrive in the first cycle after it
     if ((flags & GROUP_RESET_IDLE) != 0) begin
       wait_cycles(30);
       apply_reset((option >> 8) & 8'hFF);
-      wait_cycles(40);
     end
   endtask
 
