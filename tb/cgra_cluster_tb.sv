@@ -95,7 +95,6 @@ module cgra_cluster_tb;
   int           section_index;
 
   int unsigned  cycle;
-  int unsigned  ahb_cycle;
   int           errors;
   bit           core_active;
   bit           ahb_active;
@@ -161,7 +160,6 @@ module cgra_cluster_tb;
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
-  always @(posedge ahb_hclk) ahb_cycle <= ahb_cycle + 1;
 
   function automatic void fail(string message);
     errors++;
@@ -974,7 +972,6 @@ module cgra_cluster_tb;
     logic [143:0] header;
 
     cycle = 0;
-    ahb_cycle = 0;
     errors = 0;
     core_active = 1'b0;
     ahb_active = 1'b0;
