@@ -67,6 +67,11 @@ load_ff   = 5.0
 # Scan
 # ==============================================================================
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch open on the low phase, so the next tile's first flop gets half a period of hold"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
