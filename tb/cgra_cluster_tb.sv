@@ -551,7 +551,7 @@ module cgra_cluster_tb;
     $display("FIGURE workload_start_ns %.1f", wr_last_cycles[1] * period_ns);
     $display("FIGURE workload_end_ns %.1f", wr_last_cycles[2] * period_ns);
     if (second_span - first_span != firings)
-      fail($sformatf("sustained workload below full rate: %.2f multiply-adds per cycle", macs_per_cycle));
+      fail($sformatf("sustained workload not at full rate: %.2f multiply-adds per cycle", macs_per_cycle));
   endtask
 
   task automatic report_stream(bit first);
