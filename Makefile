@@ -73,6 +73,7 @@ cluster_CLOCKS = core_clk ahb_hclk
 cluster_VIEWS  = $(TILE_VIEWS)/cgra_tile.lef $(TILE_VIEWS)/cgra_tile_ss.lib \
                  $(TILE_VIEWS)/cgra_tile_ff.lib
 cluster_GDS    = $(BUILD)/tile/final.gds
+cluster_LEFS   = $(TILE_VIEWS)/cgra_tile.lef
 
 # ==============================================================================
 # Content stamps
@@ -96,7 +97,7 @@ FLOW_COMMON = flow/load.tcl flow/platform.tcl
 
 define level_rules
 $(1)_DIR   = $(BUILD)/$(1)
-$(1)_ENV   = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+$(1)_ENV   = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS)
 $(1)_FLOW  = $(FLOW_COMMON) flow/$(1).tcl $(PNR_HOOKS)
 
 # Synthesis
@@ -163,15 +164,21 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$
     $(BUILD)/$(1)/6_final.odb
 
 # GDS merge and picture
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $($(1)_GDS)
-	klayout -zz -r flow/gds.py -rd def_file=$$< -rd out_file=$$@ -rd layer_map=$(LAYER_MAP) \
-	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(if $($(1)_MACROS),$(TILE_VIEWS)/cgra_tile.lef)" \
+$(BUILD)/$(1)/stamps/7_gds.sum: $(BUILD)/$(1)/final.def flow/gds.py $($(1)_GDS) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/7_gds.sum
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd out_file=$$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(abspath $($(1)_LEFS))" \
 	  -rd gds_files="$(CELL_GDS) $($(1)_GDS)" > $(BUILD)/$(1)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
 
-$(BUILD)/$(1)/reports/$(1).png: $(BUILD)/$(1)/final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$< IMAGE_FILE=$$@ \
-	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(if $($(1)_MACROS),$(TILE_VIEWS)/cgra_tile.lef)" \
+$(BUILD)/$(1)/stamps/7_image.sum: $(BUILD)/$(1)/final.def flow/image.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/reports/$(1).png: $(BUILD)/$(1)/stamps/7_image.sum
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/final.def IMAGE_FILE=$$@ \
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $($(1)_LEFS)" \
 	  openroad -no_init -exit flow/image.tcl > $(BUILD)/$(1)/logs/7_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/7_image.log; exit 1; }
 
@@ -210,7 +217,11 @@ $(TILE_VIEWS)/views.sdc: $(tile_SDC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(TILE_VIEWS)/cgra_tile_%.lib: $(BUILD)/tile/6_final.odb $(TILE_VIEWS)/views.sdc flow/views.tcl $(tile_FLOW)
+$(BUILD)/tile/stamps/8_views_%.sum: $(BUILD)/tile/6_final.odb $(TILE_VIEWS)/views.sdc flow/views.tcl \
+    $(tile_FLOW) FORCE
+	$(call stamp,,$*)
+
+$(TILE_VIEWS)/cgra_tile_%.lib: $(BUILD)/tile/stamps/8_views_%.sum
 	$(tile_ENV) VIEW_CORNER=$* VIEWS_SDC=$(TILE_VIEWS)/views.sdc VIEWS_DIR=$(TILE_VIEWS) \
 	  $(PNR_RUN) flow/views.tcl > $(BUILD)/tile/logs/8_views_$*.log 2>&1 \
 	  || { tail -30 $(BUILD)/tile/logs/8_views_$*.log; exit 1; }

@@ -95,7 +95,7 @@ report_clock_latency > $report_dir/3_cts_latency.txt
 report_clock_skew    > $report_dir/3_cts_skew.txt
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -18,7 +18,7 @@ if {$eco_setup < 0 || $eco_hold < 0} {
   if {$eco_setup < 0} {
     repair_timing -setup -setup_margin 0
   }
-  repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
+  repair_hold [expr {$hold_margin / 2.0}]
   detailed_placement
   global_route -end_incremental
 

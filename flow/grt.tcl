@@ -37,7 +37,7 @@ set overflow [overflow_count $congestion_file]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 global_route -start_incremental
 detailed_placement

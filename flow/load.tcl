@@ -60,9 +60,20 @@ if {$clock_tree_built} {
 source $rc_file
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $delay_cells
 
 run_hook after_load
+
+# ==============================================================================
+# Hold repair
+# ==============================================================================
+
+# Delay cells are freed for hold repair alone, where one stands for three or
+# four small buffers; elsewhere they would serve as slow buffers
+proc repair_hold {margin} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::delay_cells
+}
 
 # ==============================================================================
 # Stage figures

@@ -85,8 +85,7 @@ set scan_twins {
 }
 
 # Barred cells: the smallest drives crowd the pins, and DFFHQx4 has no scan
-# twin. The delay cells are freed again for hold repair, where one of them
-# stands for three or four small buffers.
+# twin. The delay cells among them are freed for hold repair alone.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set delay_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -2,10 +2,10 @@
 # scan_stitch.tcl : scan chains stitched by flop location
 # ------------------------------------------------------------------------------
 
-# Each chain in scan_plan names its clock, the net it starts from, where it
-# ends and whether a lockup latch closes it. The flops of one clock are shared
-# among that clock's chains in bands of rising y, and each band is walked in
-# columns along the chain's direction, up one column and down the next.
+# Chain i of scan_plan names its clock, where it starts and ends and whether
+# a lockup latch closes it. The flops of one clock are shared among that
+# clock's chains in bands of rising y, and each band is walked in columns
+# along the chain's direction, up one column and down the next.
 
 # ==============================================================================
 # Flops by clock
@@ -147,53 +147,58 @@ set db [ord::get_db]
 set chain_file [open $build_dir/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance\tcell\tclock"
 
-set chain_index 0
-foreach clock [lsort -unique [lmap chain $scan_plan {lindex $chain 0}]] {
-  set chains [lsearch -all -inline -index 0 $scan_plan $clock]
-  set flops [dict get $flops_by_clock $clock]
-
-  # Bands of rising y, one for each chain of this clock
-  set by_y [lsort -real -index 0 [lmap flop $flops {list [lindex [location $flop] 1] $flop}]]
+# Bands of rising y, one for each chain of a clock
+set bands [dict create]
+foreach clock [dict keys $flops_by_clock] {
+  set chains [lsearch -all -index 0 $scan_plan $clock]
+  if {![llength $chains]} {
+    error "scan flops on $clock, which no chain of scan_plan takes"
+  }
+  set by_y [lsort -real -index 0 [lmap flop [dict get $flops_by_clock $clock] {list [lindex [location $flop] 1] $flop}]]
   set per_chain [expr {double([llength $by_y]) / [llength $chains]}]
-
   set band 0
-  foreach chain $chains {
-    lassign $chain clock start end direction lockup
+  foreach chain_index $chains {
     set first [expr {int(round($band * $per_chain))}]
     set last  [expr {int(round(($band + 1) * $per_chain)) - 1}]
-    set order [band_order [lmap entry [lrange $by_y $first $last] {lindex $entry 1}] $direction]
-
-    # A synchronizer's first stage never ends a chain
-    foreach pattern $scan_never_last {
-      if {[llength $order] > 1 && [string match $pattern [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-      }
-    }
-
-    set net [start_net $start]
-    set position 0
-    foreach flop $order {
-      [$flop findITerm SI] connect $net
-      set net [output_net $flop QN]
-      puts $chain_file "$chain_index\t[incr position]\t[$flop getName]\t[[$flop getMaster] getName]\t$clock"
-    }
-
-    if {$lockup} {
-      set tail [lindex $order end]
-      set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain_index"]
-      lassign [location $tail] x y
-      $latch setLocation $x $y
-      $latch setPlacementStatus PLACED
-      [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_${chain_index}_q"]
-      [$latch findITerm Q] connect $net
-      puts $chain_file "$chain_index\t[incr position]\t[$latch getName]\t$lockup_latch\t$clock"
-    }
-    join_end $net $end
-    puts "Chain $chain_index on $clock: $position cells from $start to $end"
-    incr chain_index
+    dict set bands $chain_index [lmap entry [lrange $by_y $first $last] {lindex $entry 1}]
     incr band
   }
+}
+
+set chain_index 0
+foreach chain $scan_plan {
+  lassign $chain clock start end direction lockup
+  set order [band_order [dict get $bands $chain_index] $direction]
+
+  # A synchronizer's first stage never ends a chain
+  foreach pattern $scan_never_last {
+    if {[llength $order] > 1 && [string match $pattern [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+  }
+
+  set net [start_net $start]
+  set position 0
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [output_net $flop QN]
+    puts $chain_file "$chain_index\t[incr position]\t[$flop getName]\t[[$flop getMaster] getName]\t$clock"
+  }
+
+  if {$lockup} {
+    set tail [lindex $order end]
+    set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain_index"]
+    lassign [location $tail] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+    set net [odb::dbNet_create $block "scan_lockup_${chain_index}_q"]
+    [$latch findITerm Q] connect $net
+    puts $chain_file "$chain_index\t[incr position]\t[$latch getName]\t$lockup_latch\t$clock"
+  }
+  join_end $net $end
+  puts "Chain $chain_index on $clock: $position cells from $start to $end"
+  incr chain_index
 }
 close $chain_file

@@ -14,6 +14,7 @@ set macro_libs  {slow {} fast {}}
 set core_utilization  0.68
 set core_aspect       4.0
 set tap_distance      25
+set row_min_width     0
 
 # Chain pins sit on both long edges at one height, in a band around the
 # reduction unit; feed, result, clock and reset pins on the south edge
