@@ -47,7 +47,8 @@ def main():
         values = {}
         for stage, names in FIGURES.items():
             report = checklib.existing(f"build/{options.level}/reports/{stage}.txt", f"{stage} report")
-            values.update(read_report(report, names))
+            found = read_report(report, names)
+            values.update({name: found[name] for name in names})
         misses = [name for name in ("WNS", "Hold WNS") if values[name] < 0]
         misses += [name for name in ("DRC", "Overflow") if values[name] > 0]
         figures = (f"setup WNS {1000 * values['WNS']:.1f} ps, hold WNS {1000 * values['Hold WNS']:.1f} ps, "
