@@ -61,7 +61,8 @@ module scan_shift_tile;
   endfunction
 
   initial begin
-    int longest = 0;
+    int longest;
+    longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]))
         $fatal(1, "scan_shift: no length for chain %0d", chain);
