@@ -396,6 +396,8 @@ module cgra_tile_tb;
     east_credits = PSUM_CREDITS;
   endtask
 
+  // Released just after a rising edge, so that inputs driven at the next
+  // falling edge meet the first edge that samples core_rst_n high
   task automatic apply_reset(int length);
     @(negedge core_clk);
     active = 1'b0;
@@ -403,6 +405,8 @@ module cgra_tile_tb;
     drive_idle();
     clear_bench();
     repeat (length) @(negedge core_clk);
+    @(posedge core_clk);
+    #0.001;
     core_rst_n = 1'b1;
     active = 1'b1;
   endtask
