@@ -76,8 +76,11 @@ module cgra_tile
     reset_n <= core_rst_n;
   end
 
+  // Port valids take the reset pin itself, so an input in the first cycle
+  // after the reset ends is captured while the registered reset still holds
+  // the logic behind it for that one edge
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (!core_rst_n) begin
       feed_a_valid_q     <= 1'b0;
       feed_b_valid_q     <= 1'b0;
       result_credit_q    <= 1'b0;
