@@ -112,6 +112,19 @@ from   = ["u_cmd_queue.storage*"]
 reason = "command words, loaded into the core side only when the synchronized write pointer shows them written"
 
 # ==============================================================================
+# Structure
+# ==============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]",
+          "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+          "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]",
+          "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+          "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave decodes ahb_haddr[11:0] only, takes every burst and protection alike and tells NONSEQ and SEQ from IDLE and BUSY by ahb_htrans[1] alone, as section 4.1 of the interface specification states"
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 
