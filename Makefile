@@ -117,7 +117,8 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sum
 
 # Floorplan
 $(BUILD)/$(1)/stamps/1_floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_SDC) $($(1)_FLOW) \
-    flow/floorplan.tcl flow/scan_swap.tcl $(wildcard flow/$(1)_*.tcl) $($(1)_VIEWS) FORCE
+    flow/floorplan.tcl flow/scan_swap.tcl flow/$(1)_outline.tcl flow/$(1)_grid.tcl flow/$(1)_pins.tcl \
+    $(wildcard flow/$(1)_macros.tcl flow/$(1)_clock.tcl) $($(1)_VIEWS) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/1_floorplan.sum
@@ -132,7 +133,7 @@ $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/2_place.sum
 	$$(call run_stage,$(1),2_place,place)
 
 # Clock tree
-$(BUILD)/$(1)/stamps/3_cts.sum: $(BUILD)/$(1)/2_place.odb $($(1)_SDC) $($(1)_FLOW) flow/cts.tcl FORCE
+$(BUILD)/$(1)/stamps/3_cts.sum: $(BUILD)/$(1)/2_place.odb $($(1)_SDC) $($(1)_FLOW) flow/cts.tcl $(wildcard flow/$(1)_tree.tcl) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/stamps/3_cts.sum

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ==============================================================================
 
+if {[file exists flow/${level}_tree.tcl]} {
+  source flow/${level}_tree.tcl
+}
 run_hook before_cts
 clock_tree_synthesis {*}$cts_args
 repair_clock_nets

@@ -16,15 +16,21 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set congestion_file $report_dir/4_grt_congestion.rpt
 file delete -force $congestion_file
-global_route -congestion_report_file $congestion_file -allow_congestion -verbose
+global_route -congestion_report_file $congestion_file -congestion_iterations 100 -allow_congestion -verbose
 
-# Markers of the congestion report, one for each overflowing gcell edge
+# Gcell edges of the congestion report whose usage exceeds their capacity;
+# the report also lists edges that only pass the adjusted capacity
 proc overflow_count {file} {
   if {![file exists $file]} {
     return 0
   }
   set stream [open $file]
-  set count [regexp -all -line {^violation type} [read $stream]]
+  set count 0
+  foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $stream]] {
+    if {$usage > $capacity} {
+      incr count
+    }
+  }
   close $stream
   return $count
 }

@@ -20,6 +20,13 @@ global_placement -density $place_density -overflow 0.3
 source flow/scan_stitch.tcl
 
 # ==============================================================================
+# Port buffers
+# ==============================================================================
+
+# Every switching port meets a buffer before any logic
+buffer_ports -inputs -outputs
+
+# ==============================================================================
 # Timing-driven placement
 # ==============================================================================
 

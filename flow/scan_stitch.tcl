@@ -185,6 +185,8 @@ foreach chain $scan_plan {
     puts $chain_file "$chain_index\t[incr position]\t[$flop getName]\t[[$flop getMaster] getName]\t$clock"
   }
 
+  # The latch hangs on the main tree, not behind the last flop's gate, so that
+  # it opens near the mean arrival that the scan_out budget counts from
   if {$lockup} {
     set tail [lindex $order end]
     set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain_index"]
@@ -192,7 +194,7 @@ foreach chain $scan_plan {
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     [$latch findITerm D] connect $net
-    [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+    [$latch findITerm CLK] connect [[$block findBTerm $clock] getNet]
     set net [odb::dbNet_create $block "scan_lockup_${chain_index}_q"]
     [$latch findITerm Q] connect $net
     puts $chain_file "$chain_index\t[incr position]\t[$latch getName]\t$lockup_latch\t$clock"

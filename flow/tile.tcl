@@ -52,7 +52,7 @@ set cts_skew_limit    40
 
 set signal_layers     M2-M6
 set clock_layers      M4-M6
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15}
 set route_iterations  64
 
 # ==============================================================================

@@ -13,9 +13,9 @@ define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 
-# Mesh
+# Mesh: only the M6 straps reach the edge, where they become the pins
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 \
-  -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}] -extend_to_boundary
+  -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 \
   -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}] -extend_to_boundary
 
