@@ -127,8 +127,12 @@ def main():
             "cluster_spef": checklib.existing(options.cluster_spef, "cluster parasitics"),
             "views": checklib.ROOT / options.views,
         }
+        # Views older than the tile's netlist describe another layout
+        newest = max(paths["tile_netlist"].stat().st_mtime, paths["tile_spef"].stat().st_mtime)
         for corner, suffix in CORNERS.items():
-            checklib.existing(f"{options.views}/cgra_tile_{suffix}.lib", f"tile view at {corner}")
+            view = checklib.existing(f"{options.views}/cgra_tile_{suffix}.lib", f"tile view at {corner}")
+            if view.stat().st_mtime < newest:
+                raise checklib.CannotRun(f"{view.name} is older than the tile netlist or parasitics it should describe")
         os.environ.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
         folder = checklib.build_folder("flat_timing")
 
