@@ -16,10 +16,10 @@ CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-tim
 # CI on every landing
 # ==============================================================================
 
-# Sources, bench and lock of both levels, the tile first
+# Sources, bench, mutants and lock of both levels, the tile first
 ci-bench:
-	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench -j 4 --out $(CHECKS)/tile_bench
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench -j 4 --out $(CHECKS)/cluster_bench
+	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out $(CHECKS)/tile_bench
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants -j 4 --out $(CHECKS)/cluster_bench
 
 # Slack, overflow and router DRC of each routed level, unless pending
 ci-route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
