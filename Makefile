@@ -116,7 +116,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sum
 	@grep -E "FLOW-040|^cells|^area|worst slack" $(BUILD)/$(1)/logs/0_synth.log || true
 
 # Floorplan
-$(BUILD)/$(1)/stamps/1_floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_SDC) $($(1)_FLOW) \
+$(BUILD)/$(1)/stamps/1_floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_SDC) $$($(1)_FLOW) \
     flow/floorplan.tcl flow/scan_swap.tcl flow/$(1)_outline.tcl flow/$(1)_grid.tcl flow/$(1)_pins.tcl \
     $(wildcard flow/$(1)_macros.tcl flow/$(1)_clock.tcl) $($(1)_VIEWS) FORCE
 	$$(call stamp)
@@ -125,7 +125,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/1_floorplan.sum
 	$$(call run_stage,$(1),1_floorplan,floorplan)
 
 # Placement
-$(BUILD)/$(1)/stamps/2_place.sum: $(BUILD)/$(1)/1_floorplan.odb $($(1)_SDC) $($(1)_FLOW) \
+$(BUILD)/$(1)/stamps/2_place.sum: $(BUILD)/$(1)/1_floorplan.odb $($(1)_SDC) $$($(1)_FLOW) \
     flow/place.tcl flow/scan_stitch.tcl FORCE
 	$$(call stamp)
 
@@ -133,28 +133,28 @@ $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/2_place.sum
 	$$(call run_stage,$(1),2_place,place)
 
 # Clock tree
-$(BUILD)/$(1)/stamps/3_cts.sum: $(BUILD)/$(1)/2_place.odb $($(1)_SDC) $($(1)_FLOW) flow/cts.tcl $(wildcard flow/$(1)_tree.tcl) FORCE
+$(BUILD)/$(1)/stamps/3_cts.sum: $(BUILD)/$(1)/2_place.odb $($(1)_SDC) $$($(1)_FLOW) flow/cts.tcl $(wildcard flow/$(1)_tree.tcl) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/stamps/3_cts.sum
 	$$(call run_stage,$(1),3_cts,cts)
 
 # Global route
-$(BUILD)/$(1)/stamps/4_grt.sum: $(BUILD)/$(1)/3_cts.odb $($(1)_SDC) $($(1)_FLOW) flow/grt.tcl FORCE
+$(BUILD)/$(1)/stamps/4_grt.sum: $(BUILD)/$(1)/3_cts.odb $($(1)_SDC) $$($(1)_FLOW) flow/grt.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/4_grt.odb: $(BUILD)/$(1)/stamps/4_grt.sum
 	$$(call run_stage,$(1),4_grt,grt)
 
 # Detailed route
-$(BUILD)/$(1)/stamps/5_route.sum: $(BUILD)/$(1)/4_grt.odb $($(1)_SDC) $($(1)_FLOW) flow/route.tcl FORCE
+$(BUILD)/$(1)/stamps/5_route.sum: $(BUILD)/$(1)/4_grt.odb $($(1)_SDC) $$($(1)_FLOW) flow/route.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route.sum
 	$$(call run_stage,$(1),5_route,route)
 
 # ECO, fill and final views
-$(BUILD)/$(1)/stamps/6_final.sum: $(BUILD)/$(1)/5_route.odb $($(1)_SDC) $($(1)_FLOW) \
+$(BUILD)/$(1)/stamps/6_final.sum: $(BUILD)/$(1)/5_route.odb $($(1)_SDC) $$($(1)_FLOW) \
     flow/final.tcl flow/eco.tcl FORCE
 	$$(call stamp)
 

@@ -44,8 +44,12 @@ set network_pin_span  40.0
 set edge_pin_layers   {M4 M6}
 set south_pin_layers  {M5 M7}
 
-# Supply mesh: rails on M1 and M2, straps on M5, M6 and M7, supply pins on M7
-set strap_pitch       10.8
+# Supply mesh: rails on M1 and M2, straps on M5, M6 and M7, supply pins on M7.
+# With the tiles at 52 mW each and the SRAMs at 4 and 7 mW, an M5 and M6
+# pitch of 10.8 um gave 1.9% of drop and 5.4 um 0.74%, against the
+# cluster's share of 1.4%; most of it lay along the rails of the south band.
+set strap_pitch       5.4
+set strap_m7_pitch    10.8
 set strap_m7_width    0.544
 set m7_cut_pitch      0.078
 

@@ -21,7 +21,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 \
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing 0.128 \
-  -pitch $strap_pitch -offset [expr {$strap_pitch / 2}] -extend_to_boundary
+  -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 2}] -extend_to_boundary
 
 # V6 cuts from the default arrays stand too close for the deck's spacing
 add_pdn_connect -grid top -layers {M1 M2}

@@ -37,10 +37,36 @@ repair_clock_nets
 # SRAM clock taps
 # ==============================================================================
 
-# Each SRAM takes its clock one buffer above the leaves of the tree that its
-# net became, from the tap nearest to it, so that it is clocked a little
-# before the registers that drive it
-proc tree_nets {root} {
+# Each SRAM takes its clock one buffer above the leaves of the tree, so that
+# it is clocked a little before the registers that drive it and its hold
+# needs few buffers
+proc driving_register {net} {
+  for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Nets reached from a root through clock buffers alone, level by level: a
+# tap must lie among them, or the SRAM would move behind a clock gate that
+# its clock never had
+proc buffer_tree {root} {
   set levels [list [list $root]]
   while 1 {
     set next {}
@@ -59,13 +85,11 @@ proc tree_nets {root} {
   }
 }
 
-foreach {inst root} $sram_clocks {
-  set levels [tree_nets $root]
-  set taps [lindex $levels [expr {max(0, [llength $levels] - 2)}]]
+proc nearest_net {nets inst} {
   set box [$inst getBBox]
   set best ""
   set best_distance 1e30
-  foreach net $taps {
+  foreach net $nets {
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {
         lassign [$pin getAvgXY] found x y
@@ -77,11 +101,48 @@ foreach {inst root} $sram_clocks {
       }
     }
   }
-  if {$best eq ""} {
-    set best $root
+  return $best
+}
+
+foreach {inst root} $sram_clocks {
+  set leaves [dict create]
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "clk" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set register [driving_register [$pin getNet]]
+    if {$register ne ""} {
+      dict incr leaves [[[$register findITerm CLK] getNet] getName]
+    }
   }
-  [$inst findITerm clk] connect $best
-  puts "SRAM [$inst getName] clocked from [$best getName]"
+
+  # The registers' own leaf, where it hangs on the SRAM's clock unchanged,
+  # else the nearest net one level above the leaves of that clock's tree
+  set levels [buffer_tree $root]
+  set allowed [concat {*}$levels]
+  set tap ""
+  foreach {leaf_name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
+    set leaf [$block findNet $leaf_name]
+    if {$leaf ni $allowed} {
+      continue
+    }
+    set tap $leaf
+    foreach pin [$leaf getITerms] {
+      set buffer [$pin getInst]
+      if {[$pin isOutputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
+        set tap [[$buffer findITerm A] getNet]
+      }
+    }
+    break
+  }
+  if {$tap eq ""} {
+    set tap [nearest_net [lindex $levels [expr {max(0, [llength $levels] - 2)}]] $inst]
+  }
+  if {$tap eq ""} {
+    set tap $root
+  }
+  [$inst findITerm clk] connect $tap
+  puts "SRAM [$inst getName] clocked from [$tap getName]"
 }
 
 # ==============================================================================

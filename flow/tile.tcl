@@ -25,8 +25,10 @@ set south_pin_layer   M5
 set south_pin_tracks  2
 
 # Supply straps: M1 and M2 follow the rails, M5 and M6 form the mesh, and
-# the M6 straps are the block's supply pins
-set strap_m5_pitch    5.4
+# the M6 straps are the block's supply pins. Most of the drop lies along the
+# rails between M5 straps: at 52 mW an M5 pitch of 5.4 um gave 1.09% and
+# 1.8 um 0.41%, against the tile's share of 0.6%.
+set strap_m5_pitch    1.8
 set strap_m6_pitch    5.4
 
 # ==============================================================================
