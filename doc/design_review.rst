@@ -36,14 +36,14 @@ plusargs entry.
      - high
      - Partial sums travel once per segment, four-entry receive buffer with
        credits, four waiting segment sums per tile, two-cycle hop.
-     - RUNS_R1
+     - ``cluster:test=workload`` (32.00 multiply-adds per cycle), ``tile:test=rate``
    * - R2
      - A registered ready on the result port takes result k twice and never
        k+1 for the ready pattern 1, 1, 0.
      - high
      - Every tile-boundary handshake is credit based; the write-back holds
        four entries per tile; ``net_wr_ready`` steers the output register.
-     - RUNS_R2
+     - ``cluster:test=backpressure``
    * - R3
      - Load, barrier, run reads banks before the fill reaches them; run,
        barrier, store drains rows before their last writes.
@@ -51,41 +51,41 @@ plusargs entry.
      - A tile passes the token only when empty; the barrier also waits for
        the fill and the write-back; RUN waits for the fill; NOTIFY waits for
        the last beat.
-     - RUNS_R3
+     - ``cluster:test=barrier``
    * - R4
      - The drain's five-cycle read loop with a two-entry buffer gives 0.4
        beats per cycle.
      - medium
      - Drain buffer of at least six beats, reads issued against free
        entries.
-     - RUNS_R4
+     - ``cluster:test=stream`` (1.000 beats per cycle)
    * - R5
      - A push in the first cycle after the AHB reset is acknowledged and
        lost.
      - high
      - Bus-facing registers take ``ahb_hresetn`` directly; transfers wait
        for the internal logic.
-     - RUNS_R5
+     - ``cluster:test=ahb_reset``, ``cluster:test=core_reset``
    * - R6
      - A reset of one domain alone replays commands, shows phantom queue
        entries or a phantom completion.
      - high
      - Queue cleared on both sides through a reset handshake; completion
        count in the ``ahb_hclk`` domain, advanced by a handshake.
-     - RUNS_R6
+     - ``cluster:test=core_reset``, ``cluster:test=ahb_reset``
    * - R7
      - The tile clock gate blocks the synchronous reset, and a tile that
        gates off after a token repeats it.
      - high
      - Gate enables forced on during reset, minimum reset width, idle only
        with every output valid and credit register low.
-     - RUNS_R7
+     - ``cluster:test=core_reset``, ``tile:test=reset``
    * - R8
      - Two in-window products of 1.5 x 2^(L+78) overflow the 80-bit sum
        without a flag.
      - high
      - 13 guard bits, products reaching them flagged ``ABOVE``.
-     - RUNS_R8
+     - ``tile:test=reduce``, ``cluster:test=reduce``
    * - R9
      - Same as R2, found in the limits pass.
      - 
@@ -149,14 +149,14 @@ table.
      - high
      - Credit pulses open the tile gate, and a tile is quiet only with every
        result and partial-sum credit returned.
-     - RUNS_S1
+     - ``tile:test=chain``, ``tile:test=reset``
    * - S2
      - A ``FIRE`` write sent during a run reaches tile 7 about 21 cycles
        after tile 0, so the tiles split their firings into different runs
        and segments pair wrongly from then on.
      - high
      - ``FIRE`` starts a run only in an empty tile and is otherwise ignored.
-     - RUNS_S2
+     - ``tile:test=elementwise``, ``cluster:test=commands``
    * - S3
      - A stream sent to a tile with ``USE_A`` = 0, unequal reuse counts or a
        reduction tile 7 without ``CHAIN_LAST`` stall the cluster with no
@@ -171,7 +171,7 @@ table.
      - high
      - A window overflow gives 0x7FC00001. ``BELOW`` stays visible on the
        tile's east partial-sum port only.
-     - RUNS_S4
+     - ``tile:test=reduce``
    * - S5
      - At ``K`` = 0 a staging bank shared by two tiles caps elementwise mode
        at 16 multiply-adds per cycle.
@@ -185,7 +185,7 @@ table.
      - medium
      - Stated: ready and valid are 0 from the fourth cycle, earlier beats
        are dropped.
-     - RUNS_R6
+     - ``cluster:test=core_reset``, ``cluster:test=ahb_reset``
    * - S7
      - A LOAD that overwrites rows a running RUN still reads can win a bank
        in an idle cycle.
@@ -204,7 +204,7 @@ table.
      - medium
      - Stated: ``net_wr_ready`` steers the output register directly, within
        the 420 ps input budget.
-     - RUNS_R4
+     - ``cluster:test=stream`` (1.000 beats per cycle)
    * - S10
      - ``FU_COUNT`` other than 4 breaks the output format, the neighbour
        pairs or the guard bits.
