@@ -30,7 +30,7 @@ def cell_models(folder):
             text = original.read_text(errors="replace")
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
             if flavour != "L":
-                # Primitives are shared, so only the first flavour keeps them
+                # Primitives are defined once, so only the first flavour keeps them
                 text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
             copy = folder / f"{original.stem}_{flavour}.v"
             copy.write_text(text)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checklib.py : shared helpers of the project's own checks
+# checklib.py : common parts of the project's own checks
 # ------------------------------------------------------------------------------
 
 import json
