@@ -405,17 +405,17 @@ module cgra_fire_control
   // Checks
   // ===========================================================================
 
-  last_check : assert property (@(posedge clk) disable iff (!rst_n)
+  last_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     last == (remaining == 16'd1 && added == 16'd0));
-  count_check : assert property (@(posedge clk) disable iff (!rst_n)
+  count_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     control_ok |-> remaining != 16'd0);
-  load_check : assert property (@(posedge clk) disable iff (!rst_n)
+  load_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     adding |-> remaining == 16'd0 && !fire);
-  second_token_check : assert property (@(posedge clk) disable iff (!rst_n)
+  second_token_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(token_held && west_token_valid));
-  credit_check : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_credit <= CREDIT_BITS'(OUT_FIFO_DEPTH));
-  slot_check : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slots <= SLOT_BITS'(PSUM_CREDITS));
 
 endmodule

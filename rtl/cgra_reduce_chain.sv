@@ -331,7 +331,7 @@ module cgra_reduce_chain
   // Checks
   // ===========================================================================
 
-  round_latency_check : assert property (@(posedge clk) disable iff (!rst_n)
+  round_latency_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rounded_valid == round_marks[ROUND_LATENCY-1]);
 
 endmodule

@@ -564,7 +564,7 @@ module cgra_tile
                   && !east_cfg_valid
                   && !port_wake;
 
-  result_credit_check : assert property (@(posedge tile_clk) disable iff (!reset_n)
+  result_credit_check : assert property (@(posedge tile_clk) disable iff (reset_n !== 1'b1)
     result_credits <= RESULT_CREDIT_BITS'(RESULT_CREDITS));
 
 endmodule

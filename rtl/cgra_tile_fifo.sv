@@ -83,9 +83,9 @@ module cgra_tile_fifo #(
   // ===========================================================================
 
   // Senders hold credits, so neither of these can happen in a correct system
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  underflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+  underflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pop && count == '0));
 
 endmodule
