@@ -62,6 +62,7 @@ tile_SDC       = constraints/tile_func.sdc
 tile_MACROS    =
 tile_LIBS      = $(SLOW_CELL_LIBS) $(SRAM_LIBS)
 tile_CLOCKS    = core_clk
+tile_RESETS    = core_rst_n
 
 TILE_VIEWS     = $(BUILD)/tile/views
 cluster_RTL   := $(call design_files,designs/cluster.json)
@@ -70,6 +71,7 @@ cluster_SDC    = constraints/cluster_func.sdc
 cluster_MACROS = cgra_tile
 cluster_LIBS   = $(SLOW_CELL_LIBS) $(SRAM_LIBS) $(TILE_VIEWS)/cgra_tile_ss.lib
 cluster_CLOCKS = core_clk ahb_hclk
+cluster_RESETS = core_rst_n ahb_hresetn
 cluster_VIEWS  = $(TILE_VIEWS)/cgra_tile.lef $(TILE_VIEWS)/cgra_tile_ss.lib \
                  $(TILE_VIEWS)/cgra_tile_ff.lib
 cluster_GDS    = $(BUILD)/tile/final.gds
@@ -187,8 +189,8 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/2_place.odb
 $(BUILD)/$(1)/5_route.v: $(BUILD)/$(1)/5_route.odb
 
 # Equivalence of the routed netlist with the RTL
-$(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/5_route.v $($(1)_RTL) tools/equiv.yaml tools/eq_netlist.py
-	$$(call equiv_check,$(BUILD)/$(1),$($(1)_TOP),$$<,$($(1)_MACROS),$($(1)_RTL),$($(1)_CLOCKS),$(EQUIV_LIBS))
+$(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/5_route.v $($(1)_RTL) tools/equiv.yaml tools/eq_netlist.py tools/tools.mk
+	$$(call equiv_check,$(BUILD)/$(1),$($(1)_TOP),$$<,$($(1)_MACROS),$($(1)_RTL),$($(1)_CLOCKS),$(EQUIV_LIBS),$($(1)_RESETS))
 	touch $$@
 
 .PHONY: $(1) $(1)-synth $(1)-equiv $(addprefix $(1)-,$(STAGES))

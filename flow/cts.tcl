@@ -31,7 +31,6 @@ if {[file exists flow/${level}_tree.tcl]} {
 }
 run_hook before_cts
 clock_tree_synthesis {*}$cts_args
-repair_clock_nets
 
 # ==============================================================================
 # SRAM clock taps
@@ -117,9 +116,22 @@ foreach {inst root} $sram_clocks {
   }
 
   # The registers' own leaf, where it hangs on the SRAM's clock unchanged,
-  # else the nearest net one level above the leaves of that clock's tree
+  # else the nearest net of that clock's tree that drives buffers only, as
+  # an SRAM on a leaf slows the edges at that leaf's registers
   set levels [buffer_tree $root]
   set allowed [concat {*}$levels]
+  set inner {}
+  foreach net $allowed {
+    set buffers_only 1
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && ![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        set buffers_only 0
+      }
+    }
+    if {$buffers_only} {
+      lappend inner $net
+    }
+  }
   set tap ""
   foreach {leaf_name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
     set leaf [$block findNet $leaf_name]
@@ -136,7 +148,7 @@ foreach {inst root} $sram_clocks {
     break
   }
   if {$tap eq ""} {
-    set tap [nearest_net [lindex $levels [expr {max(0, [llength $levels] - 2)}]] $inst]
+    set tap [nearest_net $inner $inst]
   }
   if {$tap eq ""} {
     set tap $root
@@ -144,6 +156,7 @@ foreach {inst root} $sram_clocks {
   [$inst findITerm clk] connect $tap
   puts "SRAM [$inst getName] clocked from [$tap getName]"
 }
+repair_clock_nets
 
 # ==============================================================================
 # Timing repair
