@@ -54,7 +54,7 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 # Build
 # ==============================================================================
 
-file mkdir $out_dir/eq
+file mkdir $out_dir
 synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # ==============================================================================
@@ -70,4 +70,3 @@ report_self_check            > $out_dir/synth_self_check.txt
 write_register_record -flat $out_dir/synth_registers.tsv
 
 write_netlist -flat $netlist
-write_reference -findings $out_dir/eq/reference_findings.txt $out_dir/eq/reference.v
