@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cells
+001,uncommitted,tile,6_final,-0.0153,-0.3736,-0.0111,0,0,4851.9,29713
+002,uncommitted,tile,6_final,-0.0033,-0.0050,-0.0229,0,0,4619.2,26892
+003,a21f8bf,tile,6_final,0.0003,0.0000,-0.0248,0,0,4612.5,27030
+004,0e634a7,cluster,6_final,0.0772,0.0000,0.0036,0,0,8905.3,57223
+005,0e634a7,tile,6_final,0.0001,0.0000,-0.0271,0,0,4655.9,27696
+007,d596909,tile,6_final,-0.0182,-0.1675,-0.0203,0,0,4656.9,27570
+007,d596909,cluster,6_final,0.0294,0.0000,0.0070,0,0,8675.9,55438
+008,563a143,cluster,6_final,0.0526,0.0000,0.0072,0,0,8561.4,52643
