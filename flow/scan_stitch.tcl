@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # Chain i of scan_plan names its clock, where it starts and ends and whether
-# a lockup latch closes it. The flops of one clock are shared among that
+# a lockup latch closes it. The flops of one clock are divided among that
 # clock's chains in bands of rising y, and each band is walked in columns
 # along the chain's direction, up one column and down the next.
 
