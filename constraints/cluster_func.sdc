@@ -61,11 +61,6 @@ set_input_delay  {*}$core_reference -min 0   $core_scan_inputs
 set_output_delay {*}$core_reference -max 300 $core_scan_outputs
 set_output_delay {*}$core_reference -min 0   $core_scan_outputs
 
-# scan_en reaches the flops of both clocks and every tile, whose own tree
-# takes 308 ps of the period, so it is timed against both clocks with a
-# short outside delay.
-set_input_delay  {*}$core_reference -max 100 [get_ports scan_en]
-set_input_delay  {*}$core_reference -min 0   [get_ports scan_en]
 
 # ==============================================================================
 # AHB-Lite clock ports
@@ -83,8 +78,6 @@ set_input_delay  {*}$ahb_reference -min 0    $ahb_inputs
 set_output_delay {*}$ahb_reference -max 1000 $ahb_outputs
 set_output_delay {*}$ahb_reference -min 0    $ahb_outputs
 
-set_input_delay  {*}$ahb_reference -max 100 -add_delay [get_ports scan_en]
-set_input_delay  {*}$ahb_reference -min 0   -add_delay [get_ports scan_en]
 
 # ==============================================================================
 # Clock-domain crossings
@@ -99,6 +92,19 @@ set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_c
 # The synchronizers take any phase, so hold between the clocks is not checked
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+
+# ==============================================================================
+# Scan enable
+# ==============================================================================
+
+# scan_en changes only between test patterns, with the functional clocks
+# quiet, and reaches the flops of both clocks and every tile. In this mode it
+# is a static input bounded by one core period, so its 11,000 scan flops are
+# not held to the port-register skew of the clock tree; shift mode holds it
+# at 1.
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # ==============================================================================
 # Asynchronous reset

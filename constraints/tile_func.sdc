@@ -62,7 +62,12 @@ set_timing_derate -late  -net_delay  1.05
 #   scan_out   833.3 - 25 - 416.7 - 100 (latch to pin) = 291.6 -> 290 ps
 #   scan_in    416.7 + 100 + 40 (skew) + 20 (wire)     = 576.7 -> 580 ps
 #
-# which leaves 228 ps from scan_in to the first flop of each chain.
+# which leaves 228 ps from scan_in to the first flop of each chain. For the
+# same reason the neighbour's chain changes scan_in no earlier than the
+# falling edge, so its minimum input delay is half a period less the
+# neighbour skew and the 5% OCV on the unshared clock path at FF:
+#
+#   scan_in    416.7 - 40 - 20 = 356.7 -> 350 ps
 
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
@@ -95,6 +100,6 @@ set_output_delay {*}$core_reference -min 0   $south_outputs
 
 # Scan chains
 set_input_delay  {*}$core_reference -max 580 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_reference -min -60 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_reference -min 350 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_reference -max 290 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0   [get_ports {scan_out[*]}]

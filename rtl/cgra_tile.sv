@@ -99,19 +99,16 @@ module cgra_tile
     end
   end
 
+  // Data port registers load every cycle with no enable mux, because the
+  // west and east inputs already carry hold delay in front of them and the
+  // senders hold their data between valids
   always_ff @(posedge core_clk) begin
-    if (feed_a_valid)
-      feed_a_data_q <= feed_a_data;
-    if (feed_b_valid)
-      feed_b_data_q <= feed_b_data;
-    if (west_psum_valid) begin
-      west_psum_data_q  <= west_psum_data;
-      west_psum_flags_q <= west_psum_flags;
-    end
-    if (west_cfg_valid)
-      west_cfg_data_q <= west_cfg_data;
-    if (west_token_valid)
-      west_token_tag_q <= west_token_tag;
+    feed_a_data_q     <= feed_a_data;
+    feed_b_data_q     <= feed_b_data;
+    west_psum_data_q  <= west_psum_data;
+    west_psum_flags_q <= west_psum_flags;
+    west_cfg_data_q   <= west_cfg_data;
+    west_token_tag_q  <= west_token_tag;
   end
 
   // ===========================================================================

@@ -33,7 +33,8 @@ sdc  = ["constraints/cluster_shift.sdc"]
 
 # Ports that the limits leave out, with the budgets of the cluster's
 # functional constraints: chain 4 and scan_out on the bus clock's 1.0 ns,
-# the core chains' inputs and scan_en 100 ps, their outputs 300 ps.
+# the core chains' inputs 100 ps, their outputs 300 ps. scan_en is a static
+# input in the functional mode, bounded like the reset.
 
 [[timing.port]]
 name      = ["scan_in[4]", "scan_out[4]"]
@@ -44,7 +45,7 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
-name      = ["scan_*"]
+name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.1]
 output_ns = [0.0, 0.3]
@@ -93,6 +94,11 @@ lib  = { slow = "build/tile/views/cgra_tile_ss.lib", typical = "build/tile/views
 scheme = "reset"
 from   = ["core_rst_n"]
 reason = "asynchronous reset pin, asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+reason = "scan enable changes only between test patterns with the functional clocks quiet, and is held at 1 in shift mode"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -28,7 +28,8 @@ sdc  = ["constraints/tile_shift.sdc"]
 
 # The tile's own budgets, derived in its functional constraints: 500 ps
 # outside each port, -60 ps of hold margin on the west and east inputs, and
-# the half-period scan path behind each chain's lockup latch.
+# the half-period scan path behind each chain's lockup latch, which also
+# holds scan_in until 350 ps after the rising edge.
 
 [[timing.port]]
 name      = ["scan_out*"]
@@ -38,7 +39,7 @@ output_ns = [0.0, 0.29]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [-0.06, 0.58]
+input_ns  = [0.35, 0.58]
 
 [[timing.port]]
 name      = ["west_*", "east_*"]
