@@ -124,6 +124,10 @@ proc join_end {net end} {
       $port disconnect
       if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
+      } else {
+        # A net that stays inside the chain gives up the port's name, or a
+        # netlist written from the layout shows the port with two drivers
+        $old rename "scan_feed_[string map {[ _ ] {}} $end]"
       }
     }
     $port connect $net
