@@ -27,6 +27,34 @@ source flow/scan_stitch.tcl
 buffer_ports -inputs -outputs
 
 # ==============================================================================
+# Abutting macro nets
+# ==============================================================================
+
+# Nets that run pin to pin between hard macros cross a plain channel with no
+# rows. A repair buffer on one is legalized far outside the channel and then
+# drags the net with it, so these nets are left as they are; the tiles carry
+# their own hold margin and drive strength at those pins.
+set macro_nets 0
+foreach net [$block getNets] {
+  set pins [$net getITerms]
+  if {[llength $pins] < 2 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set macro_only 1
+  foreach pin $pins {
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      set macro_only 0
+      break
+    }
+  }
+  if {$macro_only} {
+    $net setDoNotTouch 1
+    incr macro_nets
+  }
+}
+puts "Nets between macros left untouched: $macro_nets"
+
+# ==============================================================================
 # Timing-driven placement
 # ==============================================================================
 
