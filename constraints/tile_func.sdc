@@ -33,16 +33,18 @@ set_timing_derate -late  -net_delay  1.05
 # ==============================================================================
 
 # Every port is registered inside the tile, so a tile-crossing path is one
-# flop, the port, the wiring and one flop. Each side gets 308 ps of the
-# period and the outside delay is the rest:
+# flop, the port, the wiring and one flop. An output gets 308 ps of the
+# period inside the tile. A west or east input gets 40 ps more, because it
+# also carries the hold delay derived below (about 210 ps at SS):
 #
-#   inside     833.3 - 25 (setup uncertainty) - 500 = 308 ps
-#   between    833.3 - 25 - 2 x 308                 = 192 ps
+#   output     833.3 - 25 (setup uncertainty) - 500 = 308 ps
+#   chain in   833.3 - 25 - 460                     = 348 ps
+#   between    833.3 - 25 - 308 - 348               = 152 ps
 #
-# The 192 ps between two tiles cover the neighbour skew (40 ps), the 5% OCV
+# The 152 ps between two tiles cover the neighbour skew (40 ps), the 5% OCV
 # on the unshared clock path at SS (5% of 2 x 350 ps = 35 ps) and the wire
-# across the channel, with about 100 ps to spare. The south ports face the
-# cluster's feeders and write-back with the same 192 ps for their wires.
+# across the channel, with about 75 ps to spare. The south ports face the
+# cluster's feeders and write-back with 500 ps both ways.
 #
 # Hold on the west and east inputs is covered inside the receiving tile, as
 # the channel has no room for hold buffers. Their minimum input delay is
@@ -87,7 +89,7 @@ set south_outputs [get_ports {feed_a_credit feed_b_credit
                               result_valid result_data[*]}]
 
 # West and east chain
-set_input_delay  {*}$core_reference -max 500 $chain_inputs
+set_input_delay  {*}$core_reference -max 460 $chain_inputs
 set_input_delay  {*}$core_reference -min -60 $chain_inputs
 set_output_delay {*}$core_reference -max 500 $chain_outputs
 set_output_delay {*}$core_reference -min 0   $chain_outputs

@@ -47,7 +47,7 @@ set core_reference [at_mean_arrival core_clk]
 set west_east_inputs [get_ports {west_psum_valid west_psum_data[*] west_psum_flags[*]
                                  west_cfg_valid west_cfg_data[*]
                                  west_token_valid west_token_tag[*]
-                                 east_psum_credit scan_in[*]}]
+                                 east_psum_credit}]
 set south_inputs [get_ports {core_rst_n
                              feed_a_valid feed_a_data[*] feed_b_valid feed_b_data[*]
                              result_credit}]
@@ -57,6 +57,16 @@ set_input_delay  {*}$core_reference -max 2000 $west_east_inputs
 set_input_delay  {*}$core_reference -min -60  $west_east_inputs
 set_input_delay  {*}$core_reference -max 2000 $south_inputs
 set_input_delay  {*}$core_reference -min 0    $south_inputs
+
+# The neighbour's lockup latch opens on the falling edge, so scan_in changes
+# half a period after the rising edge, less the neighbour skew (40 ps) and
+# the 5% OCV on the unshared clock path (20 ps), and settles within the
+# latch's delay (100 ps) and the channel:
+#
+#   minimum   5000 - 40 - 20      = 4940 -> 4900 ps
+#   maximum   5000 + 100 + 40 + 20 = 5160 -> 5200 ps
+set_input_delay  {*}$core_reference -max 5200 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_reference -min 4900 [get_ports {scan_in[*]}]
 
 # Outputs
 set_output_delay {*}$core_reference -max 2000 [all_outputs]

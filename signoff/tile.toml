@@ -27,7 +27,8 @@ sdc  = ["constraints/tile_shift.sdc"]
 # ==============================================================================
 
 # The tile's own budgets, derived in its functional constraints: 500 ps
-# outside each port, -60 ps of hold margin on the west and east inputs, and
+# outside each port but 460 ps outside the west and east inputs, which carry
+# hold delay, -60 ps of hold margin on those inputs, and
 # the half-period scan path behind each chain's lockup latch, which also
 # holds scan_in until 350 ps after the rising edge.
 
@@ -44,7 +45,7 @@ input_ns  = [0.35, 0.58]
 [[timing.port]]
 name      = ["west_*", "east_*"]
 modes     = ["func"]
-input_ns  = [-0.06, 0.5]
+input_ns  = [-0.06, 0.46]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
@@ -52,6 +53,15 @@ name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Shift mode: scan_in comes from the neighbour's lockup latch, half the
+# 10 ns period after the rising edge, as derived in the shift constraints
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [4.9, 5.2]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
