@@ -167,7 +167,9 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$
     $(BUILD)/$(1)/6_final.odb
 
 # GDS merge and picture
-$(BUILD)/$(1)/stamps/7_gds.sum: $(BUILD)/$(1)/final.def flow/gds.py $($(1)_GDS) FORCE
+# The stamps name the final database too: make does not always see the DEF,
+# which has no recipe of its own, change within the run that rewrote it
+$(BUILD)/$(1)/stamps/7_gds.sum: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final.def flow/gds.py $($(1)_GDS) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/7_gds.sum
@@ -176,7 +178,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/7_gds.sum
 	  -rd gds_files="$(CELL_GDS) $($(1)_GDS)" > $(BUILD)/$(1)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
 
-$(BUILD)/$(1)/stamps/7_image.sum: $(BUILD)/$(1)/final.def flow/image.tcl FORCE
+$(BUILD)/$(1)/stamps/7_image.sum: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final.def flow/image.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/reports/$(1).png: $(BUILD)/$(1)/stamps/7_image.sum

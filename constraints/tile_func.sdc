@@ -82,7 +82,7 @@ set chain_outputs [get_ports {east_psum_valid east_psum_data[*] east_psum_flags[
                               east_cfg_valid east_cfg_data[*]
                               east_token_valid east_token_tag[*]
                               west_psum_credit}]
-set south_inputs [get_ports {core_rst_n scan_en
+set south_inputs [get_ports {core_rst_n
                              feed_a_valid feed_a_data[*] feed_b_valid feed_b_data[*]
                              result_credit}]
 set south_outputs [get_ports {feed_a_credit feed_b_credit
@@ -94,11 +94,17 @@ set_input_delay  {*}$core_reference -min -60 $chain_inputs
 set_output_delay {*}$core_reference -max 500 $chain_outputs
 set_output_delay {*}$core_reference -min 0   $chain_outputs
 
-# South feeders, write-back, reset and scan enable
+# South feeders, write-back and reset
 set_input_delay  {*}$core_reference -max 500 $south_inputs
 set_input_delay  {*}$core_reference -min 0   $south_inputs
 set_output_delay {*}$core_reference -max 500 $south_outputs
 set_output_delay {*}$core_reference -min 0   $south_outputs
+
+# scan_en changes only between test patterns, with the clock quiet, as at
+# the cluster, so in this mode it is a static input bounded by one period
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Scan chains
 set_input_delay  {*}$core_reference -max 580 [get_ports {scan_in[*]}]

@@ -48,6 +48,14 @@ modes     = ["func"]
 input_ns  = [-0.06, 0.46]
 output_ns = [0.0, 0.5]
 
+# scan_en is a static input in the functional mode, bounded by one period
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -82,6 +90,11 @@ load_ff   = 5.0
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch open on the low phase, so the next tile's first flop gets half a period of hold"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+reason = "scan enable changes only between test patterns with the clock quiet, and is held at 1 in shift mode"
 
 [[inserted]]
 hold   = { scan_en = 0 }
