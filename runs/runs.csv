@@ -7,3 +7,6 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 007,d596909,tile,6_final,-0.0182,-0.1675,-0.0203,0,0,4656.9,27570
 007,d596909,cluster,6_final,0.0294,0.0000,0.0070,0,0,8675.9,55438
 008,563a143,cluster,6_final,0.0526,0.0000,0.0072,0,0,8561.4,52643
+011,cab7bb9,tile,6_final,-0.0099,-0.0258,0.0074,0,0,4635.4,27580
+011,cab7bb9,cluster,4_grt,-0.1299,-0.2277,0.0070,1,,8575.2,54672
+012,875fd9d,cluster,6_final,0.0171,0.0000,0.0056,0,0,8501.6,52960

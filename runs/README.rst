@@ -1,0 +1,46 @@
+==========================
+Guadalope-CGRA: layout runs
+==========================
+
+1. Table
+========
+
+``runs.csv`` has one row per layout run and level: the run number, the
+commit it was built from, the last stage reached, setup WNS and TNS and
+hold WNS at the slow and fast corners by the flow's own timer, the global
+route overflow, the router's DRC count, the standard-cell area and the cell
+count. ``uncommitted`` marks runs made on a working tree ahead of its
+commit. ``signoff.csv`` holds the main figures of the last recorded sign-off
+run of each level, which the sign-off command compares with later runs.
+
+2. Records
+==========
+
+Each run that decided something has a record, listed in the following
+table.
+
+.. list-table:: Run records
+   :header-rows: 1
+
+   * - Record
+     - Decision
+   * - ``001-tile-first-route.rst``
+     - first routed tile and its outline
+   * - ``002-tile-delay-cells.rst``
+     - hold delay cells freed for the chain inputs
+   * - ``003-tile-scan-pins.rst``
+     - scan pins and the lockup latch timing
+   * - ``004-cluster-first-route.rst``
+     - first routed cluster
+   * - ``005-tile-signoff-subsets.rst``
+     - the tile's first sign-off subsets
+   * - ``006-supply-meshes.rst``
+     - strap pitches for the IR-drop budgets
+   * - ``007-both-levels-routed.rst``
+     - both levels after the meshes
+   * - ``008-cluster-sram-taps.rst``
+     - SRAM clock taps and the port-skew miss
+   * - ``009-signoff-subsets-and-proof.rst``
+     - sign-off subsets and the equivalence proofs
+   * - ``011-chain-nets-and-scan-windows.rst``
+     - scan windows, static ``scan_en`` and untouched chain nets
