@@ -18,9 +18,12 @@ ACROSS_SKEW_PS = 120.0
 NEIGHBOUR_SKEW_PS = 40.0
 
 
-def run_view(view, corner, paths, folder, minutes):
+def run_view(view, corner, paths, folder, minutes, references=None):
     out = folder / f"{view}_{corner}.tsv"
     out.unlink(missing_ok=True)
+    os.environ.pop("FLAT_REFERENCES", None)
+    if references:
+        os.environ["FLAT_REFERENCES"] = " ".join(f"{clock} {pin}" for clock, pin in sorted(references.items()))
     environment = {
         "FLAT_VIEW": view, "FLAT_CORNER": corner, "FLAT_OUT": str(out),
         "FLAT_TILE_LIB": str(paths["views"] / f"cgra_tile_{CORNERS[corner]}.lib"),
@@ -37,7 +40,7 @@ def run_view(view, corner, paths, folder, minutes):
 
 
 def read_records(path):
-    records = {"PIN": {}, "CLOCK": {}, "TILECLOCK": {}}
+    records = {"PIN": {}, "CLOCK": {}, "TILECLOCK": {}, "REFERENCE": {}}
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "END":
         raise checklib.CannotRun(f"{path} ends early")
@@ -46,6 +49,8 @@ def read_records(path):
         try:
             if words[0] == "PIN" and len(words) == 6:
                 records["PIN"][(words[1], words[2])] = (words[3], _slack(words[4]), _slack(words[5]))
+            elif words[0] == "REFERENCE" and len(words) == 3:
+                records["REFERENCE"][words[1]] = words[2]
             elif words[0] in ("CLOCK", "TILECLOCK") and len(words) == 5:
                 records[words[0]][words[1]] = (words[2], float(words[3]), float(words[4]))
             else:
@@ -141,7 +146,10 @@ def main():
         clocks = None
         for corner in CORNERS:
             liberty = run_view("liberty", corner, paths, folder, options.minutes)
-            flat = run_view("flat", corner, paths, folder, options.minutes)
+            flat = run_view("flat", corner, paths, folder, options.minutes, liberty["REFERENCE"])
+            if flat["REFERENCE"] != liberty["REFERENCE"]:
+                raise checklib.CannotRun(f"port delays at {corner} count from {flat['REFERENCE']} flat "
+                                         f"and from {liberty['REFERENCE']} by the tile views")
             compared, misses, worst = compare(flat, liberty)
             passed &= not misses and compared > 0
             parts.append(f"{corner}: {compared} slacks on {len(liberty['PIN'])} tile pins, worst difference {worst:.1f} ps, "

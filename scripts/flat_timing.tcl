@@ -42,6 +42,26 @@ if {$view eq "flat" && $::env(FLAT_TILE_SPEF) ne ""} {
   }
 }
 
+# Port delays count from the register nearest the mean clock arrival. Flat,
+# that mean takes in every tile register and picks another reference than
+# with the tile views (47 ps earlier at SS), which moved the cluster's own
+# scan_in paths. The flat view takes the registers that the Liberty view chose.
+if {$view eq "flat" && [info exists ::env(FLAT_REFERENCES)]} {
+  proc keep_references {command code result operation} {
+    if {[info commands at_mean_arrival] ne "" && [file tail [lindex $command end]] eq "sdc.tcl"} {
+      proc at_mean_arrival {name} {
+        if {![dict exists $::env(FLAT_REFERENCES) $name]} {
+          error "the Liberty view named no reference register for $name"
+        }
+        set label [dict get $::env(FLAT_REFERENCES) $name]
+        set ::clock_arrival::chosen($name,$label) [sta::find_pin $label]
+        list -clock $name -reference_pin $::clock_arrival::chosen($name,$label)
+      }
+    }
+  }
+  trace add execution source leave keep_references
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -86,6 +106,9 @@ proc worst {pins property} {
 }
 
 set out [open $out_file w]
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts $out [join [list REFERENCE [lindex [split $key ,] 0] [get_full_name $pin]] "\t"]
+}
 foreach tile $tiles {
   set instance [get_full_name $tile]
   foreach pin [get_pins -of_objects $tile] {
