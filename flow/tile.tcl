@@ -62,8 +62,10 @@ set route_iterations  64
 # ==============================================================================
 
 # The hold margin covers flat timing, which reads 4 to 6 ps worse than the
-# tile alone
-set setup_margin      10
+# tile alone. The setup margin covers the minimum period that the tile's
+# Liberty view states, which read 838.1 ps at SS when the tile alone met
+# 833.3 ps with 0.4 ps to spare.
+set setup_margin      25
 set hold_margin       6
 
 # ==============================================================================

@@ -405,17 +405,26 @@ module cgra_fire_control
   // Checks
   // ===========================================================================
 
-  last_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start at the first reset, because every state before it is
+  // arbitrary in a simulation from a random start
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_armed <= 1'b1;
+  end
+
+  last_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     last == (remaining == 16'd1 && added == 16'd0));
-  count_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  count_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     control_ok |-> remaining != 16'd0);
-  load_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  load_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     adding |-> remaining == 16'd0 && !fire);
-  second_token_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  second_token_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(token_held && west_token_valid));
-  credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     out_credit <= CREDIT_BITS'(OUT_FIFO_DEPTH));
-  slot_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  slot_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     slots <= SLOT_BITS'(PSUM_CREDITS));
 
 endmodule

@@ -331,7 +331,16 @@ module cgra_reduce_chain
   // Checks
   // ===========================================================================
 
-  round_latency_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start at the first reset, because every state before it is
+  // arbitrary in a simulation from a random start
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_armed <= 1'b1;
+  end
+
+  round_latency_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rounded_valid == round_marks[ROUND_LATENCY-1]);
 
 endmodule

@@ -561,7 +561,16 @@ module cgra_tile
                   && !east_cfg_valid
                   && !port_wake;
 
-  result_credit_check : assert property (@(posedge tile_clk) disable iff (reset_n !== 1'b1)
+  // The checks start at the first reset, because every state before it is
+  // arbitrary in a simulation from a random start
+  bit checks_armed = 1'b0;
+
+  always @(posedge tile_clk) begin
+    if (reset_n === 1'b0)
+      checks_armed <= 1'b1;
+  end
+
+  result_credit_check : assert property (@(posedge tile_clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     result_credits <= RESULT_CREDIT_BITS'(RESULT_CREDITS));
 
 endmodule

@@ -82,10 +82,19 @@ module cgra_tile_fifo #(
   // Checks
   // ===========================================================================
 
+  // The checks start at the first reset, because every state before it is
+  // arbitrary in a simulation from a random start
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_armed <= 1'b1;
+  end
+
   // Senders hold credits, so neither of these can happen in a correct system
-  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  underflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  underflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(pop && count == '0));
 
 endmodule
