@@ -49,7 +49,7 @@ check-scan-shift: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_scan_shift.py --level tile
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_scan_shift.py --level cluster
 
-check-flat-timing: $(BUILD)/cluster/final.def $(TILE_VIEWS)/cgra_tile_ss.lib $(TILE_VIEWS)/cgra_tile_ff.lib
+check-flat-timing: $(BUILD)/cluster/final.def $(BUILD)/tile/views/cgra_tile_ss.lib $(BUILD)/tile/views/cgra_tile_ff.lib
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_flat_timing.py
 
 check-targets: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
