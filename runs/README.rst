@@ -42,5 +42,9 @@ table.
      - SRAM clock taps and the port-skew miss
    * - ``009-signoff-subsets-and-proof.rst``
      - sign-off subsets and the equivalence proofs
+   * - ``010-flat-timing.rst``
+     - reference registers of the flat timing check
    * - ``011-chain-nets-and-scan-windows.rst``
      - scan windows, static ``scan_en`` and untouched chain nets
+   * - ``013-tile-signoff-pass.rst``
+     - GDS stamps, the tile's minimum period and armed checks

@@ -10,3 +10,7 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 011,cab7bb9,tile,6_final,-0.0099,-0.0258,0.0074,0,0,4635.4,27580
 011,cab7bb9,cluster,4_grt,-0.1299,-0.2277,0.0070,1,,8575.2,54672
 012,875fd9d,cluster,6_final,0.0171,0.0000,0.0056,0,0,8501.6,52960
+013,2e03b2a,tile,6_final,-0.0139,-0.0469,0.0073,0,0,4537.7,26079
+013,2e03b2a,cluster,6_final,0.0292,0.0000,0.0067,0,0,8583.7,54224
+014,5a8ecad,tile,6_final,-0.0126,-0.0327,0.0075,0,0,4542.8,25917
+014,5a8ecad,cluster,6_final,0.0393,0.0000,0.0062,0,0,8790.4,56841
