@@ -154,9 +154,10 @@ FIFO at the south beside the result pins and the firing controller at the
 grid's centre.
 
 With the plan's 36,000 cells at 0.13 um2 a cell, the core needs
-36,000 x 0.13 / 0.68 = 6,880 um2, so 42 x 168 um (7,056 um2). The final
-outline is derived from the tile's synthesized area in the flow settings and
-is reported in the README.
+36,000 x 0.13 / 0.68 = 6,880 um2, so 42 x 168 um (7,056 um2). Synthesis gave
+20,700 cells, fewer than planned, and the flow derives the outline from the
+synthesized area with scan flops: the core is 38.39 x 156.06 um at 68% and
+the die 39.26 x 157.14 um (1:4.003).
 
 4. Cluster
 ==========
@@ -210,7 +211,8 @@ outline.
 
 At 62% the core is 124,900 um2, which at 7:4 is 467 x 267 um. The tile row
 takes 168 um, leaving a south band of 99 um. The flow derives the outline
-from the tile's real outline.
+from the tile's real outline: the die is 459.76 x 262.71 um (7:4.0004),
+with channels of 9.99 um between tiles.
 
 5. Timing budgets
 =================
