@@ -331,13 +331,17 @@ module cgra_reduce_chain
   // Checks
   // ===========================================================================
 
-  // The checks start at the first reset, because every state before it is
-  // arbitrary in a simulation from a random start
-  bit checks_armed = 1'b0;
+  // The checks start after four cycles of reset, because every state before
+  // it is arbitrary in a simulation from a random start, and the reset tree
+  // itself may pulse low for a cycle before the real reset arrives
+  bit [2:0] reset_cycles = 3'd0;
+  bit       checks_armed;
+
+  assign checks_armed = reset_cycles == 3'd4;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0)
-      checks_armed <= 1'b1;
+    if (!checks_armed)
+      reset_cycles <= (rst_n === 1'b0) ? reset_cycles + 3'd1 : 3'd0;
   end
 
   round_latency_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
