@@ -211,7 +211,7 @@ outline.
 
 At 62% the core is 124,900 um2, which at 7:4 is 467 x 267 um. The tile row
 takes 168 um, leaving a south band of 99 um. The flow derives the outline
-from the tile's real outline: the die is 459.76 x 262.71 um (7:4.0004),
+from the tile's real outline: the die is 459.05 x 262.44 um (7:4.001),
 with channels of 9.99 um between tiles.
 
 5. Timing budgets
