@@ -52,9 +52,9 @@ output_ns = [0.0, 0.3]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
-# The clock and the asynchronous reset
+# The clock, the asynchronous reset and the static scan enable
 [[timing.port]]
-name      = ["core_clk", "core_rst_n"]
+name      = ["core_clk", "core_rst_n", "scan_en"]
 modes     = ["func"]
 input_ns  = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
