@@ -48,3 +48,5 @@ table.
      - scan windows, static ``scan_en`` and untouched chain nets
    * - ``013-tile-signoff-pass.rst``
      - GDS stamps, the tile's minimum period and armed checks
+   * - ``015-cluster-signoff.rst``
+     - sign-off of both levels on the layout of run 014
