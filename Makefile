@@ -247,8 +247,43 @@ $(TILE_VIEWS)/cgra_tile.sdc: $(BUILD)/tile/final.sdc
 
 TILE_HANDOFF = $(addprefix $(TILE_VIEWS)/cgra_tile, .lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc)
 
+# ==============================================================================
+# Cluster views for the chip
+# ==============================================================================
+
+CLUSTER_VIEWS = $(BUILD)/cluster/views
+
+$(CLUSTER_VIEWS)/views.sdc: $(cluster_SDC)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(BUILD)/cluster/stamps/8_views_%.sum: $(BUILD)/cluster/6_final.odb $(CLUSTER_VIEWS)/views.sdc flow/views.tcl \
+    $(cluster_FLOW) $(TILE_HANDOFF) FORCE
+	$(call stamp,,$*)
+
+$(CLUSTER_VIEWS)/cgra_cluster_%.lib: $(BUILD)/cluster/stamps/8_views_%.sum
+	$(cluster_ENV) VIEW_CORNER=$* VIEWS_SDC=$(CLUSTER_VIEWS)/views.sdc VIEWS_DIR=$(CLUSTER_VIEWS) \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/cluster/logs/8_views_$*.log 2>&1 \
+	  || { tail -30 $(BUILD)/cluster/logs/8_views_$*.log; exit 1; }
+
+$(CLUSTER_VIEWS)/cgra_cluster.lef: $(CLUSTER_VIEWS)/cgra_cluster_ss.lib
+
+$(CLUSTER_VIEWS)/cgra_cluster.gds: $(BUILD)/cluster/final.gds
+	cp $< $@
+
+$(CLUSTER_VIEWS)/cgra_cluster.v: $(BUILD)/cluster/final.v
+	cp $< $@
+
+$(CLUSTER_VIEWS)/cgra_cluster.spef: $(BUILD)/cluster/final.spef
+	cp $< $@
+
+$(CLUSTER_VIEWS)/cgra_cluster.sdc: $(BUILD)/cluster/final.sdc
+	cp $< $@
+
+CLUSTER_HANDOFF = $(addprefix $(CLUSTER_VIEWS)/cgra_cluster, .lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc)
+
 .PHONY: views
-views: $(TILE_HANDOFF)
+views: $(TILE_HANDOFF) $(CLUSTER_HANDOFF)
 
 # ==============================================================================
 # Whole runs
@@ -256,7 +291,7 @@ views: $(TILE_HANDOFF)
 
 .PHONY: all signoff route ci clean-tile clean-cluster
 
-all: tile views cluster
+all: tile cluster views
 
 route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
 

@@ -12,7 +12,12 @@ source flow/$level.tcl
 # One corner a session, since a model written with several loaded takes the
 # slow clock-to-output at every corner
 set library_corner [dict get {ss slow tt typical ff fast} $corner]
-foreach lib [concat [dict get $corner_libs $library_corner] $sram_libs] {
+# The cluster reads the tiles' view of the same corner
+set corner_macros {}
+if {[info exists tile_views]} {
+  set corner_macros [list $tile_views/cgra_tile_$corner.lib]
+}
+foreach lib [concat [dict get $corner_libs $library_corner] $sram_libs $corner_macros] {
   read_liberty $lib
 }
 read_db $build_dir/6_final.odb
