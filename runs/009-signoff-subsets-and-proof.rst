@@ -19,7 +19,7 @@ functional mode:
 The cluster passed slack at every corner (setup +53.5 ps, hold +7.4 ps) and
 failed port skew, as run 008 describes.
 
-The cluster's first proof ran 20 minutes and ended undecided: eqcheck asked
+The cluster's first proof ran 20 minutes and ended undecided: the equivalence checker asked
 for the resets, and could not read the synthesis stages as hints, since
 they name the tile without defining it. With both resets held for 20
 cycles and the tile's stub appended to a copy of the stages, the proof took
