@@ -217,3 +217,61 @@ typical-only SRAM view carries a 10% derate, not 5%. The firing rule keeps
 the requirement's stream-state predicates as the ``USE_A`` and ``USE_B``
 bits and its barrier counters as the run's firing count, which a barrier
 token waits for.
+
+4. Findings of a second review of the plan
+==========================================
+
+A second review of the plan reported six cases, listed in the following
+table. They were worked against the specification and the RTL by reading;
+no directed test was added for them yet.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - State
+     - Covered by
+   * - T1
+     - Run, barrier, store, barrier, run: the second barrier does not wait
+       for the drain, so the second run can overwrite staging rows that the
+       store has not read once the row pointers wrap.
+     - high
+     - holds; open. A barrier should also wait for the drain.
+     - not tested
+   * - T2
+     - Configuration reaches tile 7 about 15 cycles after it leaves the
+       dispatcher, after the run's operands.
+     - high
+     - handled: a tile fires only after its ``FIRE`` word, which follows
+       its other registers on the same in-order chain.
+     - ``tile:test=elementwise`` (configuration order)
+   * - T3
+     - Window flags have no path to the host.
+     - high
+     - partly handled: ``ABOVE`` and ``SPECIAL`` reach the host as NaN
+       codes 0x7FC00001 and 0x7FC00000; ``BELOW`` does not leave the row.
+     - ``tile:test=reduce``
+   * - T4
+     - After an AHB reset alone, a NOTIFY taken before it completes and is
+       counted as new work.
+     - high
+     - holds; open. The specification leaves the count free for a NOTIFY
+       in flight, which a host cannot tell apart.
+     - not tested
+   * - T5
+     - A barrier count reached before the end of a stream leaves results in
+       a pipeline that only advances on ``fire``.
+     - high
+     - handled: the firing count ends the run, and the tile drains after
+       its last firing whatever the input FIFOs still hold.
+     - ``tile:test=rate``, ``tile:test=chain``
+   * - T6
+     - A token that arrives before a tile's count is reached.
+     - medium
+     - holds for the order FIRE, BARRIER, RUN, which deadlocks, since the
+       tile is not quiet until its run ends; open. Other orders are
+       handled.
+     - not tested
