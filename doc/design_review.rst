@@ -247,7 +247,7 @@ no directed test was added for them yet.
      - high
      - handled: a tile fires only after its ``FIRE`` word, which follows
        its other registers on the same in-order chain.
-     - ``tile:test=elementwise`` (configuration order)
+     - not tested as a race
    * - T3
      - Window flags have no path to the host.
      - high
@@ -267,7 +267,7 @@ no directed test was added for them yet.
      - high
      - handled: the firing count ends the run, and the tile drains after
        its last firing whatever the input FIFOs still hold.
-     - ``tile:test=rate``, ``tile:test=chain``
+     - not tested with a longer stream
    * - T6
      - A token that arrives before a tile's count is reached.
      - medium
