@@ -50,3 +50,15 @@ table.
      - GDS stamps, the tile's minimum period and armed checks
    * - ``015-cluster-signoff.rst``
      - sign-off of both levels on the layout of run 014
+
+3. Sizing
+=========
+
+The first synthesis at ``FU_COUNT`` = 4 gave 20,907 cells for the tile and
+32,342 for the top's own logic (run 001 and the cluster's first synthesis),
+about 200,000 synthesized cells with eight tiles against the statement's
+320,000 placed. ``FU_COUNT`` stays at 4: the interface formats (four FP32
+lanes per output entry, neighbour pairs, 13 guard bits) are defined for four
+units, and 6 would add about 35,000 cells, still short of the estimate.
+Run 014 places 25,917 cells in each tile and 56,841 in the top, 264,177 in
+all.
