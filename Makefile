@@ -213,77 +213,51 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ==============================================================================
-# Tile views for the cluster
+# Hand-off views of each level
 # ==============================================================================
 
 # One session a corner, from constraints without the driving cells, so that
-# each view keeps its own clock-to-output and no port counts a driver twice
-$(TILE_VIEWS)/views.sdc: $(tile_SDC)
-	@mkdir -p $(dir $@)
-	grep -v set_driving_cell $< > $@
+# each view keeps its own clock-to-output and no port counts a driver twice.
+# The second argument names what else a level's views read (the cluster's
+# read the tile's).
+define view_rules
+$(1)_HANDOFF_DIR = $(BUILD)/$(1)/views
+$(1)_HANDOFF     = $$(addprefix $(BUILD)/$(1)/views/$($(1)_TOP), .lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc)
 
-$(BUILD)/tile/stamps/8_views_%.sum: $(BUILD)/tile/6_final.odb $(TILE_VIEWS)/views.sdc flow/views.tcl \
-    $(tile_FLOW) FORCE
-	$(call stamp,,$*)
+$(BUILD)/$(1)/views/views.sdc: $($(1)_SDC)
+	@mkdir -p $$(dir $$@)
+	grep -v set_driving_cell $$< > $$@
 
-$(TILE_VIEWS)/cgra_tile_%.lib: $(BUILD)/tile/stamps/8_views_%.sum
-	$(tile_ENV) VIEW_CORNER=$* VIEWS_SDC=$(TILE_VIEWS)/views.sdc VIEWS_DIR=$(TILE_VIEWS) \
-	  $(PNR_RUN) flow/views.tcl > $(BUILD)/tile/logs/8_views_$*.log 2>&1 \
-	  || { tail -30 $(BUILD)/tile/logs/8_views_$*.log; exit 1; }
+$(BUILD)/$(1)/stamps/8_views_%.sum: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/views/views.sdc flow/views.tcl \
+    $$($(1)_FLOW) $(2) FORCE
+	$$(call stamp,,$$*)
 
-$(TILE_VIEWS)/cgra_tile.lef: $(TILE_VIEWS)/cgra_tile_ss.lib
+$(BUILD)/$(1)/views/$($(1)_TOP)_%.lib: $(BUILD)/$(1)/stamps/8_views_%.sum
+	$($(1)_ENV) VIEW_CORNER=$$* VIEWS_SDC=$(BUILD)/$(1)/views/views.sdc VIEWS_DIR=$(BUILD)/$(1)/views \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/logs/8_views_$$*.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/8_views_$$*.log; exit 1; }
 
-$(TILE_VIEWS)/cgra_tile.gds: $(BUILD)/tile/final.gds
-	cp $< $@
+$(BUILD)/$(1)/views/$($(1)_TOP).lef: $(BUILD)/$(1)/views/$($(1)_TOP)_ss.lib
 
-$(TILE_VIEWS)/cgra_tile.v: $(BUILD)/tile/final.v
-	cp $< $@
+$(BUILD)/$(1)/views/$($(1)_TOP).gds: $(BUILD)/$(1)/final.gds
+	cp $$< $$@
 
-$(TILE_VIEWS)/cgra_tile.spef: $(BUILD)/tile/final.spef
-	cp $< $@
+$(BUILD)/$(1)/views/$($(1)_TOP).v: $(BUILD)/$(1)/final.v
+	cp $$< $$@
 
-$(TILE_VIEWS)/cgra_tile.sdc: $(BUILD)/tile/final.sdc
-	cp $< $@
+$(BUILD)/$(1)/views/$($(1)_TOP).spef: $(BUILD)/$(1)/final.spef
+	cp $$< $$@
 
-TILE_HANDOFF = $(addprefix $(TILE_VIEWS)/cgra_tile, .lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc)
+$(BUILD)/$(1)/views/$($(1)_TOP).sdc: $(BUILD)/$(1)/final.sdc
+	cp $$< $$@
+endef
 
-# ==============================================================================
-# Cluster views for the chip
-# ==============================================================================
-
-CLUSTER_VIEWS = $(BUILD)/cluster/views
-
-$(CLUSTER_VIEWS)/views.sdc: $(cluster_SDC)
-	@mkdir -p $(dir $@)
-	grep -v set_driving_cell $< > $@
-
-$(BUILD)/cluster/stamps/8_views_%.sum: $(BUILD)/cluster/6_final.odb $(CLUSTER_VIEWS)/views.sdc flow/views.tcl \
-    $(cluster_FLOW) $(TILE_HANDOFF) FORCE
-	$(call stamp,,$*)
-
-$(CLUSTER_VIEWS)/cgra_cluster_%.lib: $(BUILD)/cluster/stamps/8_views_%.sum
-	$(cluster_ENV) VIEW_CORNER=$* VIEWS_SDC=$(CLUSTER_VIEWS)/views.sdc VIEWS_DIR=$(CLUSTER_VIEWS) \
-	  $(PNR_RUN) flow/views.tcl > $(BUILD)/cluster/logs/8_views_$*.log 2>&1 \
-	  || { tail -30 $(BUILD)/cluster/logs/8_views_$*.log; exit 1; }
-
-$(CLUSTER_VIEWS)/cgra_cluster.lef: $(CLUSTER_VIEWS)/cgra_cluster_ss.lib
-
-$(CLUSTER_VIEWS)/cgra_cluster.gds: $(BUILD)/cluster/final.gds
-	cp $< $@
-
-$(CLUSTER_VIEWS)/cgra_cluster.v: $(BUILD)/cluster/final.v
-	cp $< $@
-
-$(CLUSTER_VIEWS)/cgra_cluster.spef: $(BUILD)/cluster/final.spef
-	cp $< $@
-
-$(CLUSTER_VIEWS)/cgra_cluster.sdc: $(BUILD)/cluster/final.sdc
-	cp $< $@
-
-CLUSTER_HANDOFF = $(addprefix $(CLUSTER_VIEWS)/cgra_cluster, .lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc)
+$(eval $(call view_rules,tile,))
+TILE_HANDOFF = $(tile_HANDOFF)
+$(eval $(call view_rules,cluster,$(TILE_HANDOFF)))
 
 .PHONY: views
-views: $(TILE_HANDOFF) $(CLUSTER_HANDOFF)
+views: $(tile_HANDOFF) $(cluster_HANDOFF)
 
 # ==============================================================================
 # Whole runs
