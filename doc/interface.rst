@@ -63,8 +63,10 @@ given in the following table.
        core side has left reset and the queue is cleared on both sides.
        ``DONE_COUNT`` and the interrupt registers keep their values.
    * - ``ahb_hresetn`` low
-     - Commands not yet read are dropped. The command being executed
-       completes. A NOTIFY in progress completes once the AHB domain is back.
+     - Commands not yet started are dropped, including one that the
+       dispatcher has read and holds for its resources. A command being
+       executed completes, except NOTIFY, which is withdrawn and never
+       counted.
      - All registers return to their reset values. A transfer that arrives
        before the internal logic is ready is given wait states, never dropped.
 
@@ -239,8 +241,11 @@ A write of ``CMD_LO`` followed by a write of ``CMD_HI`` in the next data
 phase pushes the new ``CMD_LO`` value. A read of ``DONE_COUNT`` in the same
 cycle as a completion returns either the old or the new count; the order is
 free. A write of 1 to ``IRQ_STATUS[0]`` in the same cycle as a completion
-leaves the bit set. A NOTIFY that completes while ``ahb_hresetn`` is low may
-or may not be counted after the reset; the order is free.
+leaves the bit set. A NOTIFY that has not been counted when ``ahb_hresetn``
+falls is never counted, so after the reset ``DONE_COUNT`` counts only
+NOTIFY commands pushed after it. The queue stays closed until the core side
+has dropped its commands and withdrawn such a NOTIFY, and a push in that
+time is given wait states.
 
 5. Commands
 ===========
@@ -373,18 +378,26 @@ BARRIER sends a token carrying ``TAG`` into tile 0. A tile passes the token
 east once it has no firings left, its pipeline, reduction buffers and output
 FIFO are empty and its result port is idle. The barrier completes when the
 token returns from tile 7, the fill has written its last beat, both operand
-generators are idle and the write-back has no result pending. Only then does
-the next command start.
+generators are idle, the drain has sent the last beat of every earlier
+STORE and the write-back has no result pending. Only then does the next
+command start, so a RUN after a STORE and a BARRIER never overwrites a
+staging row before the STORE has read it.
 
 NOTIFY waits until the drain is idle, so the beat carrying ``net_wr_last`` of
 every earlier STORE has been accepted, then adds one to ``DONE_COUNT`` and
 sets ``IRQ_STATUS[0]``. The next command starts after the AHB domain has
 counted it.
 
+A BARRIER between the CONFIG that writes a tile's ``FIRE`` and the RUN that
+feeds that run never completes, because the token waits for the run to end
+and the run waits for its operands. ``FIRE`` must therefore be written after
+the last BARRIER ahead of the run's RUN.
+
 A LOAD followed by a RUN that reads the same banks needs no barrier, because
 RUN waits for the fill. A RUN followed by a STORE of its results needs a
-BARRIER between them, and so does a RUN followed by a LOAD that overwrites
-rows the RUN reads; without it the order of those reads and writes is free.
+BARRIER between them, and so do a RUN followed by a LOAD that overwrites
+rows the RUN reads, and a STORE followed by a RUN whose results go to rows
+the STORE reads. Without it the order of those reads and writes is free.
 
 6. Tile
 =======

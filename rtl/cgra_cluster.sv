@@ -65,6 +65,8 @@ module cgra_cluster
   logic                        command_valid;
   logic [CMD_WIDTH-1:0]        command;
   logic                        command_pop;
+  logic                        queue_ahb_closed;
+  logic                        queue_core_closed;
   logic                        notify;
   logic                        notify_done;
   logic                        completion;
@@ -196,20 +198,24 @@ module cgra_cluster
     .queue_full    (queue_full),
     .queue_empty   (queue_empty),
     .core_in_reset (core_in_reset),
+    .ahb_closed    (queue_ahb_closed),
     .core_clk      (core_clk),
     .core_rst_n    (dispatch_rst_n),
     .command_valid (command_valid),
     .command       (command),
-    .command_pop   (command_pop)
+    .command_pop   (command_pop),
+    .core_closed   (queue_core_closed)
   );
 
   cgra_completion u_completion (
     .core_clk    (core_clk),
     .core_rst_n  (dispatch_rst_n),
     .notify      (notify),
+    .cancel      (queue_core_closed),
     .notify_done (notify_done),
     .ahb_hclk    (ahb_hclk),
     .ahb_rst_n   (ahb_rst_n),
+    .ahb_closed  (queue_ahb_closed),
     .completion  (completion)
   );
 
@@ -223,6 +229,7 @@ module cgra_cluster
     .command_valid   (command_valid),
     .command         (command),
     .command_pop     (command_pop),
+    .queue_closed    (queue_core_closed),
     .cfg_valid       (dispatch_cfg_valid),
     .cfg_data        (dispatch_cfg_data),
     .token_valid     (dispatch_token_valid),

@@ -13,13 +13,15 @@ module cgra_cmd_queue
   output logic                 queue_full,
   output logic                 queue_empty,
   output logic                 core_in_reset,
+  output logic                 ahb_closed,
 
   // Core side
   input  logic                 core_clk,
   input  logic                 core_rst_n,
   output logic                 command_valid,
   output logic [CMD_WIDTH-1:0] command,
-  input  logic                 command_pop
+  input  logic                 command_pop,
+  output logic                 core_closed
 );
 
   localparam int POINTER_WIDTH = $clog2(CMD_DEPTH) + 1;
@@ -132,6 +134,7 @@ module cgra_cmd_queue
   assign queue_empty   = write_closed | (write_gray == read_gray_synced);
   assign push_ready    = !write_closed & !queue_full;
   assign core_in_reset = core_request_synced | ahb_acknowledge;
+  assign ahb_closed    = write_closed;
 
   // ---------------------------------------------------------------------------
   // Core side
@@ -178,6 +181,7 @@ module cgra_cmd_queue
   end
 
   assign read_closed = core_request | core_acknowledge | ahb_request_synced | ahb_acknowledge_synced;
+  assign core_closed = read_closed;
 
   // Read pointer
   assign read_binary_next  = read_binary + POINTER_WIDTH'(1);

@@ -6,11 +6,13 @@ module cgra_completion (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic notify,
+  input  logic cancel,
   output logic notify_done,
 
   // AHB side
   input  logic ahb_hclk,
   input  logic ahb_rst_n,
+  input  logic ahb_closed,
   output logic completion
 );
 
@@ -31,9 +33,12 @@ module cgra_completion (
   );
 
   // A new request waits for the previous acknowledge to fall, so one that
-  // is left over from before a core reset is never taken as an answer
+  // is left over from before a core reset is never taken as an answer.
+  // The queue's clear handshake after an AHB reset withdraws a request.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
+      request <= 1'b0;
+    else if (cancel)
       request <= 1'b0;
     else if (request && acknowledge_synced)
       request <= 1'b0;
@@ -61,7 +66,8 @@ module cgra_completion (
       acknowledge <= request_synced;
   end
 
-  // One count for each rising request
-  assign completion = ahb_rst_n & request_synced & !acknowledge;
+  // One count for each rising request. While the queue is closed a request
+  // is acknowledged without a count, because the core withdraws it.
+  assign completion = ahb_rst_n & !ahb_closed & request_synced & !acknowledge;
 
 endmodule

@@ -11,6 +11,7 @@ module cgra_dispatch
   input  logic                   command_valid,
   input  logic [CMD_WIDTH-1:0]   command,
   output logic                   command_pop,
+  input  logic                   queue_closed,
 
   // Tile chain
   output logic                   cfg_valid,
@@ -146,13 +147,13 @@ module cgra_dispatch
       token_back <= token_return;
   end
 
-  assign barrier_done = token_seen & fill_free & operand_a_free & operand_b_free & writeback_free;
+  assign barrier_done = token_seen & fill_free & operand_a_free & operand_b_free & drain_free & writeback_free;
 
   // ---------------------------------------------------------------------------
   // Command decision
   // ---------------------------------------------------------------------------
 
-  assign decode = (state == STATE_DECODE) & command_valid;
+  assign decode = (state == STATE_DECODE) & command_valid & !queue_closed;
 
   always_comb begin
     send_word = 1'b0;
@@ -160,7 +161,10 @@ module cgra_dispatch
     pop       = 1'b0;
     case (state)
       STATE_DECODE: begin
-        if (command_valid) begin
+        // A command read before an AHB reset is dropped with the queue
+        if (command_valid && queue_closed)
+          pop = 1'b1;
+        if (decode) begin
           case (opcode)
             OPCODE_CONFIG: begin
               send_word = (first_tile <= last_tile);
@@ -183,7 +187,7 @@ module cgra_dispatch
         pop       = (config_tile == last_tile);
       end
       STATE_BARRIER: pop = barrier_done;
-      STATE_NOTIFY:  pop = notify_done;
+      STATE_NOTIFY:  pop = notify_done | queue_closed;
       default:       pop = 1'b0;
     endcase
   end
