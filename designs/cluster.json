@@ -58,7 +58,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=commands"
+      "+test=commands",
+      "+test=ordering"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,6 +64,7 @@ SECTION_SLOW_LOAD  = 0x40
 
 MARK_HOLD_BEATS    = 1
 MARK_RELEASE_BEATS = 2
+MARK_STALL_WRITES  = 3
 
 
 # -----------------------------------------------------------------------------
@@ -1171,6 +1172,119 @@ def cluster_commands(fu_count):
     return case
 
 
+def cluster_ordering(fu_count):
+    case = ClusterCase("ordering", "barrier behind a held store, configuration racing a run, "
+                       "streams longer than their runs", fu_count)
+    values = Values(20)
+    rows = 64
+    single = MODE_REDUCE | MODE_CHAIN_FIRST | MODE_CHAIN_LAST | MODE_USE_A | MODE_USE_B
+    r = values.random
+
+    # operands for every section
+    case.load_rows(values, list(range(8)), rows, low=118, high=132)
+    case.cmd(c_notify())
+    case.section()
+
+    # Run 1 fills every staging row and wraps the row pointers, so run 2
+    # writes the rows that store 1 is still sending under a stalled stream
+    case.mark(MARK_STALL_WRITES)
+    case.cmd(c_results())
+    elementwise_setup(case, 0, 7, straight_selects(fu_count, 1))
+    operand_patterns(case, rows, 2)
+    case.cmd(c_run(0, 0))
+    case.cmd(c_config(0, 7, REG_FIRE, 2 * rows))
+    case.cmd(c_barrier(1))
+    case.cmd(c_pattern(3, 127, 1, 7, 128))
+    case.cmd(c_store(0))
+    case.cmd(c_barrier(2))
+    elementwise_setup(case, 0, 7, [fu_sel((unit + 1) % 4, 4 + (unit + 2) % 4, 2)
+                                   for unit in range(fu_count)])
+    case.cmd(c_run(0, 0))
+    case.cmd(c_config(0, 7, REG_FIRE, 2 * rows))
+    case.cmd(c_barrier(3))
+    case.cmd(c_notify())
+    case.section()
+
+    # run 2 in every staging row
+    case.cmd(c_pattern(3, 127, 1, 7, 128))
+    case.cmd(c_store(0))
+    case.cmd(c_notify())
+    case.section()
+
+    # Every tile is its own chain. Tile 7's new selects and window are sent
+    # last and reach it about when its operands do, with no barrier between.
+    firings = 32
+    old_selects = [[fu_sel(r.randrange(8), r.randrange(8), 0) for _ in range(fu_count)]
+                   for _ in range(TILE_COUNT)]
+    new_selects = []
+    for tile in range(TILE_COUNT):
+        selects = []
+        for unit in range(fu_count):
+            select = old_selects[tile][unit]
+            while select == old_selects[tile][unit]:
+                select = fu_sel(r.randrange(8), r.randrange(8), 0)
+            selects.append(select)
+        new_selects.append(selects)
+    case.cmd(c_results())
+    for tile in range(TILE_COUNT):
+        case.cmd(c_config(tile, tile, REG_MODE, single))
+        for unit, select in enumerate(old_selects[tile]):
+            case.cmd(c_config(tile, tile, REG_FU_SEL + unit, select))
+        case.cmd(c_config(tile, tile, REG_REUSE, 0))
+        case.cmd(c_config(tile, tile, REG_REDUCTION, 3 | ((236 + tile) << 16)))
+    operand_patterns(case, firings, 1)
+    case.cmd(c_run(0, 0))
+    case.cmd(c_config(0, 7, REG_FIRE, firings))
+    case.cmd(c_barrier(4))
+    for tile in range(TILE_COUNT):
+        for unit, select in enumerate(new_selects[tile]):
+            case.cmd(c_config(tile, tile, REG_FU_SEL + unit, select))
+        case.cmd(c_config(tile, tile, REG_REDUCTION, 1 | ((255 + tile) << 16)))
+    case.cmd(c_config(0, 7, REG_FIRE, firings))
+    case.cmd(c_run(32, 32))
+    case.cmd(c_barrier(5))
+    store_halves(case, firings // 16 + firings // 8)
+    case.cmd(c_notify())
+    case.section()
+
+    # N firings against a longer stream: the barrier must pass with k rows
+    # left in the FIFOs, and the next FIRE takes exactly those rows.
+    # A reuses each row twice, so N = 37 pops 19 rows of A and 37 of B.
+    first, second = 37, 6
+    reuse = (1, 0)
+    rows_a = Tile.pop_count(first, reuse[0]) + Tile.pop_count(second, reuse[0])
+    rows_b = first + second
+    case.cmd(c_results())
+    elementwise_setup(case, 0, 7, straight_selects(fu_count, 1), every=2, reuse=reuse)
+    case.cmd(c_pattern(1, rows_a - 1, 1))
+    case.cmd(c_pattern(2, rows_b - 1, 1))
+    case.cmd(c_config(0, 7, REG_FIRE, first))
+    case.cmd(c_run(20, 8))
+    case.cmd(c_barrier(6))
+    store_halves(case, 13)
+    case.cmd(c_config(0, 7, REG_FIRE, second))
+    case.cmd(c_barrier(7))
+    store_halves(case, 15)
+    case.cmd(c_notify())
+    case.section()
+
+    # the same in one reduction chain, with a full FIFO of 16 rows left over
+    first, second = 40, 16
+    case.cmd(c_results())
+    setup_chain(case, 0, 7, 7, 250)
+    operand_patterns(case, first + second, 1)
+    case.cmd(c_config(0, 7, REG_FIRE, first))
+    case.cmd(c_run(4, 2))
+    case.cmd(c_barrier(8))
+    store_halves(case, 2, halves=[7])
+    case.cmd(c_config(0, 7, REG_FIRE, second))
+    case.cmd(c_barrier(9))
+    store_halves(case, 3, halves=[7])
+    case.cmd(c_notify())
+    case.section()
+    return case
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -1181,7 +1295,7 @@ def main():
     builders = [tile_fma, tile_elementwise, tile_reduce, tile_chain, tile_rate, tile_reset,
                 cluster_workload, cluster_idle, cluster_stream, cluster_fma, cluster_reduce,
                 cluster_barrier, cluster_backpressure, cluster_core_reset, cluster_ahb_reset,
-                cluster_commands]
+                cluster_commands, cluster_ordering]
     for builder in builders:
         case = builder(fu_count)
         count = case.write()

@@ -196,9 +196,11 @@ module cgra_cluster_tb;
     endcase
   endfunction
 
+  // Mode 3 leaves ready low for 208 of every 256 cycles
   function automatic bit wr_accept();
     case (wr_mode)
       2:       return $urandom_range(0, 99) < 55;
+      3:       return (cycle % 256) < 48 && $urandom_range(0, 99) < 75;
       default: return 1'b1;
     endcase
   endfunction
@@ -779,12 +781,13 @@ module cgra_cluster_tb;
 
     // Commands in order, marks at their places
     foreach (commands[i]) begin
-      if (marks[i] == MARK_HOLD_BEATS)
-        rd_hold = 1'b1;
-      else if (marks[i] == MARK_RELEASE_BEATS)
-        rd_hold = 1'b0;
-      else
-        push_checked(commands[i]);
+      case (marks[i])
+        0:                  push_checked(commands[i]);
+        MARK_HOLD_BEATS:    rd_hold = 1'b1;
+        MARK_RELEASE_BEATS: rd_hold = 1'b0;
+        MARK_STALL_WRITES:  wr_mode = 3;
+        default:            fail($sformatf("unknown mark %0d", marks[i]));
+      endcase
     end
     rd_hold = 1'b0;
 

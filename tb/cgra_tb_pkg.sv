@@ -50,6 +50,7 @@ package cgra_tb_pkg;
   // Marks inside a section
   localparam int MARK_HOLD_BEATS    = 1;
   localparam int MARK_RELEASE_BEATS = 2;
+  localparam int MARK_STALL_WRITES  = 3;
 
   // Register offsets
   localparam logic [11:0] REG_CMD_LO      = 12'h000;
