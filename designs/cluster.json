@@ -59,7 +59,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=commands",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=notify_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,6 +65,8 @@ SECTION_SLOW_LOAD  = 0x40
 MARK_HOLD_BEATS    = 1
 MARK_RELEASE_BEATS = 2
 MARK_STALL_WRITES  = 3
+MARK_GATE_WRITES   = 4
+MARK_AHB_RESET     = 5
 
 
 # -----------------------------------------------------------------------------
@@ -600,6 +602,10 @@ class ClusterCase:
 
     def mark(self, value):
         self.file.add(CLUSTER_MARK, value)
+
+    def dropped(self, value):
+        """A command that an AHB reset drops before it starts."""
+        self.file.add(CLUSTER_CMD, value)
 
     def begin_abandon(self):
         self.snapshot = copy.deepcopy((self.model.scratchpad, self.model.staging))
@@ -1285,6 +1291,63 @@ def cluster_ordering(fu_count):
     return case
 
 
+def cluster_notify_reset(fu_count):
+    case = ClusterCase("notify_reset", "AHB reset with a NOTIFY held behind a STORE and a RUN "
+                       "held behind a LOAD", fu_count)
+    values = Values(21)
+    rows = 32
+
+    reset_setup(case, values, rows)
+    case.cmd(c_results())
+    case.cmd(c_run(0, 0))
+    case.cmd(c_config(0, 7, REG_FIRE, rows))
+    case.cmd(c_barrier(1))
+    case.cmd(c_notify())
+    case.section()
+
+    # The STORE is stopped after 40 beats with NOTIFY held behind it. The
+    # STORE completes across the reset, the NOTIFY and all behind it are dropped.
+    held_at = 40
+    case.mark(MARK_GATE_WRITES)
+    case.cmd(c_pattern(3, rows - 1, 1, 7, 128))
+    case.cmd(c_store(0))
+    old_beats = len(case.model.beats) - case.beats_seen
+    case.dropped(c_notify())
+    case.dropped(c_pattern(3, 7, 1))
+    case.dropped(c_store(128))
+    case.dropped(c_notify())
+    case.mark(MARK_AHB_RESET)
+    case.cmd(c_pattern(3, 15, 1))
+    case.cmd(c_store(256 + 128))
+    case.cmd(c_notify())
+    case.section(parameter=(old_beats << 16) | held_at)
+
+    # The LOAD waits for held beats and the RUN behind it for the fill. The
+    # LOAD completes across the reset, the RUN and all behind it are dropped.
+    case.mark(MARK_GATE_WRITES)
+    case.mark(MARK_HOLD_BEATS)
+    operand_patterns(case, rows, 1)
+    case.load_rows(values, list(range(8)), rows, base_row=64)
+    case.dropped(c_run(64, 64))
+    case.dropped(c_config(0, 7, REG_FIRE, rows))
+    case.dropped(c_barrier(2))
+    case.dropped(c_notify())
+    case.mark(MARK_AHB_RESET)
+    case.cmd(c_pattern(3, 15, 1, 1, 128))
+    case.cmd(c_store(512))
+    case.cmd(c_notify())
+    case.section()
+
+    # the loaded rows arrived, and the dropped RUN left the tile FIFOs empty
+    case.cmd(c_config(0, 7, REG_FIRE, rows))
+    case.cmd(c_run(64, 64))
+    case.cmd(c_barrier(3))
+    store_halves(case, 2 * rows)
+    case.cmd(c_notify())
+    case.section()
+    return case
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -1295,7 +1358,7 @@ def main():
     builders = [tile_fma, tile_elementwise, tile_reduce, tile_chain, tile_rate, tile_reset,
                 cluster_workload, cluster_idle, cluster_stream, cluster_fma, cluster_reduce,
                 cluster_barrier, cluster_backpressure, cluster_core_reset, cluster_ahb_reset,
-                cluster_commands, cluster_ordering]
+                cluster_commands, cluster_ordering, cluster_notify_reset]
     for builder in builders:
         case = builder(fu_count)
         count = case.write()

@@ -115,6 +115,8 @@ module cgra_cluster_tb;
   logic [129:0] wr_expect [$];
   int           wr_mode;
   int unsigned  wr_received;
+  int unsigned  wr_base;
+  int unsigned  wr_limit;
   int unsigned  wr_cycles [$];
   int unsigned  wr_last_cycles [$];
   bit           wr_stalled;
@@ -139,6 +141,8 @@ module cgra_cluster_tb;
   longint       done_expected;
   int           irq_enable_value;
   int           episode;
+  bit           held_reset;
+  bit           push_now;
 
   // ===========================================================================
   // Clocks and reporting
@@ -196,11 +200,13 @@ module cgra_cluster_tb;
     endcase
   endfunction
 
-  // Mode 3 leaves ready low for 208 of every 256 cycles
+  // Mode 3 leaves ready low for 208 of every 256 cycles, and mode 4 takes
+  // beats up to wr_limit only
   function automatic bit wr_accept();
     case (wr_mode)
       2:       return $urandom_range(0, 99) < 55;
       3:       return (cycle % 256) < 48 && $urandom_range(0, 99) < 75;
+      4:       return wr_received < wr_limit;
       default: return 1'b1;
     endcase
   endfunction
@@ -435,16 +441,16 @@ module cgra_cluster_tb;
   endtask
 
   // CMD_LO and CMD_HI back to back, so CMD_HI's data phase follows CMD_LO's
-  task automatic push_command(logic [63:0] command, output bit resp);
+  task automatic push_command(logic [63:0] command, output bit resp, input bit now = 1'b0);
     set_transfer(0, 1'b1, address(REG_CMD_LO), command[31:0]);
     set_transfer(1, 1'b1, address(REG_CMD_HI), command[63:32]);
-    ahb_run(2);
+    ahb_run(2, now);
     resp = seq_resp[0] | seq_resp[1];
   endtask
 
-  task automatic push_checked(logic [63:0] command);
+  task automatic push_checked(logic [63:0] command, bit now = 1'b0);
     bit resp;
-    push_command(command, resp);
+    push_command(command, resp, now);
     if (resp)
       fail($sformatf("ERROR response pushing command %h", command));
   endtask
@@ -659,6 +665,20 @@ module cgra_cluster_tb;
     episode++;
   endtask
 
+  // Released for the next rising edge, which also samples the first transfer
+  task automatic ahb_reset_pulse(int length);
+    ahb_step();
+    ahb_active = 1'b0;
+    ahb_hresetn = 1'b0;
+    bus_idle();
+    wait_ahb(length - 1);
+    done_expected = 0;
+    irq_enable_value = 0;
+    ahb_step();
+    ahb_hresetn = 1'b1;
+    ahb_active = 1'b1;
+  endtask
+
   // An AHB reset while the core streams: every started command completes
   task automatic ahb_reset_episode(int beats);
     logic [31:0] status;
@@ -670,18 +690,7 @@ module cgra_cluster_tb;
       wait_ahb(1);
     length = (episode % 2 == 0) ? 2 : 40;
     $display("AHB reset for %0d cycles with %0d beats received", length, wr_received);
-    ahb_step();
-    ahb_active = 1'b0;
-    ahb_hresetn = 1'b0;
-    bus_idle();
-    wait_ahb(length - 1);
-    done_expected = 0;
-    irq_enable_value = 0;
-
-    // Released for the next rising edge, which also samples the first transfer
-    ahb_step();
-    ahb_hresetn = 1'b1;
-    ahb_active = 1'b1;
+    ahb_reset_pulse(length);
     if (episode % 2 == 0) begin
       set_transfer(0, 1'b1, address(REG_CMD_HI), {4'h7, 28'h0});
       ahb_run(1, 1'b1);
@@ -704,6 +713,89 @@ module cgra_cluster_tb;
       expect_register(REG_DONE_COUNT, 32'h0, "DONE_COUNT after AHB reset");
     end
     episode++;
+  endtask
+
+  // An AHB reset while the dispatcher holds work: the gated STORE has sent
+  // held_at beats and a NOTIFY or RUN waits behind it
+  task automatic held_reset_start(int held_at);
+    logic [31:0] done;
+    int length;
+    int unsigned deadline;
+
+    deadline = cycle + SECTION_TIMEOUT;
+    while (wr_received < wr_base + held_at && cycle < deadline)
+      wait_ahb(1);
+    if (wr_received < wr_base + held_at)
+      fail($sformatf("STORE stopped at %0d beats before the AHB reset, expected %0d",
+                     wr_received - wr_base, held_at));
+    wait_core(100);
+    read_register(REG_DONE_COUNT, done);
+    if (longint'(done) != done_expected)
+      fail($sformatf("DONE_COUNT %0d with the NOTIFY held, expected %0d", done, done_expected));
+
+    length = (episode % 2 == 0) ? 2 : 40;
+    $display("AHB reset for %0d cycles with %0d beats of the held STORE sent",
+             length, wr_received - wr_base);
+    ahb_reset_pulse(length);
+    episode++;
+  endtask
+
+  // Nothing may be counted after the reset until the new NOTIFY completes.
+  // Its STORE is held until the old STORE has sent every beat and the
+  // registers have read 0 for 40 polls.
+  task automatic held_reset_finish();
+    logic [31:0] done;
+    logic [31:0] status;
+    int unsigned deadline;
+
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    irq_enable_value = 1;
+    deadline = cycle + SECTION_TIMEOUT;
+    while (wr_received < wr_limit && cycle < deadline)
+      wait_ahb(1);
+    if (wr_received < wr_limit)
+      fail($sformatf("STORE under way at the AHB reset sent only %0d beats", wr_received - wr_base));
+    $display("STORE under way at the AHB reset ended with %0d beats", wr_received - wr_base);
+
+    // Quiet window
+    for (int poll = 0; poll < 40; poll++) begin
+      read_register(REG_DONE_COUNT, done);
+      read_register(REG_IRQ_STATUS, status);
+      if (done !== 32'h0 || status !== 32'h0 || irq !== 1'b0) begin
+        fail($sformatf("DONE_COUNT %0d, IRQ_STATUS %h, irq %b after the AHB reset, before the new NOTIFY",
+                       done, status, irq));
+        break;
+      end
+      wait_ahb(4);
+    end
+
+    // New STORE released
+    wr_mode = 0;
+    forever begin
+      read_register(REG_DONE_COUNT, done);
+      if (done !== 32'h0 && wr_expect.size() != 0) begin
+        fail($sformatf("DONE_COUNT %0d with %0d beats of the new STORE outstanding",
+                       done, wr_expect.size()));
+        break;
+      end
+      if (done > 1) begin
+        fail($sformatf("DONE_COUNT %0d after one new NOTIFY", done));
+        break;
+      end
+      if (done == 1)
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("new NOTIFY not counted, %0d beats outstanding", wr_expect.size()));
+        break;
+      end
+      wait_ahb(2);
+    end
+    expect_register(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after the new NOTIFY");
+    wait_ahb(3);
+    if (irq !== 1'b1)
+      fail("irq not raised by the new NOTIFY");
+    wait_ahb(100);
+    expect_register(REG_DONE_COUNT, 32'h1, "DONE_COUNT after the new NOTIFY");
   endtask
 
   task automatic play_section();
@@ -780,13 +872,30 @@ module cgra_cluster_tb;
     end
 
     // Commands in order, marks at their places
+    held_reset = 1'b0;
+    push_now = 1'b0;
     foreach (commands[i]) begin
       case (marks[i])
-        0:                  push_checked(commands[i]);
+        0: begin
+          push_checked(commands[i], push_now);
+          push_now = 1'b0;
+        end
         MARK_HOLD_BEATS:    rd_hold = 1'b1;
         MARK_RELEASE_BEATS: rd_hold = 1'b0;
         MARK_STALL_WRITES:  wr_mode = 3;
-        default:            fail($sformatf("unknown mark %0d", marks[i]));
+        MARK_GATE_WRITES: begin
+          wr_mode = 4;
+          wr_base = wr_received;
+          wr_limit = wr_received + parameter_value[15:0];
+        end
+        MARK_AHB_RESET: begin
+          held_reset_start(parameter_value[15:0]);
+          wr_limit = wr_base + parameter_value[31:16];
+          rd_hold = 1'b0;
+          push_now = 1'b1;
+          held_reset = 1'b1;
+        end
+        default: fail($sformatf("unknown mark %0d", marks[i]));
       endcase
     end
     rd_hold = 1'b0;
@@ -796,6 +905,8 @@ module cgra_cluster_tb;
       return;
     end
     done_expected += notifies;
+    if (held_reset)
+      held_reset_finish();
     if (section_flags & SECTION_AHB_RESET)
       ahb_reset_episode(parameter_value);
 
@@ -988,11 +1099,15 @@ module cgra_cluster_tb;
     rd_first_cycle = 0;
     rd_last_cycle = 0;
     wr_received = 0;
+    wr_base = 0;
+    wr_limit = 0;
     wr_stalled = 1'b0;
     wr_stalled_beat = '0;
     done_expected = 0;
     irq_enable_value = 0;
     episode = 0;
+    held_reset = 1'b0;
+    push_now = 1'b0;
     stream_reported = 1'b0;
     beats_preloaded = 1'b0;
     rd_refused = 1'b0;

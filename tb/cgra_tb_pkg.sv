@@ -51,6 +51,8 @@ package cgra_tb_pkg;
   localparam int MARK_HOLD_BEATS    = 1;
   localparam int MARK_RELEASE_BEATS = 2;
   localparam int MARK_STALL_WRITES  = 3;
+  localparam int MARK_GATE_WRITES   = 4;
+  localparam int MARK_AHB_RESET     = 5;
 
   // Register offsets
   localparam logic [11:0] REG_CMD_LO      = 12'h000;
