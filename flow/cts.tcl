@@ -36,9 +36,9 @@ clock_tree_synthesis {*}$cts_args
 # SRAM clock taps
 # ==============================================================================
 
-# Each SRAM takes its clock one buffer above the leaves of the tree, so that
-# it is clocked a little before the registers that drive it and its hold
-# needs few buffers
+# Each SRAM takes its clock through a buffer of its own from one level above
+# the leaves of the tree, so that it is clocked with or a little before the
+# registers that drive it and its hold needs few buffers
 proc driving_register {net} {
   for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
     set driver ""
@@ -103,6 +103,19 @@ proc nearest_net {nets inst} {
   return $best
 }
 
+proc tap_driver_location {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lassign [$pin getAvgXY] found x y
+      return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clocks_done  {}
 foreach {inst root} $sram_clocks {
   set leaves [dict create]
   foreach pin [$inst getITerms] {
@@ -154,8 +167,18 @@ foreach {inst root} $sram_clocks {
     set tap $root
   }
   [$inst findITerm clk] connect $tap
-  puts "SRAM [$inst getName] clocked from [$tap getName]"
+
+  # A buffer of its own beside the tap's driver carries the SRAM's 25 fF and
+  # its wire, which on the tap net itself held back every register below it
+  # (the network port registers by 36 ps against the mean)
+  set driver_location [tap_driver_location $tap]
+  set sram_index [llength $sram_clocks_done]
+  lappend sram_clocks_done [$inst getName]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins [$inst getName]/clk]] \
+    -location $driver_location -buffer_name sram_clock_$sram_index -net_name sram_clock_$sram_index
+  puts "SRAM [$inst getName] clocked from [$tap getName] through sram_clock_$sram_index"
 }
+detailed_placement
 repair_clock_nets
 
 # ==============================================================================
