@@ -128,7 +128,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/1_floorplan.sum
 
 # Placement
 $(BUILD)/$(1)/stamps/2_place.sum: $(BUILD)/$(1)/1_floorplan.odb $($(1)_SDC) $$($(1)_FLOW) \
-    flow/place.tcl flow/scan_stitch.tcl FORCE
+    flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(1)_place.tcl) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/2_place.sum

@@ -19,7 +19,7 @@ foreach {even odd} $tiles {
   set odd_pin  [[[$block findInst $odd] findITerm core_clk] getBBox]
   set x [ord::dbu_to_microns [expr {([$even_pin xMin] + [$odd_pin xMin]) / 2}]]
   set y [expr {[ord::dbu_to_microns [$even_pin yMin]] - 3.0}]
-  set pair [expr {[lsearch $tiles $even] / 2}]
+  set pair [expr {[lsearch -exact $tiles $even] / 2}]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
     -buffer_name tile_clock_pair_$pair -net_name tile_clock_pair_$pair
   puts [format "Tile pair %d clocked from %.1f %.1f um" $pair $x $y]

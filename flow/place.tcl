@@ -26,6 +26,10 @@ source flow/scan_stitch.tcl
 # Every switching port meets a buffer before any logic
 buffer_ports -inputs -outputs
 
+if {[file exists flow/${level}_place.tcl]} {
+  source flow/${level}_place.tcl
+}
+
 # ==============================================================================
 # Abutting macro nets
 # ==============================================================================
