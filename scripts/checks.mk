@@ -26,8 +26,10 @@ ci-route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
 	$(PYTHON) scripts/check_route.py --level tile
 	$(PYTHON) scripts/check_route.py --level cluster
 
-# Constraints and taps of each level as placed
-ci-early: $(BUILD)/tile/placed.def $(BUILD)/cluster/placed.def
+# Constraints and taps of each level as placed; the cluster's corners read
+# every timing view of the tile, the typical one too
+ci-early: $(BUILD)/tile/placed.def $(BUILD)/cluster/placed.def \
+    $(addprefix $(BUILD)/tile/views/cgra_tile_,ss.lib tt.lib ff.lib)
 	$(SIGNOFF) run signoff/tile.toml --early $(BUILD)/tile/placed.def -j 4 --out $(CHECKS)/tile_early
 	$(SIGNOFF) run signoff/cluster.toml --early $(BUILD)/cluster/placed.def -j 4 --out $(CHECKS)/cluster_early
 
