@@ -374,10 +374,12 @@ one beat per cycle.
 5.6 BARRIER and NOTIFY
 ----------------------
 
-BARRIER sends a token carrying ``TAG`` into tile 0. A tile passes the token
+BARRIER sends a token carrying ``TAG`` into tile 0 if a RUN has started
+since the previous BARRIER or the last core reset. A tile passes the token
 east once it has no firings left, its pipeline, reduction buffers and output
 FIFO are empty and its result port is idle. The barrier completes when the
-token returns from tile 7, the fill has written its last beat, both operand
+token returns from tile 7 (at once if no token was sent), the fill has
+written its last beat, both operand
 generators are idle, the drain has sent the last beat of every earlier
 STORE and the write-back has no result pending. Only then does the next
 command start, so a RUN after a STORE and a BARRIER never overwrites a
@@ -388,10 +390,13 @@ every earlier STORE has been accepted, then adds one to ``DONE_COUNT`` and
 sets ``IRQ_STATUS[0]``. The next command starts after the AHB domain has
 counted it.
 
-A BARRIER between the CONFIG that writes a tile's ``FIRE`` and the RUN that
-feeds that run never completes, because the token waits for the run to end
-and the run waits for its operands. ``FIRE`` must therefore be written after
-the last BARRIER ahead of the run's RUN.
+A tile armed by ``FIRE`` holds the token until its count is reached, so a
+token sent before the RUN that feeds the tile would never return. Because a
+BARRIER with no RUN since the previous one sends no token, ``FIRE`` can be
+written before or after the BARRIER that follows a LOAD. Firings fed only by
+rows that an earlier RUN left in a tile's input FIFOs are waited for by a
+BARRIER only if a RUN has started since the previous BARRIER. A RUN with
+neither stream enabled reads nothing and serves for this.
 
 A LOAD followed by a RUN that reads the same banks needs no barrier, because
 RUN waits for the fill. A RUN followed by a STORE of its results needs a

@@ -229,6 +229,7 @@ class Cluster:
         self.tiles = [Tile(t, self.fu_count) for t in range(TILE_COUNT)]
         self.patterns = [(0, 0, 0, 0)] * 4
         self.pointers = [0, 128, 0, 128, 0, 128, 0, 128]
+        self.run_since_barrier = False
         self.read_beats = deque()
         self.beats = []
 
@@ -254,10 +255,13 @@ class Cluster:
             self.load(command & 0x7FF)
         elif opcode == OP_RUN:
             self.run(command)
+            self.run_since_barrier = True
         elif opcode == OP_STORE:
             self.store(command & 0x3FF)
         elif opcode == OP_BARRIER:
-            self.settle()
+            if self.run_since_barrier:
+                self.settle()
+            self.run_since_barrier = False
         elif opcode == OP_NOTIFY:
             self.done_count += 1
         elif opcode == OP_RESULTS:

@@ -72,6 +72,7 @@ module cgra_dispatch
   logic [1:0] pattern_unit;
   logic       token_back;
   logic       token_seen;
+  logic       run_since_barrier;
   logic       fill_busy_q;
   logic       operand_a_busy_q;
   logic       operand_b_busy_q;
@@ -147,6 +148,16 @@ module cgra_dispatch
       token_back <= token_return;
   end
 
+  // A RUN since the last BARRIER
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      run_since_barrier <= 1'b0;
+    else if (decode && opcode == OPCODE_BARRIER)
+      run_since_barrier <= 1'b0;
+    else if (decode && opcode == OPCODE_RUN && pop)
+      run_since_barrier <= 1'b1;
+  end
+
   assign barrier_done = token_seen & fill_free & operand_a_free & operand_b_free & drain_free & writeback_free;
 
   // ---------------------------------------------------------------------------
@@ -210,9 +221,11 @@ module cgra_dispatch
             state       <= STATE_CONFIG;
             config_tile <= first_tile + 3'd1;
           end
+          // With no RUN since the last BARRIER no tile has work that the
+          // token could wait for, and a tile armed by FIRE would hold it
           if (decode && opcode == OPCODE_BARRIER) begin
             state      <= STATE_BARRIER;
-            token_seen <= 1'b0;
+            token_seen <= !run_since_barrier;
           end
           if (decode && opcode == OPCODE_NOTIFY && drain_free)
             state <= STATE_NOTIFY;
@@ -255,7 +268,7 @@ module cgra_dispatch
       results_reset   <= 1'b0;
     end else begin
       cfg_valid       <= send_word;
-      token_valid     <= decode && opcode == OPCODE_BARRIER;
+      token_valid     <= decode && opcode == OPCODE_BARRIER && run_since_barrier;
       set_pattern     <= (decode && opcode == OPCODE_PATTERN && pop) ? (4'b0001 << pattern_unit) : 4'b0000;
       fill_start      <= decode && opcode == OPCODE_LOAD && pop;
       operand_a_start <= decode && opcode == OPCODE_RUN && pop && command[16];
