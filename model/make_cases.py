@@ -1180,7 +1180,7 @@ def cluster_commands(fu_count):
 
 def cluster_ordering(fu_count):
     case = ClusterCase("ordering", "barrier behind a held store, configuration racing a run, "
-                       "streams longer than their runs", fu_count)
+                       "streams longer than their runs, FIRE ahead of a load", fu_count)
     values = Values(20)
     rows = 64
     single = MODE_REDUCE | MODE_CHAIN_FIRST | MODE_CHAIN_LAST | MODE_USE_A | MODE_USE_B
@@ -1256,6 +1256,8 @@ def cluster_ordering(fu_count):
     # N firings against a longer stream: the barrier must pass with k rows
     # left in the FIFOs, and the next FIRE takes exactly those rows.
     # A reuses each row twice, so N = 37 pops 19 rows of A and 37 of B.
+    # A RUN with both streams off follows the second FIRE, because a barrier
+    # waits for firings only when a RUN has started since the one before.
     first, second = 37, 6
     reuse = (1, 0)
     rows_a = Tile.pop_count(first, reuse[0]) + Tile.pop_count(second, reuse[0])
@@ -1269,6 +1271,7 @@ def cluster_ordering(fu_count):
     case.cmd(c_barrier(6))
     store_halves(case, 13)
     case.cmd(c_config(0, 7, REG_FIRE, second))
+    case.cmd(c_run(0, 0, a_on=0, b_on=0))
     case.cmd(c_barrier(7))
     store_halves(case, 15)
     case.cmd(c_notify())
@@ -1284,8 +1287,29 @@ def cluster_ordering(fu_count):
     case.cmd(c_barrier(8))
     store_halves(case, 2, halves=[7])
     case.cmd(c_config(0, 7, REG_FIRE, second))
+    case.cmd(c_run(0, 0, a_on=0, b_on=0))
     case.cmd(c_barrier(9))
     store_halves(case, 3, halves=[7])
+    case.cmd(c_notify())
+    case.section()
+
+    # FIRE is written before the LOAD of fresh rows. The barrier after the
+    # LOAD follows no RUN, so it sends no token for the armed tiles to hold.
+    firings = 64
+    case.cmd(c_results())
+    elementwise_setup(case, 0, 7, [fu_sel((unit + 3) % 4, 4 + (unit + 1) % 4, 1)
+                                   for unit in range(fu_count)])
+    operand_patterns(case, firings, 1)
+    case.cmd(c_config(0, 7, REG_FIRE, firings))
+    case.load_rows(values, list(range(8)), firings, base_row=128, low=112, high=138)
+    case.cmd(c_barrier(10))
+    case.cmd(c_run(128, 128))
+    case.cmd(c_barrier(11))
+
+    # results under a mostly stalled write stream
+    case.mark(MARK_STALL_WRITES)
+    case.cmd(c_pattern(3, firings - 1, 1, 7, 128))
+    case.cmd(c_store(0))
     case.cmd(c_notify())
     case.section()
     return case
