@@ -221,9 +221,10 @@ token waits for.
 4. Findings of a second review of the plan
 ==========================================
 
-A second review of the plan reported six cases, listed in the following
-table. They were worked against the specification and the RTL by reading;
-no directed test was added for them yet.
+A second review of the plan reported the cases listed in the following
+table. Each was worked against the specification and the RTL, and cases
+T1, T2, T4 and T5 were then run as directed tests on the RTL before and
+after the fixes (cluster runs ``ordering`` and ``notify_reset``).
 
 .. list-table:: Second review
    :header-rows: 1
@@ -239,39 +240,55 @@ no directed test was added for them yet.
        for the drain, so the second run can overwrite staging rows that the
        store has not read once the row pointers wrap.
      - high
-     - holds; open. A barrier should also wait for the drain.
-     - not tested
+     - fixed: a barrier also waits until the drain has sent the last beat
+       of every earlier STORE. Before the fix the store carried the second
+       run's results from its 37th beat on.
+     - ``cluster:test=ordering``
    * - T2
      - Configuration reaches tile 7 about 15 cycles after it leaves the
        dispatcher, after the run's operands.
      - high
      - handled: a tile fires only after its ``FIRE`` word, which follows
        its other registers on the same in-order chain.
-     - not tested as a race
+     - ``cluster:test=ordering`` (new selects and window sent with no
+       barrier ahead of the RUN)
    * - T3
      - Window flags have no path to the host.
      - high
-     - partly handled: ``ABOVE`` and ``SPECIAL`` reach the host as NaN
-       codes 0x7FC00001 and 0x7FC00000; ``BELOW`` does not leave the row.
-     - ``tile:test=reduce``
+     - open: ``ABOVE`` and ``SPECIAL`` reach the host as NaN codes
+       0x7FC00001 and 0x7FC00000, but ``BELOW`` does not leave the row.
+       A flag output beside ``result_data`` changes the tile's pins and is
+       not built.
+     - ``tile:test=reduce`` (NaN codes only)
    * - T4
      - After an AHB reset alone, a NOTIFY taken before it completes and is
        counted as new work.
      - high
-     - holds; open. The specification leaves the count free for a NOTIFY
-       in flight, which a host cannot tell apart.
-     - not tested
+     - fixed: the queue's clear handshake drops a command that the
+       dispatcher holds but has not started and withdraws a NOTIFY in
+       progress, and no completion is counted while the queue is closed.
+       Before the fix the old NOTIFY was counted once the old STORE ended.
+     - ``cluster:test=notify_reset``
    * - T5
      - A barrier count reached before the end of a stream leaves results in
        a pipeline that only advances on ``fire``.
      - high
      - handled: the firing count ends the run, and the tile drains after
-       its last firing whatever the input FIFOs still hold.
-     - not tested with a longer stream
+       its last firing whatever its input FIFOs still hold. A stream may
+       run ahead of the firings by at most the FIFO depth, and the next
+       ``FIRE`` takes the rows left.
+     - ``cluster:test=ordering`` (runs of 37 and 40 firings fed 3 to 16
+       rows more)
    * - T6
      - A token that arrives before a tile's count is reached.
      - medium
-     - holds for the order FIRE, BARRIER, RUN, which deadlocks, since the
-       tile is not quiet until its run ends; open. Other orders are
-       handled.
-     - not tested
+     - fixed: a BARRIER sends its token only if a RUN has started since the
+       previous BARRIER, and completes on the unit conditions alone
+       otherwise. A tile armed by ``FIRE`` still holds the token until its
+       count is reached, so ``FIRE`` may come before the BARRIER that
+       follows a LOAD. Firings fed only by rows left from an earlier RUN
+       now need a RUN (one with no stream enabled serves) before their
+       BARRIER. Without it the BARRIER does not wait for them and a STORE
+       behind it reads old rows with no error (listed as a weakness in the
+       README).
+     - ``cluster:test=ordering`` (FIRE, LOAD, BARRIER, RUN, BARRIER, STORE)

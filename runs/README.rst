@@ -50,6 +50,8 @@ table.
      - GDS stamps, the tile's minimum period and armed checks
    * - ``015-cluster-signoff.rst``
      - sign-off of both levels on the layout of run 014
+   * - ``016-port-skew-and-scan-enable.rst``
+     - SRAM clock buffers at their taps, and the tiles' ``scan_en`` arcs
 
 3. Sizing
 =========

@@ -14,3 +14,7 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 013,2e03b2a,cluster,6_final,0.0292,0.0000,0.0067,0,0,8583.7,54224
 014,5a8ecad,tile,6_final,-0.0126,-0.0327,0.0075,0,0,4542.8,25917
 014,5a8ecad,cluster,6_final,0.0393,0.0000,0.0062,0,0,8790.4,56841
+016,b2301bf,cluster,6_final,0.0820,0.0000,0.0051,0,0,8470.4,53392
+017,3c6e7a4,cluster,6_final,0.0555,0.0000,0.0056,0,0,8999.5,56038
+018,9a28553,tile,6_final,-0.0126,-0.0327,0.0075,0,0,4542.8,25917
+018,9a28553,cluster,6_final,0.0505,0.0000,0.0061,0,0,8601.6,55059
