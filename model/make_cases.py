@@ -940,10 +940,12 @@ def cluster_barrier(fu_count):
     case.cmd(c_notify())
     case.section(SECTION_SLOW_LOAD)
 
-    # a long run on rows 0 to 31 while a load writes rows 128 to 159 of the same banks
+    # A long run on rows 0 to 31 while a load writes rows 128 to 159 of the
+    # same banks. A reuses each row twice, so stream B also issues alone.
     case.cmd(c_results())
-    operand_patterns(case, rows, 8)
-    elementwise_setup(case, 0, 7, straight_selects(fu_count, 2), every=7)
+    case.cmd(c_pattern(1, rows - 1, 1, 3, 0))
+    case.cmd(c_pattern(2, rows - 1, 1, 7, 0))
+    elementwise_setup(case, 0, 7, straight_selects(fu_count, 2), every=7, reuse=(1, 0))
     case.cmd(c_run(0, 0))
     case.cmd(c_config(0, 7, REG_FIRE, 8 * rows))
     case.load_rows(values, list(range(8)), rows, base_row=128)
@@ -951,6 +953,7 @@ def cluster_barrier(fu_count):
     store_halves(case, rows)
     case.cmd(c_notify())
     operand_patterns(case, rows, 1)
+    case.cmd(c_config(0, 7, REG_REUSE, 0))
     case.cmd(c_results())
     case.cmd(c_run(128, 128))
     case.cmd(c_config(0, 7, REG_FIRE, rows))
@@ -999,6 +1002,21 @@ def cluster_backpressure(fu_count):
     case.cmd(c_barrier(2))
     case.cmd(c_pattern(3, rows - 1, 1, 7, 128))
     case.cmd(c_store(rows))
+    case.cmd(c_notify())
+    case.section()
+
+    # Tile 7 writes every firing and tile 6 every second one, which is more
+    # than bank 3 takes. Tile 7 falls behind the others, so its own FIFO
+    # credits must hold back both streams.
+    case.cmd(c_results())
+    elementwise_setup(case, 0, 7, straight_selects(fu_count, 0), every=1)
+    case.cmd(c_config(7, 7, REG_OUT_EVERY, 0))
+    operand_patterns(case, rows, 1)
+    case.cmd(c_run(0, 0))
+    case.cmd(c_config(0, 7, REG_FIRE, rows))
+    case.cmd(c_barrier(4))
+    store_halves(case, rows // 2, halves=range(7))
+    store_halves(case, rows, halves=[7])
     case.cmd(c_notify())
     case.section()
 
@@ -1157,6 +1175,8 @@ def cluster_commands(fu_count):
     elementwise_setup(case, 4, 7, [fu_sel(4 + u % 4, 4 + (u + 3) % 4, 3) for u in range(fu_count)],
                       mode=MODE_USE_B, bias=0xC0000000)
     case.cmd(c_config(5, 2, REG_BIAS, 0x7F800000))
+    # a range that starts on tile 3 leaves tile 2's bias as it was
+    case.cmd(c_config(3, 5, REG_BIAS, 0x40400000))
     case.cmd(c_run(0, 0x04, 0, 1))
     case.cmd(c_config(0, 7, REG_FIRE, 4))
     case.cmd(c_barrier(2))
@@ -1219,6 +1239,8 @@ def cluster_ordering(fu_count):
 
     # Every tile is its own chain. Tile 7's new selects and window are sent
     # last and reach it about when its operands do, with no barrier between.
+    # The first run's 32 firings make 7 segments of 5, so its second entry is
+    # partial with lanes 0 to 2 filled.
     firings = 32
     old_selects = [[fu_sel(r.randrange(8), r.randrange(8), 0) for _ in range(fu_count)]
                    for _ in range(TILE_COUNT)]
@@ -1237,7 +1259,7 @@ def cluster_ordering(fu_count):
         for unit, select in enumerate(old_selects[tile]):
             case.cmd(c_config(tile, tile, REG_FU_SEL + unit, select))
         case.cmd(c_config(tile, tile, REG_REUSE, 0))
-        case.cmd(c_config(tile, tile, REG_REDUCTION, 3 | ((236 + tile) << 16)))
+        case.cmd(c_config(tile, tile, REG_REDUCTION, 4 | ((236 + tile) << 16)))
     operand_patterns(case, firings, 1)
     case.cmd(c_run(0, 0))
     case.cmd(c_config(0, 7, REG_FIRE, firings))
@@ -1249,7 +1271,7 @@ def cluster_ordering(fu_count):
     case.cmd(c_config(0, 7, REG_FIRE, firings))
     case.cmd(c_run(32, 32))
     case.cmd(c_barrier(5))
-    store_halves(case, firings // 16 + firings // 8)
+    store_halves(case, 2 + firings // 8)
     case.cmd(c_notify())
     case.section()
 
