@@ -5,19 +5,19 @@ cluster,bench_macs_per_cycle,32
 cluster,bench_stream_beats_per_cycle,1
 cluster,bench_workload_end_ns,4475.7
 cluster,bench_workload_start_ns,1863.3
-cluster,cell_area_um2,8794.26
+cluster,cell_area_um2,8605.52
 cluster,core_area_um2,117376
 cluster,die_area_um2,120474
-cluster,excepted_endpoints,25728
+cluster,excepted_endpoints,25730
 cluster,exceptions,15
-cluster,hold_slack_ns,0.007292
+cluster,hold_slack_ns,0.006243
 cluster,max_delays_ns,0.8333
 cluster,period_ns,0.8333
-cluster,power_mw,268.385
-cluster,setup_slack_ns,0.031148
-cluster,synth_cells,32245
-cluster,timed_endpoints,68189
-cluster,wire_length_um,503353
+cluster,power_mw,267.938
+cluster,setup_slack_ns,0.041857
+cluster,synth_cells,32157
+cluster,timed_endpoints,68194
+cluster,wire_length_um,493951
 tile,cell_area_um2,4542.78
 tile,core_area_um2,5991.77
 tile,die_area_um2,6169
