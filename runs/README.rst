@@ -52,6 +52,8 @@ table.
      - sign-off of both levels on the layout of run 014
    * - ``016-port-skew-and-scan-enable.rst``
      - SRAM clock buffers at their taps, and the tiles' ``scan_en`` arcs
+   * - ``018-barrier-token.rst``
+     - the barrier token after RUN, and sign-off of both levels
 
 3. Sizing
 =========
