@@ -227,6 +227,11 @@ The registers are listed in the following table. Reset values apply after
      - RW1C
      - 0
      - bit 0 is set by each completed NOTIFY, cleared by writing 1
+   * - 0x18
+     - ``WINDOW_FLAGS``
+     - R
+     - 0
+     - window flags of the reduction results, section 4.3
 
 ``irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, registered. Unused bits read 0.
 
@@ -246,6 +251,39 @@ falls is never counted, so after the reset ``DONE_COUNT`` counts only
 NOTIFY commands pushed after it. The queue stays closed until the core side
 has dropped its commands and withdrawn such a NOTIFY, and a push in that
 time is given wait states.
+
+4.3 Window flags
+----------------
+
+``WINDOW_FLAGS`` collects the flags of every reduction result that a tile
+writes to staging (section 6.6). Each bit is set by a result entry whose
+``result_flags`` bit is 1 and stays set until it is cleared.
+
+.. list-table:: ``WINDOW_FLAGS``
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set by a total that
+   * - 0
+     - ``BELOW``
+     - lost nonzero product bits below the window
+   * - 1
+     - ``ABOVE``
+     - had a product at or above the window's top
+   * - 2
+     - ``SPECIAL``
+     - had a NaN or infinite operand
+   * - 3
+     - ``OVERFLOW``
+     - rounded to a magnitude of 2^128 or more
+
+The bits are held in the core domain and read through two-flop
+synchronizers, one per bit. They are cleared by RESULTS, in command order,
+and by ``core_rst_n``. ``ahb_hresetn`` does not clear them. A bit set by a
+result that was written to staging before a NOTIFY started reads 1 once
+``DONE_COUNT`` counts that NOTIFY. A read in the cycles in which a bit is
+set or cleared returns the old or the new value; the order is free.
 
 5. Commands
 ===========
@@ -360,7 +398,7 @@ RUN does not start the tiles. They fire when configured with a firing count
 Results of tile ``t`` are written to staging bank ``p = t / 2``. Tile ``2p``
 writes rows 0 to 127 and tile ``2p + 1`` rows 128 to 255, each from its own
 row pointer, which advances by one per result and wraps within its half.
-RESULTS sets the pointers back to 0 and 128. Within a bank the two tiles'
+RESULTS sets the pointers back to 0 and 128 and clears ``WINDOW_FLAGS``. Within a bank the two tiles'
 results are written in round-robin order; each tile's results keep their
 order.
 
@@ -374,29 +412,27 @@ one beat per cycle.
 5.6 BARRIER and NOTIFY
 ----------------------
 
-BARRIER sends a token carrying ``TAG`` into tile 0 if a RUN has started
-since the previous BARRIER or the last core reset. A tile passes the token
-east once it has no firings left, its pipeline, reduction buffers and output
-FIFO are empty and its result port is idle. The barrier completes when the
-token returns from tile 7 (at once if no token was sent), the fill has
-written its last beat, both operand
-generators are idle, the drain has sent the last beat of every earlier
-STORE and the write-back has no result pending. Only then does the next
-command start, so a RUN after a STORE and a BARRIER never overwrites a
-staging row before the STORE has read it.
+BARRIER first waits until the fill has written its last beat, both operand
+generators are idle and every word that they read has been written to its
+tile FIFO. It then sends a token carrying ``TAG`` into tile 0. A tile passes
+the token east once it cannot fire on what it holds and has nothing in
+flight (section 6.7). The barrier completes when the token returns from
+tile 7, the drain has sent the last beat of every earlier STORE and the
+write-back has no result pending. Only then does the next command start, so
+a RUN after a STORE and a BARRIER never overwrites a staging row before the
+STORE has read it.
 
 NOTIFY waits until the drain is idle, so the beat carrying ``net_wr_last`` of
 every earlier STORE has been accepted, then adds one to ``DONE_COUNT`` and
 sets ``IRQ_STATUS[0]``. The next command starts after the AHB domain has
 counted it.
 
-A tile armed by ``FIRE`` holds the token until its count is reached, so a
-token sent before the RUN that feeds the tile would never return. Because a
-BARRIER with no RUN since the previous one sends no token, ``FIRE`` can be
-written before or after the BARRIER that follows a LOAD. Firings fed only by
-rows that an earlier RUN left in a tile's input FIFOs are waited for by a
-BARRIER only if a RUN has started since the previous BARRIER. A RUN with
-neither stream enabled reads nothing and serves for this.
+A tile armed by ``FIRE`` whose FIFOs are empty passes the token, so ``FIRE``
+can be written before or after the BARRIER that follows a LOAD. Because
+no word is on its way when the token is sent, such a tile cannot fire again
+before the next RUN. Firings fed by rows that an earlier RUN left in a
+tile's input FIFOs are waited for by the next BARRIER, whether or not a RUN
+came between them.
 
 A LOAD followed by a RUN that reads the same banks needs no barrier, because
 RUN waits for the fill. A RUN followed by a STORE of its results needs a
@@ -482,11 +518,11 @@ registered at the tile's edge and every output comes from a register.
      - 1
      - S
      - one pulse per FIFO pop
-   * - ``result_valid``, ``result_data``
+   * - ``result_valid``, ``result_data``, ``result_flags``
      - out
-     - 1, 128
+     - 1, 128, 4
      - S
-     - result entry to the write-back
+     - result entry to the write-back, with the window flags of its totals
    * - ``result_credit``
      - in
      - 1
@@ -563,16 +599,59 @@ pipeline and reduction buffers are empty; at any other time it is ignored.
 A write of 0 starts nothing. Other registers should be written only between
 runs, that is after a barrier.
 
-``FU_COUNT`` is 4, and the formats of this section are defined for that
-count (four lanes per output entry, units 0 to 3 in neighbour pairs 0-1 and
-2-3, 2^13 summands at most).
+The formats depend on ``FU_COUNT``, the number of functional units in a
+tile, which the design accepts from 2 to 6. The dependent figures are given
+in the following table. Units form neighbour pairs 0-1, 2-3 and 4-5, and at
+an odd count the last unit has no neighbour.
+
+.. list-table:: Figures that depend on ``FU_COUNT``
+   :header-rows: 1
+
+   * - ``FU_COUNT``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Output entries per elementwise write ``E``
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+   * - Largest summand count of a chain sum, 8 x ``FU_COUNT`` x 256
+     - 4,096
+     - 6,144
+     - 8,192
+     - 10,240
+     - 12,288
+   * - Guard bits ``G``
+     - 12
+     - 13
+     - 13
+     - 14
+     - 14
+   * - Product limit of the window, 2^(79 - ``G``)
+     - 2^67
+     - 2^66
+     - 2^66
+     - 2^65
+     - 2^65
+   * - Multiply-adds per cycle at full rate, 8 x ``FU_COUNT``
+     - 16
+     - 24
+     - 32
+     - 40
+     - 48
+
+The design is built with ``FU_COUNT`` = 6.
 
 6.3 Firing
 ----------
 
 The tile fires at most once per cycle. A firing happens when the remaining
 count is nonzero, FIFO A holds an entry or ``USE_A`` is 0, FIFO B holds an
-entry or ``USE_B`` is 0, the output FIFO has room for every result already
+entry or ``USE_B`` is 0, the output FIFO has room for every entry already
 promised plus this firing's, and, in reduction mode, the reduction unit has
 room for the segment that the firing belongs to. Each firing decrements the
 remaining count.
@@ -622,10 +701,17 @@ with ``a`` = lane ``A_LANE``, ``b`` = lane ``B_LANE`` of ``FU_SEL<u>`` and
    * - 3
      - ``BIAS``
 
-Firing ``n`` writes one output entry ``{r[3][n], r[2][n], r[1][n], r[0][n]}``
-(lane ``j`` in bits ``32j+31:32j``) when ``n mod (K + 1) = K`` or when it is
-the last firing of its run. The entry is written to the output FIFO at most
-9 cycles after the firing, counted while the tile fires every cycle.
+A unit ``u`` without a neighbour (``u xor 1`` >= ``FU_COUNT``) reads
++0.0 for ``C_SEL`` = 2.
+
+Firing ``n`` writes its results when ``n mod (K + 1) = K`` or when it is the
+last firing of its run. The results fill ``E`` output entries (table in
+section 6.2), written in order. Entry ``e`` holds ``r[4e + j][n]`` in lane
+``j`` (bits ``32j+31:32j``), and lanes without a unit are 0. With
+``FU_COUNT`` = 4 the single entry is ``{r[3][n], r[2][n], r[1][n],
+r[0][n]}``. The entries of one firing are written to the output FIFO in the
+same cycle, at most 9 cycles after the firing, counted while the tile fires
+every cycle, and leave on the result port in consecutive entries.
 
 6.5 Fused multiply-add
 ----------------------
@@ -669,7 +755,7 @@ enters the window shifted by ``k = Ea + Eb - WINDOW``:
    * - an operand is zero or subnormal
      - 0
      - none
-   * - ``P x 2^k`` >= 2^66
+   * - ``P x 2^k`` >= 2^(79 - ``G``)
      - 0
      - ``ABOVE`` (bit 1)
    * - ``k`` >= 0, otherwise
@@ -679,8 +765,9 @@ enters the window shifted by ``k = Ea + Eb - WINDOW``:
      - ``(-1)^s x floor(P / 2^-k)``
      - ``BELOW`` (bit 0) if ``P mod 2^-k`` is not 0
 
-The top 13 bits are guard bits: at most 2^13 products fall in one chain sum
-(8 tiles, 4 units, 256 firings), each below 2^66, so ``T`` cannot wrap.
+The top ``G`` bits are guard bits: at most 2^``G`` products fall in one
+chain sum (8 tiles, ``FU_COUNT`` units, 256 firings), each below
+2^(79 - ``G``), so ``T`` cannot wrap.
 
 Segments: firings are grouped into segments of ``SEG_LEN + 1`` firings,
 counted from the start of the run; the last firing of a run also ends a
@@ -700,9 +787,15 @@ Rounding at the chain end: if ``SPECIAL`` is set the result is 0x7FC00000.
 If only ``ABOVE`` is set it is 0x7FC00001, a NaN whose payload tells a window
 overflow from a NaN input. Otherwise ``T x 2^(WINDOW - 268)`` is rounded as in rules 4 and 5
 of section 6.5, and ``T`` = 0 gives +0.0. ``BELOW`` does not change the
-result. The flags of every total leave on ``east_psum_flags``; at the chain
-end they are visible only through the two NaN codes. An infinite operand
-gives NaN here, unlike the multiply-add, because the window has no infinity.
+result. A rounded magnitude of 2^128 or more sets ``OVERFLOW`` (bit 3) on
+that total. An infinite operand gives NaN here, unlike the multiply-add,
+because the window has no infinity.
+
+The flags of every total leave on ``east_psum_flags``. At the chain end an
+output entry carries on ``result_flags`` the OR of the four flags
+(``BELOW``, ``ABOVE``, ``SPECIAL``, ``OVERFLOW`` in bits 0 to 3) of the
+totals packed in it. ``result_flags`` is 0 in elementwise mode and on an
+entry's unused lanes.
 
 A tile keeps up to four finished segment sums waiting for their west partial
 sums, and its receive buffer holds four. A firing that would end a fifth
@@ -713,10 +806,14 @@ full rate when ``SEG_LEN`` >= 7 (segments of 8 firings or more).
 ------------------
 
 A token that arrives on the west port is held until the tile is quiet and
-then sent east with its tag, one cycle long. The tile is quiet when the
-remaining count is 0, the pipeline, reduction buffers and output FIFO are
-empty, ``result_valid`` and ``east_psum_valid`` are low, and every result and
-partial-sum credit has returned. The input FIFOs need not be empty.
+then sent east with its tag, one cycle long. The tile is quiet when it
+cannot fire on what it holds, its pipeline, reduction buffers and output
+FIFO are empty, ``result_valid`` and ``east_psum_valid`` are low, and every
+result and partial-sum credit has returned. A tile cannot fire on what it
+holds when the remaining count is 0, or FIFO A is empty and ``USE_A`` is 1,
+or FIFO B is empty and ``USE_B`` is 1. An armed tile whose used FIFOs are
+empty is therefore quiet, and a tile with entries left in its FIFOs and
+firings to go is not.
 
 6.8 Clock gating
 ----------------
@@ -731,7 +828,12 @@ no credit count.
 --------------
 
 In reduction mode every tile fires every cycle when its FIFOs are fed and
-``SEG_LEN`` >= 7, which is 32 multiply-adds per cycle. In elementwise mode
-each staging bank takes one result per cycle for two tiles, so a tile writes
-at most one entry every two cycles and ``K`` >= 1 keeps full rate. Each
+``SEG_LEN`` >= 7, which is 8 x ``FU_COUNT`` multiply-adds per cycle (48 with
+``FU_COUNT`` = 6). In elementwise mode each staging bank takes one result
+per cycle for two tiles, so a tile writes at most one entry every two
+cycles, and a firing rate of one per cycle needs ``K`` >= 2 x ``E`` - 1
+(``K`` >= 3 with ``FU_COUNT`` = 6). With a smaller ``K`` the output credit
+holds the tile to one writing firing every 2 x ``E`` cycles. A run with a
+large ``K``, such as an accumulation with ``C_SEL`` = 1, keeps every unit
+busy in every cycle. Each
 tile's half of a staging bank holds 128 entries and wraps silently.

@@ -38,9 +38,13 @@ configurations, limits and build folders.
      - ``signoff/cluster.toml``
 
 The sizing parameter ``FU_COUNT`` (functional units per tile) is set in
-``cgra_pkg`` so that the top instantiates the tile with no override. It is 4,
-a 2 x 2 grid, within the accepted range of 2 to 6. Each unit is worth about
-6,900 cells.
+``cgra_pkg`` so that the top instantiates the tile with no override. It is
+chosen within the accepted range of 2 to 6 as the value that brings the
+placed total of eight tiles and the top nearest 320,000 cells, from cell
+counts of the tile synthesized at 4, 5 and 6. Those counts gave about 1,000
+synthesized cells a unit, far below the 6,900 first assumed, so
+``FU_COUNT`` is 6, a 2 x 3 grid of units, and the design still falls short
+of the statement's estimate. The figures are given in section 9.
 
 2. Clocks, resets and modes
 ===========================
@@ -76,7 +80,9 @@ reset.
 
 Only these structures cross between the clocks: the command queue (Gray
 pointers through two-flop synchronizers, data qualified by them), the
-completion handshake, and the reset handshakes and status bits. They are
+completion handshake, the reset handshakes and status bits, and the four
+window flag bits, each a level held in the core domain and read through its
+own two-flop synchronizer. They are
 listed in the sign-off configuration of the cluster.
 
 3. Tile
@@ -87,9 +93,10 @@ listed in the sign-off configuration of the cluster.
 
 Every tile port is registered on the tile side, so a tile-crossing path is
 one flop, the port, the wiring and one flop. The tile holds two 64-bit input
-FIFOs of 16 entries, the operand switch, four functional units, the reduction
-unit, the firing controller, a 128-bit output FIFO of 8 entries and the
-configuration register file.
+FIFOs of 16 entries, the operand switch, ``FU_COUNT`` functional units, the
+reduction unit, the firing controller, a 128-bit output FIFO of 8 entries and
+the configuration register file. With six units an elementwise write fills
+two output entries, which the FIFO takes in one cycle.
 
 ``fire`` is computed from registered bits only (FIFO empty flags, output
 credit, reduction space, remaining count) and drives clock-gate enables of
@@ -130,8 +137,9 @@ four-entry receive buffer returned by credits. One hop takes two cycles (the
 east output register and the west input register), so tile ``t`` sees the
 west sum of a segment about ``3t`` cycles after tile 0 finished it, counting
 one cycle for the add. Tile 7 lags by about 21 cycles, which four waiting
-segments of 8 firings cover (32 cycles). The window keeps 13 guard bits, the
-log2 of the largest summand count (8 tiles x 4 units x 256 firings).
+segments of 8 firings cover (32 cycles). The window keeps 14 guard bits, the
+log2 of the largest summand count (8 tiles x 6 units x 256 firings, rounded
+up), so a product at or above 2^65 is flagged ``ABOVE`` instead of added.
 
 3.4 Clock gating
 ----------------
@@ -149,7 +157,7 @@ The tile is 1:4 (width to height) at 68% utilization on M1 to M6, with supply
 pins on M6. West and east pins use M4 and M6 at matching offsets, so a
 neighbour's pins face them across the channel. South pins use M5. The input
 FIFOs sit at the south beside the feed pins, the units above them in a
-2 x 2 grid, the reduction unit at the height of the chain pins, the output
+2 x 3 grid (two columns, three rows), the reduction unit at the height of the chain pins, the output
 FIFO at the south beside the result pins and the firing controller at the
 grid's centre.
 
@@ -285,3 +293,42 @@ chains run along the row, and a lockup latch ends each tile chain. Cluster
 chains 0 to 3 start at ``scan_in``, pass tiles 0 to 7 and the cluster's own
 core flops, and end at ``scan_out``. Chain 4 holds the ``ahb_hclk`` flops. No
 chain mixes clocks.
+
+9. Sizing
+=========
+
+The tile was synthesized at three unit counts to set ``FU_COUNT``. The
+placed count is estimated with the placed-to-synthesized ratio of the tile
+at ``FU_COUNT`` = 4 (25,917 placed for 20,683 synthesized, 1.253), and the
+top's own 55,059 placed cells are added to eight tiles. The counts are given
+in the following table.
+
+.. list-table:: Tile cell counts by ``FU_COUNT``
+   :header-rows: 1
+
+   * - ``FU_COUNT``
+     - Synthesized cells
+     - Registers
+     - Placed tile (estimate)
+     - Cluster total (estimate)
+   * - 4
+     - 20,683
+     - 7,103
+     - 25,917 (measured)
+     - 262,395 (measured)
+   * - 5
+     - 21,674
+     - 7,283
+     - 27,160
+     - 272,300
+   * - 6
+     - 22,687
+     - 7,463
+     - 28,430
+     - 282,500
+
+A unit adds about 1,000 synthesized cells, 180 of them registers. Six units
+bring the total nearest 320,000, and even six leave the design about 12%
+below the estimate, because the functional unit is a BF16 multiply with a
+narrow adder and most of the tile's area is its FIFOs and reduction unit.
+Nothing is added to reach the estimate.
