@@ -255,9 +255,9 @@ time is given wait states.
 4.3 Window flags
 ----------------
 
-``WINDOW_FLAGS`` collects the flags of every reduction result that a tile
-writes to staging (section 6.6). Each bit is set by a result entry whose
-``result_flags`` bit is 1 and stays set until it is cleared.
+``WINDOW_FLAGS`` reports the flags of the reduction results that the tiles
+write to staging (section 6.6). A bit reads 1 when at least one result
+entry in the span given below had that ``result_flags`` bit set.
 
 .. list-table:: ``WINDOW_FLAGS``
    :header-rows: 1
@@ -278,12 +278,16 @@ writes to staging (section 6.6). Each bit is set by a result entry whose
      - ``OVERFLOW``
      - rounded to a magnitude of 2^128 or more
 
-The bits are held in the core domain and read through two-flop
-synchronizers, one per bit. They are cleared by RESULTS, in command order,
-and by ``core_rst_n``. ``ahb_hresetn`` does not clear them. A bit set by a
-result that was written to staging before a NOTIFY started reads 1 once
-``DONE_COUNT`` counts that NOTIFY. A read in the cycles in which a bit is
-set or cleared returns the old or the new value; the order is free.
+The flags are collected in the core domain from every result entry accepted
+by the write-back. RESULTS and ``core_rst_n`` clear that collection. When a
+NOTIFY completes, the collection as it stood when the NOTIFY started is
+passed to the AHB domain with the completion, and ``WINDOW_FLAGS`` takes it
+in the same cycle in which ``DONE_COUNT`` counts that NOTIFY. The register
+changes at no other time, except that ``ahb_hresetn`` clears it.
+``WINDOW_FLAGS`` therefore reads the flags of every result written to
+staging after the last RESULTS and before the most recently counted NOTIFY
+started, and a later RESULTS does not change it until the next NOTIFY is
+counted.
 
 5. Commands
 ===========
@@ -398,7 +402,8 @@ RUN does not start the tiles. They fire when configured with a firing count
 Results of tile ``t`` are written to staging bank ``p = t / 2``. Tile ``2p``
 writes rows 0 to 127 and tile ``2p + 1`` rows 128 to 255, each from its own
 row pointer, which advances by one per result and wraps within its half.
-RESULTS sets the pointers back to 0 and 128 and clears ``WINDOW_FLAGS``. Within a bank the two tiles'
+RESULTS sets the pointers back to 0 and 128 and clears the window flags
+collected in the core domain (section 4.3). Within a bank the two tiles'
 results are written in round-robin order; each tile's results keep their
 order.
 
@@ -596,8 +601,9 @@ the output register), in order, with ``HOP`` decreased by one. The dispatcher se
 
 A write of ``FIRE`` starts a run only when the remaining count is 0 and the
 pipeline and reduction buffers are empty; at any other time it is ignored.
-A write of 0 starts nothing. Other registers should be written only between
-runs, that is after a barrier.
+A write of 0 starts nothing. Other registers must be written only while the
+tile has no run in progress, that is while the remaining count is 0 and the
+pipeline is empty. A write during a run is not supported.
 
 The formats depend on ``FU_COUNT``, the number of functional units in a
 tile, which the design accepts from 2 to 6. The dependent figures are given
@@ -619,6 +625,12 @@ an odd count the last unit has no neighbour.
      - 1
      - 2
      - 2
+   * - Output FIFO entries, 8 x ``E``
+     - 8
+     - 8
+     - 8
+     - 16
+     - 16
    * - Largest summand count of a chain sum, 8 x ``FU_COUNT`` x 256
      - 4,096
      - 6,144
@@ -663,8 +675,11 @@ segment and output counters restart.
 The tile does not check its configuration against the streams. A stream that
 RUN sends to a tile whose ``USE_`` bit is 0, tiles of one stream with
 different reuse or firing counts, a reduction tile 7 without ``CHAIN_LAST``,
-or a chain whose first tile lacks ``CHAIN_FIRST`` stall the cluster; the
-barrier then never completes, and ``core_rst_n`` is the recovery.
+a chain whose first tile lacks ``CHAIN_FIRST``, a BARRIER while a tile has
+fired part of its run and has no operands for the rest, and a RUN that sends
+a tile more rows than its armed firings and its 16 FIFO entries can take
+stall the cluster. The barrier then never completes, and ``core_rst_n`` is
+the recovery.
 
 Lanes: FIFO A's head entry gives lanes 0 to 3 (lane ``i`` is bits
 ``16i+15:16i``), FIFO B's head lanes 4 to 7. A FIFO whose ``USE_`` bit is 0
@@ -784,7 +799,7 @@ entry, segment ``4m + j`` in lane ``j``. The last segment of a run writes a
 partial entry whose unused lanes are 0.
 
 Rounding at the chain end: if ``SPECIAL`` is set the result is 0x7FC00000.
-If only ``ABOVE`` is set it is 0x7FC00001, a NaN whose payload tells a window
+If ``ABOVE`` is set and ``SPECIAL`` is not, it is 0x7FC00001, a NaN whose payload tells a window
 overflow from a NaN input. Otherwise ``T x 2^(WINDOW - 268)`` is rounded as in rules 4 and 5
 of section 6.5, and ``T`` = 0 gives +0.0. ``BELOW`` does not change the
 result. A rounded magnitude of 2^128 or more sets ``OVERFLOW`` (bit 3) on
@@ -809,11 +824,16 @@ A token that arrives on the west port is held until the tile is quiet and
 then sent east with its tag, one cycle long. The tile is quiet when it
 cannot fire on what it holds, its pipeline, reduction buffers and output
 FIFO are empty, ``result_valid`` and ``east_psum_valid`` are low, and every
-result and partial-sum credit has returned. A tile cannot fire on what it
+result and partial-sum credit has returned, and no configuration word is
+held or being written. A token never leaves a tile before every
+configuration word that reached the tile ahead of it has taken effect. A
+tile cannot fire on what it
 holds when the remaining count is 0, or FIFO A is empty and ``USE_A`` is 1,
-or FIFO B is empty and ``USE_B`` is 1. An armed tile whose used FIFOs are
-empty is therefore quiet, and a tile with entries left in its FIFOs and
-firings to go is not.
+or FIFO B is empty and ``USE_B`` is 1. An armed tile that has not fired
+since its ``FIRE`` write and whose used FIFOs are empty is therefore quiet,
+and a tile with entries left in its FIFOs and firings to go is not. A tile
+that has fired part of its run keeps those results in its pipeline until
+the run's last firing, so it is not quiet.
 
 6.8 Clock gating
 ----------------

@@ -80,9 +80,8 @@ reset.
 
 Only these structures cross between the clocks: the command queue (Gray
 pointers through two-flop synchronizers, data qualified by them), the
-completion handshake, the reset handshakes and status bits, and the four
-window flag bits, each a level held in the core domain and read through its
-own two-flop synchronizer. They are
+completion handshake, which also carries the four window flag bits as data
+qualified by it, and the reset handshakes and status bits. They are
 listed in the sign-off configuration of the cluster.
 
 3. Tile
@@ -94,9 +93,14 @@ listed in the sign-off configuration of the cluster.
 Every tile port is registered on the tile side, so a tile-crossing path is
 one flop, the port, the wiring and one flop. The tile holds two 64-bit input
 FIFOs of 16 entries, the operand switch, ``FU_COUNT`` functional units, the
-reduction unit, the firing controller, a 128-bit output FIFO of 8 entries and
-the configuration register file. With six units an elementwise write fills
-two output entries, which the FIFO takes in one cycle.
+reduction unit, the firing controller, a 128-bit output FIFO and the
+configuration register file. With six units an elementwise write fills two
+output entries, which the FIFO takes in one cycle. Because the unit stages
+advance only when the tile fires, the results of every firing in flight
+(seven stages and the firing itself) must have room in the FIFO, or a run
+with ``K`` = 0 would stop for good with its results inside the pipeline. The
+FIFO therefore holds 8 entries per output entry of a write, 16 at six
+units.
 
 ``fire`` is computed from registered bits only (FIFO empty flags, output
 credit, reduction space, remaining count) and drives clock-gate enables of
