@@ -292,3 +292,93 @@ after the fixes (cluster runs ``ordering`` and ``notify_reset``).
        behind it reads old rows with no error (listed as a weakness in the
        README).
      - ``cluster:test=ordering`` (FIRE, LOAD, BARRIER, RUN, BARRIER, STORE)
+
+5. Findings on the six-unit change
+==================================
+
+The change to six units, the window flags and the barrier rule for leftover
+rows was reviewed from the requirements, the plan and the changed interface
+specification alone. The findings are listed in the following table.
+
+.. list-table:: Findings on the six-unit change
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Six units, ``K`` = 0, ``FIRE`` = 16: four firings reserve all eight
+       output entries, firing 4 is held, and the results of firings 0 to 3
+       stay in a pipeline that advances only on ``fire``. The tile stops
+       for good.
+     - high
+     - The output FIFO holds 8 x ``E`` entries, 16 at six units, enough
+       for every firing in flight.
+     - ``tile:test=elementwise`` (``K`` = 0 runs)
+   * - U2
+     - RUN leaving four rows, BARRIER, ``FIRE`` = 8, BARRIER: the tile
+       fires four times and keeps their results in its pipeline, so it is
+       never quiet and the barrier never completes.
+     - medium
+     - Listed as a stall in the specification: a BARRIER while a tile has
+       fired part of its run and has no operands for the rest. The quiet
+       rule for an armed, starved tile applies only before its first
+       firing.
+     - specification only, no run
+   * - U3
+     - NOTIFY, RESULTS queued: RESULTS clears the flags about 10 ns after
+       ``DONE_COUNT`` counts the NOTIFY, before the host can read them.
+     - medium
+     - ``WINDOW_FLAGS`` is taken with the NOTIFY's completion and changes
+       only when a NOTIFY is counted or ``ahb_hresetn`` is asserted.
+     - ``cluster:test=flags``
+   * - U4
+     - CONFIG ``FIRE`` followed at once by BARRIER: a token that meets the
+       ``FIRE`` word at a tile may see a remaining count of 0 and pass.
+     - medium
+     - A token never leaves a tile before every configuration word that
+       reached the tile ahead of it has taken effect.
+     - ``cluster:test=leftover``
+   * - U5
+     - ``WINDOW_FLAGS`` reset: the register table says 0 after
+       ``ahb_hresetn``, the flag section said that reset kept them.
+     - low
+     - The register is cleared by ``ahb_hresetn``, and the core-side
+       collection is not.
+     - ``cluster:test=flags``
+   * - U6
+     - A total with ``ABOVE`` and ``BELOW`` both set read as rounded
+       under "if only ``ABOVE`` is set".
+     - low
+     - Reworded: ``ABOVE`` without ``SPECIAL`` gives 0x7FC00001.
+     - ``cluster:test=flags``
+   * - U7
+     - RUN of 40 rows with ``FIRE`` = 16: the FIFOs fill, the operand
+       generator never goes idle and the next BARRIER never starts its
+       token.
+     - low
+     - Listed as a stall: a RUN must not send more rows than the armed
+       firings and the 16 FIFO entries take.
+     - specification only, no run
+   * - U8
+     - ``FIRE``, LOAD, BARRIER completes with the tiles armed, so "write
+       other registers after a barrier" allows writes during a run.
+     - low
+     - Other registers must be written only while the remaining count is
+       0 and the pipeline is empty.
+     - specification only, no run
+   * - U9
+     - The trial counts at five and six units add 180 registers a unit,
+       where the unit's stages need about 260: the trial netlists dropped
+       the elementwise outputs of units 4 and 5.
+     - low
+     - Cell counts taken again from the RTL with the two-entry packing.
+     - sizing record in ``runs/``
+   * - U10
+     - The plan's outline figures are those of four units.
+     - low
+     - Outlines derived again from the six-unit synthesis.
+     - ``ci-floorplan`` check on the new placement
