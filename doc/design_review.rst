@@ -293,14 +293,14 @@ after the fixes (cluster runs ``ordering`` and ``notify_reset``).
        README).
      - ``cluster:test=ordering`` (FIRE, LOAD, BARRIER, RUN, BARRIER, STORE)
 
-5. Findings on the six-unit change
-==================================
+5. Findings on the change of unit count
+=======================================
 
-The change to six units, the window flags and the barrier rule for leftover
+The change to five or six units, the window flags and the barrier rule for leftover
 rows was reviewed from the requirements, the plan and the changed interface
 specification alone. The findings are listed in the following table.
 
-.. list-table:: Findings on the six-unit change
+.. list-table:: Findings on the change of unit count
    :header-rows: 1
    :widths: 4 30 7 30 29
 
@@ -310,13 +310,13 @@ specification alone. The findings are listed in the following table.
      - Fix
      - Covered by
    * - U1
-     - Six units, ``K`` = 0, ``FIRE`` = 16: four firings reserve all eight
+     - Five or six units, ``K`` = 0, ``FIRE`` = 16: four firings reserve all eight
        output entries, firing 4 is held, and the results of firings 0 to 3
        stay in a pipeline that advances only on ``fire``. The tile stops
        for good.
      - high
      - The output FIFO holds 8 x ``E`` entries, 16 at six units, enough
-       for every firing in flight.
+       for every firing in flight, 16 at five units.
      - ``tile:test=elementwise`` (``K`` = 0 runs)
    * - U2
      - RUN leaving four rows, BARRIER, ``FIRE`` = 8, BARRIER: the tile
@@ -375,8 +375,10 @@ specification alone. The findings are listed in the following table.
        where the unit's stages need about 260: the trial netlists dropped
        the elementwise outputs of units 4 and 5.
      - low
-     - Cell counts taken again from the RTL with the two-entry packing.
-     - sizing record in ``runs/``
+     - Cell counts taken again from the RTL with the two-entry packing:
+       27,142 cells at five units and 29,148 at six, so five units come
+       nearest 320,000 placed cells and ``FU_COUNT`` is 5.
+     - plan section 9, sizing record in ``runs/``
    * - U10
      - The plan's outline figures are those of four units.
      - low

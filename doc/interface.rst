@@ -656,7 +656,7 @@ an odd count the last unit has no neighbour.
      - 40
      - 48
 
-The design is built with ``FU_COUNT`` = 6.
+The design is built with ``FU_COUNT`` = 5.
 
 6.3 Firing
 ----------
@@ -848,11 +848,11 @@ no credit count.
 --------------
 
 In reduction mode every tile fires every cycle when its FIFOs are fed and
-``SEG_LEN`` >= 7, which is 8 x ``FU_COUNT`` multiply-adds per cycle (48 with
-``FU_COUNT`` = 6). In elementwise mode each staging bank takes one result
+``SEG_LEN`` >= 7, which is 8 x ``FU_COUNT`` multiply-adds per cycle (40 with
+``FU_COUNT`` = 5). In elementwise mode each staging bank takes one result
 per cycle for two tiles, so a tile writes at most one entry every two
 cycles, and a firing rate of one per cycle needs ``K`` >= 2 x ``E`` - 1
-(``K`` >= 3 with ``FU_COUNT`` = 6). With a smaller ``K`` the output credit
+(``K`` >= 3 with ``FU_COUNT`` = 5). With a smaller ``K`` the output credit
 holds the tile to one writing firing every 2 x ``E`` cycles. A run with a
 large ``K``, such as an accumulation with ``C_SEL`` = 1, keeps every unit
 busy in every cycle. Each

@@ -41,10 +41,8 @@ The sizing parameter ``FU_COUNT`` (functional units per tile) is set in
 ``cgra_pkg`` so that the top instantiates the tile with no override. It is
 chosen within the accepted range of 2 to 6 as the value that brings the
 placed total of eight tiles and the top nearest 320,000 cells, from cell
-counts of the tile synthesized at 4, 5 and 6. Those counts gave about 1,000
-synthesized cells a unit, far below the 6,900 first assumed, so
-``FU_COUNT`` is 6, a 2 x 3 grid of units, and the design still falls short
-of the statement's estimate. The figures are given in section 9.
+counts of the tile synthesized at 4, 5 and 6. ``FU_COUNT`` is 5, and the
+units stand in a 2 x 3 grid. The counts are given in section 9.
 
 2. Clocks, resets and modes
 ===========================
@@ -94,12 +92,12 @@ Every tile port is registered on the tile side, so a tile-crossing path is
 one flop, the port, the wiring and one flop. The tile holds two 64-bit input
 FIFOs of 16 entries, the operand switch, ``FU_COUNT`` functional units, the
 reduction unit, the firing controller, a 128-bit output FIFO and the
-configuration register file. With six units an elementwise write fills two
+configuration register file. With five or six units an elementwise write fills two
 output entries, which the FIFO takes in one cycle. Because the unit stages
 advance only when the tile fires, the results of every firing in flight
 (seven stages and the firing itself) must have room in the FIFO, or a run
 with ``K`` = 0 would stop for good with its results inside the pipeline. The
-FIFO therefore holds 8 entries per output entry of a write, 16 at six
+FIFO therefore holds 8 entries per output entry of a write, 16 at five
 units.
 
 ``fire`` is computed from registered bits only (FIFO empty flags, output
@@ -142,7 +140,7 @@ east output register and the west input register), so tile ``t`` sees the
 west sum of a segment about ``3t`` cycles after tile 0 finished it, counting
 one cycle for the add. Tile 7 lags by about 21 cycles, which four waiting
 segments of 8 firings cover (32 cycles). The window keeps 14 guard bits, the
-log2 of the largest summand count (8 tiles x 6 units x 256 firings, rounded
+log2 of the largest summand count (8 tiles x 5 units x 256 firings, rounded
 up), so a product at or above 2^65 is flagged ``ABOVE`` instead of added.
 
 3.4 Clock gating
@@ -161,7 +159,7 @@ The tile is 1:4 (width to height) at 68% utilization on M1 to M6, with supply
 pins on M6. West and east pins use M4 and M6 at matching offsets, so a
 neighbour's pins face them across the channel. South pins use M5. The input
 FIFOs sit at the south beside the feed pins, the units above them in a
-2 x 3 grid (two columns, three rows), the reduction unit at the height of the chain pins, the output
+2 x 3 grid (two columns, three rows, five units), the reduction unit at the height of the chain pins, the output
 FIFO at the south beside the result pins and the firing controller at the
 grid's centre.
 
@@ -301,11 +299,13 @@ chain mixes clocks.
 9. Sizing
 =========
 
-The tile was synthesized at three unit counts to set ``FU_COUNT``. The
-placed count is estimated with the placed-to-synthesized ratio of the tile
-at ``FU_COUNT`` = 4 (25,917 placed for 20,683 synthesized, 1.253), and the
-top's own 55,059 placed cells are added to eight tiles. The counts are given
-in the following table.
+The tile was synthesized at three unit counts to set ``FU_COUNT``, from the
+RTL with the two-entry output packing and the 16-entry output FIFO that five
+and six units need. The placed count is estimated with the
+placed-to-synthesized ratio of the tile at four units in run 018 (25,917
+placed for 20,683 synthesized, 1.253), and the top's own 55,059 placed
+cells of run 018 are added to eight tiles. The counts are given in the
+following table.
 
 .. list-table:: Tile cell counts by ``FU_COUNT``
    :header-rows: 1
@@ -316,23 +316,24 @@ in the following table.
      - Placed tile (estimate)
      - Cluster total (estimate)
    * - 4
-     - 20,683
-     - 7,103
-     - 25,917 (measured)
-     - 262,395 (measured)
+     - 20,912
+     - 7,158
+     - 26,200
+     - 264,700
    * - 5
-     - 21,674
-     - 7,283
-     - 27,160
-     - 272,300
+     - 27,142
+     - 8,685
+     - 34,010
+     - 327,100
    * - 6
-     - 22,687
-     - 7,463
-     - 28,430
-     - 282,500
+     - 29,148
+     - 9,152
+     - 36,520
+     - 347,200
 
-A unit adds about 1,000 synthesized cells, 180 of them registers. Six units
-bring the total nearest 320,000, and even six leave the design about 12%
-below the estimate, because the functional unit is a BF16 multiply with a
-narrow adder and most of the tile's area is its FIFOs and reduction unit.
-Nothing is added to reach the estimate.
+A fifth unit adds about 6,200 synthesized cells, because it also doubles
+the output FIFO (1,056 more flops), and a sixth adds about 2,000. Five units
+bring the total nearest 320,000, about 2% above it, and the tile near the
+statement's 36,000 cells. An earlier count at five and six units without the
+two-entry packing (21,674 and 22,687 cells) had dropped the elementwise
+adders of units 4 and 5, whose results then reached no output.

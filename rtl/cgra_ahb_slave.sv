@@ -4,61 +4,64 @@
 module cgra_ahb_slave
   import cgra_pkg::*;
 (
-  input  logic                 ahb_hclk,
-  input  logic                 ahb_hresetn,
-  input  logic                 ahb_hsel,
-  input  logic [31:0]          ahb_haddr,
-  input  logic [1:0]           ahb_htrans,
-  input  logic                 ahb_hwrite,
-  input  logic [2:0]           ahb_hsize,
-  input  logic [31:0]          ahb_hwdata,
-  input  logic                 ahb_hready,
-  output logic                 ahb_hreadyout,
-  output logic                 ahb_hresp,
-  output logic [31:0]          ahb_hrdata,
-  output logic                 irq,
-  output logic                 logic_rst_n,
-  output logic                 push,
-  output logic [CMD_WIDTH-1:0] push_command,
-  input  logic                 push_ready,
-  input  logic                 core_in_reset,
-  input  logic                 queue_full,
-  input  logic                 queue_empty,
-  input  logic                 completion
+  input  logic                    ahb_hclk,
+  input  logic                    ahb_hresetn,
+  input  logic                    ahb_hsel,
+  input  logic [31:0]             ahb_haddr,
+  input  logic [1:0]              ahb_htrans,
+  input  logic                    ahb_hwrite,
+  input  logic [2:0]              ahb_hsize,
+  input  logic [31:0]             ahb_hwdata,
+  input  logic                    ahb_hready,
+  output logic                    ahb_hreadyout,
+  output logic                    ahb_hresp,
+  output logic [31:0]             ahb_hrdata,
+  output logic                    irq,
+  output logic                    logic_rst_n,
+  output logic                    push,
+  output logic [CMD_WIDTH-1:0]    push_command,
+  input  logic                    push_ready,
+  input  logic                    core_in_reset,
+  input  logic                    queue_full,
+  input  logic                    queue_empty,
+  input  logic                    completion,
+  input  logic [RESULT_FLAGS-1:0] notify_flags
 );
 
-  localparam logic [11:0] OFFSET_CMD_LO     = 12'h000;
-  localparam logic [11:0] OFFSET_CMD_HI     = 12'h004;
-  localparam logic [11:0] OFFSET_STATUS     = 12'h008;
-  localparam logic [11:0] OFFSET_DONE_COUNT = 12'h00C;
-  localparam logic [11:0] OFFSET_IRQ_ENABLE = 12'h010;
-  localparam logic [11:0] OFFSET_IRQ_STATUS = 12'h014;
+  localparam logic [11:0] OFFSET_CMD_LO       = 12'h000;
+  localparam logic [11:0] OFFSET_CMD_HI       = 12'h004;
+  localparam logic [11:0] OFFSET_STATUS       = 12'h008;
+  localparam logic [11:0] OFFSET_DONE_COUNT   = 12'h00C;
+  localparam logic [11:0] OFFSET_IRQ_ENABLE   = 12'h010;
+  localparam logic [11:0] OFFSET_IRQ_STATUS   = 12'h014;
+  localparam logic [11:0] OFFSET_WINDOW_FLAGS = 12'h018;
 
-  logic [2:0]  reset_pipe;
-  logic        address_phase;
-  logic        pending;
-  logic        settled;
-  logic        write_q;
-  logic        size_ok_q;
-  logic [11:0] offset_q;
-  logic        hreadyout_q;
-  logic        hresp_q;
-  logic [31:0] hrdata_q;
-  logic [31:0] hwdata_q;
-  logic        active;
-  logic        mapped;
-  logic        command_write;
-  logic        refuse;
-  logic        finish_okay;
-  logic        finish_error;
-  logic        write_now;
-  logic        read_now;
-  logic [31:0] read_data;
-  logic [31:0] command_low;
-  logic        irq_enable;
-  logic        irq_status;
-  logic [31:0] done_count;
-  logic        irq_q;
+  logic [2:0]              reset_pipe;
+  logic                    address_phase;
+  logic                    pending;
+  logic                    settled;
+  logic                    write_q;
+  logic                    size_ok_q;
+  logic [11:0]             offset_q;
+  logic                    hreadyout_q;
+  logic                    hresp_q;
+  logic [31:0]             hrdata_q;
+  logic [31:0]             hwdata_q;
+  logic                    active;
+  logic                    mapped;
+  logic                    command_write;
+  logic                    refuse;
+  logic                    finish_okay;
+  logic                    finish_error;
+  logic                    write_now;
+  logic                    read_now;
+  logic [31:0]             read_data;
+  logic [31:0]             command_low;
+  logic                    irq_enable;
+  logic                    irq_status;
+  logic [31:0]             done_count;
+  logic [RESULT_FLAGS-1:0] window_flags;
+  logic                    irq_q;
 
   // ---------------------------------------------------------------------------
   // Internal reset
@@ -145,8 +148,9 @@ module cgra_ahb_slave
       OFFSET_STATUS,
       OFFSET_DONE_COUNT,
       OFFSET_IRQ_ENABLE,
-      OFFSET_IRQ_STATUS: mapped = 1'b1;
-      default:           mapped = 1'b0;
+      OFFSET_IRQ_STATUS,
+      OFFSET_WINDOW_FLAGS: mapped = 1'b1;
+      default:             mapped = 1'b0;
     endcase
   end
 
@@ -192,6 +196,15 @@ module cgra_ahb_slave
       done_count <= done_count + 32'd1;
   end
 
+  // The flags of a NOTIFY arrive with its count. They come from core-domain
+  // registers that hold still from before the request until the acknowledge.
+  always_ff @(posedge ahb_hclk) begin
+    if (!logic_rst_n)
+      window_flags <= '0;
+    else if (completion)
+      window_flags <= notify_flags;
+  end
+
   always_ff @(posedge ahb_hclk) begin
     if (!logic_rst_n)
       irq_q <= 1'b0;
@@ -204,12 +217,13 @@ module cgra_ahb_slave
   // Read data
   always_comb begin
     case (offset_q)
-      OFFSET_CMD_LO:     read_data = command_low;
-      OFFSET_STATUS:     read_data = {29'd0, queue_empty, queue_full, core_in_reset};
-      OFFSET_DONE_COUNT: read_data = done_count;
-      OFFSET_IRQ_ENABLE: read_data = {31'd0, irq_enable};
-      OFFSET_IRQ_STATUS: read_data = {31'd0, irq_status};
-      default:           read_data = '0;
+      OFFSET_CMD_LO:       read_data = command_low;
+      OFFSET_STATUS:       read_data = {29'd0, queue_empty, queue_full, core_in_reset};
+      OFFSET_DONE_COUNT:   read_data = done_count;
+      OFFSET_IRQ_ENABLE:   read_data = {31'd0, irq_enable};
+      OFFSET_IRQ_STATUS:   read_data = {31'd0, irq_status};
+      OFFSET_WINDOW_FLAGS: read_data = {{(32 - RESULT_FLAGS){1'b0}}, window_flags};
+      default:             read_data = '0;
     endcase
   end
 

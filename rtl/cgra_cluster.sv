@@ -70,6 +70,8 @@ module cgra_cluster
   logic                        notify;
   logic                        notify_done;
   logic                        completion;
+  logic [RESULT_FLAGS-1:0]     window_flags;
+  logic [RESULT_FLAGS-1:0]     notify_flags;
 
   // Dispatch
   logic [3:0]                  set_pattern;
@@ -132,6 +134,7 @@ module cgra_cluster
   logic [TILE_COUNT-1:0]       feed_b_credit;
   logic [TILE_COUNT-1:0]       result_valid;
   logic [RESULT_WIDTH-1:0]     result_data [TILE_COUNT];
+  logic [RESULT_FLAGS-1:0]     result_flags [TILE_COUNT];
   logic [TILE_COUNT-1:0]       result_credit;
 
   // Chain between tiles, index t is the west side of tile t
@@ -186,7 +189,8 @@ module cgra_cluster
     .core_in_reset (core_in_reset),
     .queue_full    (queue_full),
     .queue_empty   (queue_empty),
-    .completion    (completion)
+    .completion    (completion),
+    .notify_flags  (notify_flags)
   );
 
   cgra_cmd_queue u_cmd_queue (
@@ -208,15 +212,17 @@ module cgra_cluster
   );
 
   cgra_completion u_completion (
-    .core_clk    (core_clk),
-    .core_rst_n  (dispatch_rst_n),
-    .notify      (notify),
-    .cancel      (queue_core_closed),
-    .notify_done (notify_done),
-    .ahb_hclk    (ahb_hclk),
-    .ahb_rst_n   (ahb_rst_n),
-    .ahb_closed  (queue_ahb_closed),
-    .completion  (completion)
+    .core_clk     (core_clk),
+    .core_rst_n   (dispatch_rst_n),
+    .notify       (notify),
+    .cancel       (queue_core_closed),
+    .flags        (window_flags),
+    .notify_done  (notify_done),
+    .notify_flags (notify_flags),
+    .ahb_hclk     (ahb_hclk),
+    .ahb_rst_n    (ahb_rst_n),
+    .ahb_closed   (queue_ahb_closed),
+    .completion   (completion)
   );
 
   // ===========================================================================
@@ -386,9 +392,11 @@ module cgra_cluster
     .scan_en           (scan_en),
     .result_valid      (result_valid),
     .result_data       (result_data),
+    .result_flags      (result_flags),
     .result_credit     (result_credit),
     .results_reset     (results_reset),
     .idle              (writeback_idle),
+    .window_flags      (window_flags),
     .drain_request     (drain_request),
     .drain_row         (drain_row),
     .drain_tag         (drain_tag),
@@ -475,6 +483,7 @@ module cgra_cluster
       .feed_b_credit    (feed_b_credit[tile]),
       .result_valid     (result_valid[tile]),
       .result_data      (result_data[tile]),
+      .result_flags     (result_flags[tile]),
       .result_credit    (result_credit[tile])
     );
   end

@@ -1,19 +1,23 @@
 // -----------------------------------------------------------------------------
 // cgra_completion.sv : NOTIFY handshake into the AHB domain
 // -----------------------------------------------------------------------------
-module cgra_completion (
+module cgra_completion
+  import cgra_pkg::*;
+(
   // Core side
-  input  logic core_clk,
-  input  logic core_rst_n,
-  input  logic notify,
-  input  logic cancel,
-  output logic notify_done,
+  input  logic                    core_clk,
+  input  logic                    core_rst_n,
+  input  logic                    notify,
+  input  logic                    cancel,
+  input  logic [RESULT_FLAGS-1:0] flags,
+  output logic                    notify_done,
+  output logic [RESULT_FLAGS-1:0] notify_flags,
 
   // AHB side
-  input  logic ahb_hclk,
-  input  logic ahb_rst_n,
-  input  logic ahb_closed,
-  output logic completion
+  input  logic                    ahb_hclk,
+  input  logic                    ahb_rst_n,
+  input  logic                    ahb_closed,
+  output logic                    completion
 );
 
   logic request;
@@ -47,6 +51,14 @@ module cgra_completion (
   end
 
   assign notify_done = request & acknowledge_synced;
+
+  // Window flags as they stood when the NOTIFY started. They stay frozen
+  // until the handshake ends, so the AHB side can take them with the
+  // completion that the synchronized request qualifies.
+  always_ff @(posedge core_clk) begin
+    if (!notify && !request)
+      notify_flags <= flags;
+  end
 
   // ---------------------------------------------------------------------------
   // AHB side

@@ -72,7 +72,9 @@ module cgra_dispatch
   logic [1:0] pattern_unit;
   logic       token_back;
   logic       token_seen;
-  logic       run_since_barrier;
+  logic       token_sent;
+  logic       streams_settled;
+  logic       token_send;
   logic       fill_busy_q;
   logic       operand_a_busy_q;
   logic       operand_b_busy_q;
@@ -148,16 +150,17 @@ module cgra_dispatch
       token_back <= token_return;
   end
 
-  // A RUN since the last BARRIER
+  // An operand stream reads free here from the edge that writes its last
+  // word into the tile FIFOs, and this register adds one cycle, so every
+  // tile holds each word that was read before the token reaches it
   always_ff @(posedge clk) begin
     if (!rst_n)
-      run_since_barrier <= 1'b0;
-    else if (decode && opcode == OPCODE_BARRIER)
-      run_since_barrier <= 1'b0;
-    else if (decode && opcode == OPCODE_RUN && pop)
-      run_since_barrier <= 1'b1;
+      streams_settled <= 1'b0;
+    else
+      streams_settled <= (state == STATE_BARRIER) & fill_free & operand_a_free & operand_b_free;
   end
 
+  assign token_send   = (state == STATE_BARRIER) & streams_settled & !token_sent;
   assign barrier_done = token_seen & fill_free & operand_a_free & operand_b_free & drain_free & writeback_free;
 
   // ---------------------------------------------------------------------------
@@ -214,6 +217,7 @@ module cgra_dispatch
       state       <= STATE_DECODE;
       config_tile <= '0;
       token_seen  <= 1'b0;
+      token_sent  <= 1'b0;
     end else begin
       case (state)
         STATE_DECODE: begin
@@ -221,11 +225,10 @@ module cgra_dispatch
             state       <= STATE_CONFIG;
             config_tile <= first_tile + 3'd1;
           end
-          // With no RUN since the last BARRIER no tile has work that the
-          // token could wait for, and a tile armed by FIRE would hold it
           if (decode && opcode == OPCODE_BARRIER) begin
             state      <= STATE_BARRIER;
-            token_seen <= !run_since_barrier;
+            token_seen <= 1'b0;
+            token_sent <= 1'b0;
           end
           if (decode && opcode == OPCODE_NOTIFY && drain_free)
             state <= STATE_NOTIFY;
@@ -236,6 +239,8 @@ module cgra_dispatch
             state <= STATE_DECODE;
         end
         STATE_BARRIER: begin
+          if (token_send)
+            token_sent <= 1'b1;
           if (token_back)
             token_seen <= 1'b1;
           if (pop)
@@ -268,7 +273,7 @@ module cgra_dispatch
       results_reset   <= 1'b0;
     end else begin
       cfg_valid       <= send_word;
-      token_valid     <= decode && opcode == OPCODE_BARRIER && run_since_barrier;
+      token_valid     <= token_send;
       set_pattern     <= (decode && opcode == OPCODE_PATTERN && pop) ? (4'b0001 << pattern_unit) : 4'b0000;
       fill_start      <= decode && opcode == OPCODE_LOAD && pop;
       operand_a_start <= decode && opcode == OPCODE_RUN && pop && command[16];

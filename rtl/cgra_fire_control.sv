@@ -20,6 +20,7 @@ module cgra_fire_control
   input  logic [7:0]             output_every,
   input  logic                   fire_write,
   input  logic [15:0]            fire_count,
+  input  logic                   config_pending,
 
   // Input FIFOs
   input  logic                   a_filled,
@@ -107,6 +108,8 @@ module cgra_fire_control
   // Credits, slots and drain
   logic [CREDIT_BITS-1:0]  out_credit;
   logic [CREDIT_BITS-1:0]  out_credit_next;
+  logic [CREDIT_BITS-1:0]  write_cost;
+  logic [CREDIT_BITS-1:0]  spent;
   logic [SLOT_BITS-1:0]    slots;
   logic [SLOT_BITS-1:0]    slots_next;
   logic [SLOT_BITS-1:0]    pending;
@@ -128,6 +131,9 @@ module cgra_fire_control
   // Token
   logic                    token_held;
   logic [TOKEN_WIDTH-1:0]  token_tag;
+  logic                    armed;
+  logic                    starved;
+  logic                    partly_fired;
   logic                    quiet;
   logic                    token_pass;
 
@@ -201,11 +207,15 @@ module cgra_fire_control
       history_fired = history + 1'b1;
   end
 
+  // An elementwise write fills ELEMENT_ENTRIES entries, a chain-end write one
+  assign write_cost = reduce ? CREDIT_BITS'(1) : CREDIT_BITS'(ELEMENT_ENTRIES);
+  assign spent      = writes ? write_cost : '0;
+
   // Output entries leave by the FIFO or by the bypass to the port register
   assign release_fired = out_pop || (out_room && (reduce ? chain_write : write_marks[FU_LATENCY-1]));
   assign release_held  = out_pop || (out_room && (reduce ? chain_write : drain_step && write_marks[FU_LATENCY-1]));
 
-  assign out_credit_next = fire ? out_credit + CREDIT_BITS'(release_fired) - CREDIT_BITS'(writes)
+  assign out_credit_next = fire ? out_credit + CREDIT_BITS'(release_fired) - spent
                                 : out_credit + CREDIT_BITS'(release_held);
   assign slots_next      = slots + SLOT_BITS'(slot_release) - SLOT_BITS'(segment_close);
   assign pending_next    = pending + SLOT_BITS'(segment_close) - SLOT_BITS'(local_arrival);
@@ -217,6 +227,7 @@ module cgra_fire_control
     input logic                   segment_match_next,
     input logic                   output_match_next,
     input logic [CREDIT_BITS-1:0] credit_next,
+    input logic [CREDIT_BITS-1:0] cost,
     input logic [SLOT_BITS-1:0]   slots_after,
     input logic                   no_add,
     input logic                   reduce_mode,
@@ -230,7 +241,7 @@ module cgra_fire_control
     writes_after      = reduce_mode ? chain_end && segment_end_after && (output_match_next || last_after)
                                     : output_match_next || last_after;
     return remaining_nonzero
-        && (!writes_after || credit_next != '0)
+        && (!writes_after || credit_next >= cost)
         && (!(reduce_mode && segment_end_after) || slots_after != '0);
   endfunction
 
@@ -238,7 +249,8 @@ module cgra_fire_control
                                one_fired,
                                segment_count_fired == segment_length,
                                output_count_fired == output_limit,
-                               out_credit + CREDIT_BITS'(release_fired) - CREDIT_BITS'(writes),
+                               out_credit + CREDIT_BITS'(release_fired) - spent,
+                               write_cost,
                                slots + SLOT_BITS'(slot_release) - SLOT_BITS'(reduce && segment_end),
                                added_next == 16'd0,
                                reduce,
@@ -248,6 +260,7 @@ module cgra_fire_control
                                segment_count == segment_length,
                                output_count == output_limit,
                                out_credit + CREDIT_BITS'(release_held),
+                               write_cost,
                                slots + SLOT_BITS'(slot_release),
                                added_next == 16'd0,
                                reduce,
@@ -365,9 +378,22 @@ module cgra_fire_control
   // Barrier token
   // ===========================================================================
 
-  assign quiet = remaining_zero
-              && !adding
-              && !fire_accept
+  // A run that has fired keeps its results in the pipeline until its last
+  // firing, so only an armed tile that has not fired yet may pass the token
+  // while its used FIFOs are empty
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      partly_fired <= 1'b0;
+    else
+      partly_fired <= fire ? !last : partly_fired;
+  end
+
+  assign armed   = !remaining_zero || adding || fire_accept;
+  assign starved = (use_a && !a_filled) || (use_b && !b_filled);
+
+  // Configuration words ahead of the token take effect before it leaves
+  assign quiet = (!armed || (starved && !partly_fired))
+              && !config_pending
               && drain_left == '0
               && pending == '0
               && slots == SLOT_BITS'(PSUM_CREDITS)

@@ -476,7 +476,8 @@ module cgra_fu (
     .force_nan      (round_nan),
     .force_infinity (round_infinity),
     .force_zero     (round_zero),
-    .result         (result_next)
+    .result         (result_next),
+    .overflowed     ()
   );
 
   // ===========================================================================

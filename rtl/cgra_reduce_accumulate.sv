@@ -59,30 +59,69 @@ module cgra_reduce_accumulate
   // of floating-point values. The carry is cut at every bit rather than every
   // 30, because each step adds FU_COUNT values, and it is resolved once per
   // segment.
-  logic [PSUM_WIDTH-1:0]              accumulate_sum;
-  logic [PSUM_WIDTH-1:0]              accumulate_carry;
-  logic [PSUM_FLAGS-1:0]              accumulate_flags;
-  logic                               accumulate_clear;
-  logic [FU_COUNT:0][PSUM_WIDTH-1:0]  row_sum;
-  logic [FU_COUNT:0][PSUM_WIDTH-1:0]  row_carry;
-  logic [FU_COUNT:0][PSUM_FLAGS-1:0]  row_flags;
-  logic                               segment_end;
+  localparam int TREE_UNITS = 6;
 
-  assign row_sum[0]   = accumulate_clear ? '0 : accumulate_sum;
-  assign row_carry[0] = accumulate_clear ? '0 : accumulate_carry;
-  assign row_flags[0] = accumulate_clear ? '0 : accumulate_flags;
+  logic [PSUM_WIDTH-1:0]                 accumulate_sum;
+  logic [PSUM_WIDTH-1:0]                 accumulate_carry;
+  logic [PSUM_FLAGS-1:0]                 accumulate_flags;
+  logic                                  accumulate_clear;
+  logic [PSUM_WIDTH-1:0]                 held_sum;
+  logic [PSUM_WIDTH-1:0]                 held_carry;
+  logic [TREE_UNITS-1:0][PSUM_WIDTH-1:0] value;
+  logic [TREE_UNITS-1:0]                 increment;
+  logic [PSUM_FLAGS-1:0]                 step_flags;
+  logic                                  segment_end;
 
-  // One full-adder row per contribution. The carry row is shifted left, so
-  // its free bit 0 takes that contribution's increment.
-  for (genvar unit = 0; unit < FU_COUNT; unit++) begin : g_row
-    logic [PSUM_WIDTH-1:0] majority;
-    assign majority              = (row_sum[unit] & row_carry[unit])
-                                 | (row_sum[unit] & in_value[unit])
-                                 | (row_carry[unit] & in_value[unit]);
-    assign row_sum[unit + 1]     = row_sum[unit] ^ row_carry[unit] ^ in_value[unit];
-    assign row_carry[unit + 1]   = {majority[PSUM_WIDTH-2:0], in_increment[unit]};
-    assign row_flags[unit + 1]   = row_flags[unit] | in_flags[unit];
+  assign held_sum   = accumulate_clear ? '0 : accumulate_sum;
+  assign held_carry = accumulate_clear ? '0 : accumulate_carry;
+
+  // The tree is built for six units, and absent units add zero
+  for (genvar unit = 0; unit < TREE_UNITS; unit++) begin : g_pad
+    if (unit < FU_COUNT) begin : g_unit
+      assign value[unit]     = in_value[unit];
+      assign increment[unit] = in_increment[unit];
+    end else begin : g_absent
+      assign value[unit]     = '0;
+      assign increment[unit] = 1'b0;
+    end
   end
+
+  always_comb begin
+    step_flags = accumulate_clear ? '0 : accumulate_flags;
+    for (int unit = 0; unit < FU_COUNT; unit++)
+      step_flags = step_flags | in_flags[unit];
+  end
+
+  // One 3:2 row. The carry is shifted left, so its free bit 0 takes one
+  // contribution's increment.
+  function automatic logic [1:0][PSUM_WIDTH-1:0] compress(
+    input logic [PSUM_WIDTH-1:0] x,
+    input logic [PSUM_WIDTH-1:0] y,
+    input logic [PSUM_WIDTH-1:0] z,
+    input logic                  carry_in
+  );
+    logic [PSUM_WIDTH-1:0] majority;
+    majority     = (x & y) | (x & z) | (y & z);
+    compress[0]  = x ^ y ^ z;
+    compress[1]  = {majority[PSUM_WIDTH-2:0], carry_in};
+    return compress;
+  endfunction
+
+  // Six rows in four levels. The held sum and carry enter at the second
+  // level, so the loop through the accumulator registers is three rows deep.
+  logic [1:0][PSUM_WIDTH-1:0] level1_low;
+  logic [1:0][PSUM_WIDTH-1:0] level1_high;
+  logic [1:0][PSUM_WIDTH-1:0] level2_low;
+  logic [1:0][PSUM_WIDTH-1:0] level2_high;
+  logic [1:0][PSUM_WIDTH-1:0] level3;
+  logic [1:0][PSUM_WIDTH-1:0] level4;
+
+  assign level1_low  = compress(value[0], value[1], value[2], increment[0]);
+  assign level1_high = compress(value[3], value[4], value[5], increment[1]);
+  assign level2_low  = compress(level1_low[0], level1_low[1], level1_high[0], increment[2]);
+  assign level2_high = compress(level1_high[1], held_sum, held_carry, increment[3]);
+  assign level3      = compress(level2_low[0], level2_low[1], level2_high[0], increment[4]);
+  assign level4      = compress(level3[0], level3[1], level2_high[1], increment[5]);
 
   assign segment_end = in_valid & in_last;
 
@@ -98,9 +137,9 @@ module cgra_reduce_accumulate
   end
 
   always_ff @(posedge clk_accumulate) begin
-    accumulate_sum   <= row_sum[FU_COUNT];
-    accumulate_carry <= row_carry[FU_COUNT];
-    accumulate_flags <= row_flags[FU_COUNT];
+    accumulate_sum   <= level4[0];
+    accumulate_carry <= level4[1];
+    accumulate_flags <= step_flags;
   end
 
   // ===========================================================================

@@ -25,8 +25,12 @@ module cgra_reduce_align
   // Steps from the product tap to the outputs
   localparam int ALIGN_LATENCY = 2;
 
-  // Largest placed magnitude is below 2^66
+  // Placed magnitudes stay below 2^(79 - GUARD_BITS), the product limit
   localparam int MAGNITUDE_BITS = PSUM_WIDTH - GUARD_BITS - 1;
+
+  // First positions at or above the limit for a 16-bit and a 15-bit P
+  localparam logic signed [10:0] ABOVE_LONG  = 11'(MAGNITUDE_BITS + 1);
+  localparam logic signed [10:0] ABOVE_SHORT = 11'(MAGNITUDE_BITS + 2);
 
   // ===========================================================================
   // Clock gates
@@ -64,8 +68,8 @@ module cgra_reduce_align
 
   assign position = $signed({2'd0, in_exp_sum}) + 11'sd16 - $signed({1'b0, window});
 
-  // P x 2^k reaches 2^66 at position 67 for a 16-bit P and 68 for a 15-bit P
-  assign above     = (position >= 11'sd68) | ((position == 11'sd67) & in_mant[15]);
+  // P x 2^k reaches the limit one position earlier for a 16-bit P
+  assign above     = (position >= ABOVE_SHORT) | ((position == ABOVE_LONG) & in_mant[15]);
   assign far_below = position < 11'sd0;
   assign placed    = in_valid & ~in_special & ~in_zero;
 

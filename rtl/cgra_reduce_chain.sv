@@ -40,6 +40,7 @@ module cgra_reduce_chain
   // Output FIFO write at the chain end
   output logic                    out_write,
   output logic [RESULT_WIDTH-1:0] out_data,
+  output logic [RESULT_FLAGS-1:0] out_flags,
 
   output logic                    busy,
   output logic                    empty,
@@ -88,10 +89,12 @@ module cgra_reduce_chain
   logic [ROUND_LATENCY-1:0] round_run_last;
   logic                     rounded_valid;
   logic [31:0]              rounded;
+  logic [RESULT_FLAGS-1:0]  rounded_flags;
   logic                     rounded_run_last;
 
-  logic [1:0]       lane;
-  logic [2:0][31:0] lanes;
+  logic [1:0]              lane;
+  logic [2:0][31:0]        lanes;
+  logic [RESULT_FLAGS-1:0] lane_flags;
 
   // ===========================================================================
   // Local sums waiting for their west partner
@@ -259,7 +262,8 @@ module cgra_reduce_chain
     .in_flags   (round_flags),
     .window     (window),
     .out_valid  (rounded_valid),
-    .out_result (rounded)
+    .out_result (rounded),
+    .out_flags  (rounded_flags)
   );
 
   // Run-end mark alongside the rounding pipeline
@@ -303,6 +307,16 @@ module cgra_reduce_chain
   always_ff @(posedge clk) begin
     if (rounded_valid && !out_write)
       lanes[lane] <= rounded;
+  end
+
+  // An entry's flags are the OR over the totals packed in it
+  assign out_flags = lane_flags | rounded_flags;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_flags <= '0;
+    else if (rounded_valid)
+      lane_flags <= out_write ? '0 : out_flags;
   end
 
   // ===========================================================================

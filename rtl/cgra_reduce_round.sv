@@ -4,14 +4,15 @@
 module cgra_reduce_round
   import cgra_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  in_valid,
-  input  logic [PSUM_WIDTH-1:0] in_total,
-  input  logic [PSUM_FLAGS-1:0] in_flags,
-  input  logic [9:0]            window,
-  output logic                  out_valid,
-  output logic [31:0]           out_result
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    in_valid,
+  input  logic [PSUM_WIDTH-1:0]   in_total,
+  input  logic [PSUM_FLAGS-1:0]   in_flags,
+  input  logic [9:0]              window,
+  output logic                    out_valid,
+  output logic [31:0]             out_result,
+  output logic [RESULT_FLAGS-1:0] out_flags
 );
 
   // Cycles from the inputs to the outputs
@@ -28,6 +29,7 @@ module cgra_reduce_round
   logic                  magnitude_sign;
   logic                  magnitude_nan;
   logic                  magnitude_overflow;
+  logic [PSUM_FLAGS-1:0] magnitude_flags;
   logic signed [10:0]    magnitude_exponent;
 
   always_ff @(posedge clk) begin
@@ -45,6 +47,7 @@ module cgra_reduce_round
     magnitude_sign     <= in_total[PSUM_WIDTH-1];
     magnitude_nan      <= in_flags[2] | in_flags[1];
     magnitude_overflow <= in_flags[1] & ~in_flags[2];
+    magnitude_flags    <= in_flags;
     magnitude_exponent <= $signed({1'b0, window}) - 11'sd62;
   end
 
@@ -69,6 +72,7 @@ module cgra_reduce_round
   logic                  count_sign;
   logic                  count_nan;
   logic                  count_overflow;
+  logic [PSUM_FLAGS-1:0] count_flags;
   logic                  count_zero;
   logic signed [10:0]    count_exponent;
 
@@ -85,6 +89,7 @@ module cgra_reduce_round
     count_sign      <= magnitude_sign;
     count_nan       <= magnitude_nan;
     count_overflow  <= magnitude_overflow;
+    count_flags     <= magnitude_flags;
     count_zero      <= magnitude_all_zero;
     count_exponent  <= magnitude_exponent - $signed({4'd0, leading_zeros});
   end
@@ -97,15 +102,16 @@ module cgra_reduce_round
 
   assign normalized = count_magnitude << count_shift;
 
-  logic               round_valid;
-  logic [23:0]        round_significand;
-  logic               round_guard;
-  logic               round_sticky;
-  logic signed [10:0] round_exponent;
-  logic               round_sign;
-  logic               round_nan;
-  logic               round_overflow;
-  logic               round_zero;
+  logic                  round_valid;
+  logic [23:0]           round_significand;
+  logic                  round_guard;
+  logic                  round_sticky;
+  logic signed [10:0]    round_exponent;
+  logic                  round_sign;
+  logic                  round_nan;
+  logic                  round_overflow;
+  logic [PSUM_FLAGS-1:0] round_flags;
+  logic                  round_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -122,6 +128,7 @@ module cgra_reduce_round
     round_sign        <= count_sign;
     round_nan         <= count_nan;
     round_overflow    <= count_overflow;
+    round_flags       <= count_flags;
     round_zero        <= count_zero;
   end
 
@@ -130,6 +137,7 @@ module cgra_reduce_round
   // ===========================================================================
 
   logic [31:0] result_next;
+  logic        result_infinite;
 
   cgra_round_pack #(
     .EXPONENT_BITS (11)
@@ -142,7 +150,8 @@ module cgra_reduce_round
     .force_nan      (round_nan),
     .force_infinity (1'b0),
     .force_zero     (round_zero),
-    .result         (result_next)
+    .result         (result_next),
+    .overflowed     (result_infinite)
   );
 
   always_ff @(posedge clk) begin
@@ -152,8 +161,10 @@ module cgra_reduce_round
       out_valid <= round_valid;
   end
 
+  // OVERFLOW joins the total's window flags
   always_ff @(posedge clk) begin
     out_result <= {result_next[31:1], result_next[0] | round_overflow};
+    out_flags  <= {result_infinite, round_flags};
   end
 
 endmodule

@@ -12,7 +12,8 @@ module cgra_round_pack #(
   input  logic                            force_nan,
   input  logic                            force_infinity,
   input  logic                            force_zero,
-  output logic [31:0]                     result
+  output logic [31:0]                     result,
+  output logic                            overflowed
 );
 
   logic                            round_up;
@@ -34,6 +35,9 @@ module cgra_round_pack #(
 
   assign overflow  = exponent_rounded >= EXPONENT_INFINITY;
   assign underflow = exponent_rounded < EXPONENT_MINIMUM;
+
+  // Infinity from the rounding itself, not from a forced result
+  assign overflowed = overflow & ~force_nan & ~force_infinity & ~force_zero;
 
   // A forced zero carries no meaningful exponent, so it ranks above overflow
   always_comb begin

@@ -39,6 +39,7 @@ module cgra_tile
   output logic                    feed_b_credit,
   output logic                    result_valid,
   output logic [RESULT_WIDTH-1:0] result_data,
+  output logic [RESULT_FLAGS-1:0] result_flags,
   input  logic                    result_credit
 );
 
@@ -262,6 +263,11 @@ module cgra_tile
   logic out_push;
   logic out_bypass;
   logic idle_ready;
+  logic config_pending;
+
+  // A word in the port register is being written or passed, and a word in
+  // the east register has not yet reached the next tile
+  assign config_pending = west_cfg_valid_q || east_cfg_valid;
 
   cgra_fire_control #(
     .SEGMENT_MARK_STEP (SEGMENT_MARK_STEP)
@@ -278,6 +284,7 @@ module cgra_tile
     .output_every     (output_every),
     .fire_write       (fire_write),
     .fire_count       (fire_count),
+    .config_pending   (config_pending),
     .a_filled         (a_filled),
     .b_filled         (b_filled),
     .pop_a            (pop_a),
@@ -402,6 +409,7 @@ module cgra_tile
   logic [PSUM_WIDTH-1:0]   local_sum;
   logic [PSUM_FLAGS-1:0]   local_flags;
   logic [RESULT_WIDTH-1:0] chain_data;
+  logic [RESULT_FLAGS-1:0] chain_flags;
 
   cgra_reduce_accumulate u_accumulate (
     .clk          (tile_clk),
@@ -455,6 +463,7 @@ module cgra_tile
     .east_flags       (east_psum_flags),
     .out_write        (chain_write),
     .out_data         (chain_data),
+    .out_flags        (chain_flags),
     .busy             (chain_busy),
     .empty            (chain_empty),
     .credits_returned (psums_returned)
@@ -464,27 +473,47 @@ module cgra_tile
   // Output FIFO
   // ===========================================================================
 
-  logic                    out_store;
-  logic                    out_release;
-  logic [RESULT_WIDTH-1:0] out_push_data;
-  logic [RESULT_WIDTH-1:0] element_data;
-  logic [RESULT_WIDTH-1:0] out_head;
-  logic                    out_filled;
+  localparam int ENTRY_WIDTH = RESULT_WIDTH + RESULT_FLAGS;
 
-  // Entry lane j holds unit j, and lanes without a unit read zero
-  for (genvar lane = 0; lane < RESULT_WIDTH / 32; lane++) begin : g_lane
-    if (lane < FU_COUNT) begin : g_unit
-      assign element_data[32*lane +: 32] = unit_result[lane];
-    end else begin : g_empty
-      assign element_data[32*lane +: 32] = 32'd0;
+  logic [ELEMENT_ENTRIES-1:0]                   out_store;
+  logic                                         out_release;
+  logic [ENTRY_WIDTH-1:0]                       out_first;
+  logic [ELEMENT_ENTRIES-1:0][ENTRY_WIDTH-1:0]  out_push_data;
+  logic [ELEMENT_ENTRIES-1:0][RESULT_WIDTH-1:0] element_data;
+  logic [ENTRY_WIDTH-1:0]                       out_head;
+  logic                                         out_filled;
+
+  // Entry e lane j holds unit 4e + j, and lanes without a unit read zero
+  for (genvar entry = 0; entry < ELEMENT_ENTRIES; entry++) begin : g_entry
+    for (genvar lane = 0; lane < RESULT_WIDTH / 32; lane++) begin : g_lane
+      if (4 * entry + lane < FU_COUNT) begin : g_unit
+        assign element_data[entry][32*lane +: 32] = unit_result[4*entry+lane];
+      end else begin : g_empty
+        assign element_data[entry][32*lane +: 32] = 32'd0;
+      end
     end
   end
 
-  assign out_push_data = reduce ? chain_data : element_data;
+  // Elementwise entries carry no window flags
+  assign out_first = reduce ? {chain_flags, chain_data} : {RESULT_FLAGS'(0), element_data[0]};
+
+  // A write that finds the FIFO empty and a credit at hand sends its first
+  // entry to the port register and pushes the rest. The shift follows
+  // out_room alone, so the data path sees no firing decision.
+  if (ELEMENT_ENTRIES == 1) begin : g_single
+    assign out_push_data[0] = out_first;
+    assign out_store[0]     = out_push && !out_bypass;
+  end else begin : g_double
+    assign out_push_data[0] = (out_room && !reduce) ? {RESULT_FLAGS'(0), element_data[1]} : out_first;
+    assign out_push_data[1] = {RESULT_FLAGS'(0), element_data[1]};
+    assign out_store[0]     = out_push && (!out_bypass || !reduce);
+    assign out_store[1]     = out_push && !out_bypass && !reduce;
+  end
 
   cgra_tile_fifo #(
-    .WIDTH (RESULT_WIDTH),
-    .DEPTH (OUT_FIFO_DEPTH)
+    .WIDTH  (ENTRY_WIDTH),
+    .DEPTH  (OUT_FIFO_DEPTH),
+    .PUSHES (ELEMENT_ENTRIES)
   ) u_fifo_out (
     .clk         (tile_clk),
     .rst_n       (reset_n),
@@ -515,7 +544,6 @@ module cgra_tile
 
   assign out_pop     = out_filled && result_ok;
   assign out_room    = !out_filled && result_ok;
-  assign out_store   = out_push && !out_bypass;
   assign out_release = out_pop || out_bypass;
 
   assign result_credits_next = result_credits
@@ -546,7 +574,8 @@ module cgra_tile
   );
 
   always_ff @(posedge result_clk) begin
-    result_data <= out_filled ? out_head : out_push_data;
+    result_data  <= out_filled ? out_head[RESULT_WIDTH-1:0] : out_first[RESULT_WIDTH-1:0];
+    result_flags <= out_filled ? out_head[ENTRY_WIDTH-1:RESULT_WIDTH] : out_first[ENTRY_WIDTH-1:RESULT_WIDTH];
   end
 
   // ===========================================================================

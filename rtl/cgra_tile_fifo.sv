@@ -1,20 +1,23 @@
 // -----------------------------------------------------------------------------
 // cgra_tile_fifo.sv : tile FIFO with per-entry gated storage
 // -----------------------------------------------------------------------------
-// DEPTH must be a power of two, because the pointers wrap by overflow
+// DEPTH must be a power of two, because the pointers wrap by overflow.
+// With PUSHES above one, push[k] is asserted only with push[k-1], and the
+// words are written in index order.
 module cgra_tile_fifo #(
-  parameter int WIDTH = 64,
-  parameter int DEPTH = 16
+  parameter int WIDTH  = 64,
+  parameter int DEPTH  = 16,
+  parameter int PUSHES = 1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             test_enable,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             pop,
-  output logic [WIDTH-1:0] head_data,
-  output logic             filled,
-  output logic             filled_next
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_enable,
+  input  logic [PUSHES-1:0]            push,
+  input  logic [PUSHES-1:0][WIDTH-1:0] push_data,
+  input  logic                         pop,
+  output logic [WIDTH-1:0]             head_data,
+  output logic                         filled,
+  output logic                         filled_next
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -24,6 +27,7 @@ module cgra_tile_fifo #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   count_next;
+  logic [COUNT_BITS-1:0]   pushed;
   logic [WIDTH-1:0]        entries [DEPTH];
 
   // ===========================================================================
@@ -35,9 +39,20 @@ module cgra_tile_fifo #(
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
     logic             entry_enable;
+    logic [WIDTH-1:0] entry_data;
     logic [WIDTH-1:0] word;
 
-    assign entry_enable = (push && write_pointer == POINTER_BITS'(entry)) || !rst_n;
+    // Push k writes the entry k places past the write pointer
+    always_comb begin
+      entry_enable = !rst_n;
+      entry_data   = push_data[0];
+      for (int slot = 0; slot < PUSHES; slot++) begin
+        if (write_pointer + POINTER_BITS'(slot) == POINTER_BITS'(entry)) begin
+          entry_enable = entry_enable || push[slot];
+          entry_data   = push_data[slot];
+        end
+      end
+    end
 
     cgra_clock_gate u_gate (
       .clk_in      (clk),
@@ -47,7 +62,7 @@ module cgra_tile_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= push_data;
+      word <= entry_data;
     end
 
     assign entries[entry] = word;
@@ -59,7 +74,13 @@ module cgra_tile_fifo #(
   // Pointers and occupancy
   // ===========================================================================
 
-  assign count_next  = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  always_comb begin
+    pushed = '0;
+    for (int slot = 0; slot < PUSHES; slot++)
+      pushed = pushed + COUNT_BITS'(push[slot]);
+  end
+
+  assign count_next  = count + pushed - COUNT_BITS'(pop);
   assign filled_next = count_next != '0;
 
   always_ff @(posedge clk) begin
@@ -69,8 +90,7 @@ module cgra_tile_fifo #(
       count         <= '0;
       filled        <= 1'b0;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
+      write_pointer <= write_pointer + POINTER_BITS'(pushed);
       if (pop)
         read_pointer <= read_pointer + 1'b1;
       count  <= count_next;
@@ -97,7 +117,9 @@ module cgra_tile_fifo #(
 
   // Senders hold credits, so neither of these can happen in a correct system
   overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    !(push && !pop && count == COUNT_BITS'(DEPTH)));
+    (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(pushed) <= (COUNT_BITS + 1)'(DEPTH) + (COUNT_BITS + 1)'(pop));
+  push_order_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    (push & (push + 1'b1)) == '0);
   underflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(pop && count == '0));
 

@@ -13,11 +13,15 @@ module cgra_writeback
   // Tile result ports
   input  logic [TILE_COUNT-1:0]         result_valid,
   input  logic [RESULT_WIDTH-1:0]       result_data [TILE_COUNT],
+  input  logic [RESULT_FLAGS-1:0]       result_flags [TILE_COUNT],
   output logic [TILE_COUNT-1:0]         result_credit,
 
   // Commands
   input  logic                          results_reset,
   output logic                          idle,
+
+  // Sticky window flags of the results written to staging
+  output logic [RESULT_FLAGS-1:0]       window_flags,
 
   // Drain reads
   input  logic [STAGE_BANKS-1:0]        drain_request,
@@ -37,6 +41,8 @@ module cgra_writeback
   logic [TILE_COUNT-1:0]   ready_next;
   logic [TILE_COUNT-1:0]   buffer_filled;
   logic [RESULT_WIDTH-1:0] buffer_head [TILE_COUNT];
+  logic [RESULT_FLAGS-1:0] buffer_flags [TILE_COUNT];
+  logic [RESULT_FLAGS-1:0] written_flags;
   logic [6:0]              row_pointer [TILE_COUNT];
   logic [TILE_COUNT-1:0]   take;
   logic [STAGE_BANKS-1:0]  bank_busy;
@@ -52,7 +58,9 @@ module cgra_writeback
     logic                    port_clk;
     logic                    entry_clk;
     logic [RESULT_WIDTH-1:0] port_data;
+    logic [RESULT_FLAGS-1:0] port_flags;
     logic [RESULT_WIDTH-1:0] entries [BUFFER_DEPTH];
+    logic [RESULT_FLAGS-1:0] entry_flags [BUFFER_DEPTH];
     logic [INDEX_WIDTH-1:0]  write_index;
     logic [INDEX_WIDTH-1:0]  read_index;
     logic [INDEX_WIDTH:0]    fill_count;
@@ -74,7 +82,8 @@ module cgra_writeback
     end
 
     always_ff @(posedge port_clk) begin
-      port_data <= result_data[tile];
+      port_data  <= result_data[tile];
+      port_flags <= result_flags[tile];
     end
 
     // Buffer entries. The tile holds one credit per entry, so a result
@@ -87,8 +96,10 @@ module cgra_writeback
     );
 
     always_ff @(posedge entry_clk) begin
-      if (port_valid[tile])
-        entries[write_index] <= port_data;
+      if (port_valid[tile]) begin
+        entries[write_index]     <= port_data;
+        entry_flags[write_index] <= port_flags;
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -109,6 +120,7 @@ module cgra_writeback
     assign ready_next[tile]    = (fill_count_next != '0);
     assign buffer_filled[tile] = (fill_count != '0);
     assign buffer_head[tile]   = entries[read_index];
+    assign buffer_flags[tile]  = entry_flags[read_index];
 
     // One credit back for each result written to staging
     always_ff @(posedge clk) begin
@@ -292,6 +304,27 @@ module cgra_writeback
     assert property (@(posedge clk) disable iff (rst_n[bank] !== 1'b1)
       !(drain_request[bank] && queue_count == (QUEUE_INDEX+1)'(DRAIN_SLOTS)));
 
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window flags
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    written_flags = '0;
+    for (int tile = 0; tile < TILE_COUNT; tile++) begin
+      if (take[tile])
+        written_flags = written_flags | buffer_flags[tile];
+    end
+  end
+
+  // RESULTS clears the flags with the row pointers. A result written in the
+  // same cycle took a row before the reset, so its flags are cleared too.
+  always_ff @(posedge clk) begin
+    if (!rst_n[0] || results_reset)
+      window_flags <= '0;
+    else
+      window_flags <= window_flags | written_flags;
   end
 
   // ---------------------------------------------------------------------------

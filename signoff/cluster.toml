@@ -117,6 +117,11 @@ scheme = "qualified"
 from   = ["u_cmd_queue.storage*"]
 reason = "command words, loaded into the core side only when the synchronized write pointer shows them written"
 
+[[crossing]]
+scheme = "qualified"
+from   = ["u_completion.notify_flags*"]
+reason = "window flags, held from the start of a NOTIFY until its acknowledge returns and loaded into the AHB side only with the synchronized completion"
+
 # ==============================================================================
 # Structure
 # ==============================================================================
