@@ -278,8 +278,8 @@ entry in the span given below had that ``result_flags`` bit set.
      - ``OVERFLOW``
      - rounded to a magnitude of 2^128 or more
 
-The flags are collected in the core domain from every result entry accepted
-by the write-back. RESULTS and ``core_rst_n`` clear that collection. When a
+The flags are collected in the core domain from every result entry written
+to staging. RESULTS and ``core_rst_n`` clear that collection. When a
 NOTIFY completes, the collection as it stood when the NOTIFY started is
 passed to the AHB domain with the completion, and ``WINDOW_FLAGS`` takes it
 in the same cycle in which ``DONE_COUNT`` counts that NOTIFY. The register
