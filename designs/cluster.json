@@ -52,15 +52,15 @@
       "+test=workload",
       "+test=idle",
       "+test=stream",
-      "+test=fma",
       "+test=reduce",
-      "+test=barrier",
       "+test=backpressure",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=commands",
       "+test=ordering",
-      "+test=notify_reset"
+      "+test=flags",
+      "+test=leftover",
+      "+test=full_load"
     ]
   },
   "spec": "doc/interface.rst",

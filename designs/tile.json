@@ -32,7 +32,8 @@
       "+test=reduce",
       "+test=chain",
       "+test=rate",
-      "+test=reset"
+      "+test=reset",
+      "+test=credit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,10 +12,23 @@ NEGATIVE_INF  = 0xFF800000
 FLAG_BELOW    = 1
 FLAG_ABOVE    = 2
 FLAG_SPECIAL  = 4
+FLAG_OVERFLOW = 8
+PSUM_FLAG_MASK = FLAG_BELOW | FLAG_ABOVE | FLAG_SPECIAL
 
 WINDOW_BITS   = 80
 WINDOW_MASK   = (1 << WINDOW_BITS) - 1
-WINDOW_LIMIT  = 1 << 66
+TILE_COUNT    = 8
+SEGMENT_LIMIT = 256
+
+
+def guard_bits(fu_count):
+    """Guard bits G for the largest chain sum, 8 x FU_COUNT x 256 products."""
+    return (TILE_COUNT * fu_count * SEGMENT_LIMIT - 1).bit_length()
+
+
+def product_limit(fu_count):
+    """Smallest placed product magnitude that is flagged ABOVE, 2^(79 - G)."""
+    return 1 << (WINDOW_BITS - 1 - guard_bits(fu_count))
 
 
 # -----------------------------------------------------------------------------
@@ -138,7 +151,7 @@ def fma(a, b, c):
 # Reduction window
 # -----------------------------------------------------------------------------
 
-def place_product(a, b, window):
+def place_product(a, b, window, limit):
     """Window value and flags of the exact product of BF16 a and b."""
     x = decode_bf16(a)
     y = decode_bf16(b)
@@ -152,7 +165,7 @@ def place_product(a, b, window):
     sign = x.sign ^ y.sign
     flags = 0
     if shift >= 0:
-        if product << shift >= WINDOW_LIMIT:
+        if product << shift >= limit:
             return 0, FLAG_ABOVE
         value = product << shift
     else:
@@ -171,12 +184,15 @@ def wrap_window(value):
 
 
 def chain_end_round(total, flags, window):
-    """FP32 result of a finished chain sum."""
+    """FP32 result of a finished chain sum and its flags with OVERFLOW."""
     if flags & FLAG_SPECIAL:
-        return CANONICAL_NAN
+        return CANONICAL_NAN, flags
     if flags & FLAG_ABOVE:
-        return WINDOW_NAN
+        return WINDOW_NAN, flags
     total = wrap_window(total)
     if total == 0:
-        return POSITIVE_ZERO
-    return round_scaled(total, window - 268)
+        return POSITIVE_ZERO, flags
+    result = round_scaled(total, window - 268)
+    if result & 0x7FFFFFFF == POSITIVE_INF:
+        flags |= FLAG_OVERFLOW
+    return result, flags

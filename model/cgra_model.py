@@ -2,11 +2,21 @@
 # cgra_model.py : untimed reference model of the tile and cluster
 # -----------------------------------------------------------------------------
 
+import pathlib
+import re
 from collections import deque
 
 import cgra_arith as arith
 
-FU_COUNT       = 4
+PACKAGE        = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "cgra_pkg.sv"
+
+
+def read_fu_count():
+    """FU_COUNT as the RTL package sets it."""
+    return int(re.search(r"FU_COUNT\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
+
+
+FU_COUNT       = read_fu_count()
 TILE_COUNT     = 8
 IN_FIFO_DEPTH  = 16
 
@@ -53,11 +63,13 @@ def signed12(value):
 # -----------------------------------------------------------------------------
 
 class Tile:
-    """One tile, advanced a whole run at a time."""
+    """One tile, firing whenever its FIFOs hold what the next firing needs."""
 
     def __init__(self, index=0, fu_count=FU_COUNT):
         self.index = index
         self.fu_count = fu_count
+        self.entries = (fu_count + 3) // 4
+        self.limit = arith.product_limit(fu_count)
         self.reset()
 
     def reset(self):
@@ -65,12 +77,18 @@ class Tile:
         self.fifo_a = deque()
         self.fifo_b = deque()
         self.remaining = 0
+        self.fired = 0
+        self.history = []
+        self.segment = 0
+        self.segment_total = 0
+        self.segment_flags = 0
         self.west = deque()
         self.waiting = deque()
         self.results = []
         self.east = []
         self.forwarded = []
         self.packing = 0
+        self.packing_flags = 0
 
     # Configuration
     def take_word(self, word):
@@ -83,8 +101,13 @@ class Tile:
     def write(self, reg, data):
         # A FIRE write while a run is under way is ignored
         if reg == REG_FIRE:
-            if self.remaining == 0:
+            if self.remaining == 0 and data & 0xFFFF:
                 self.remaining = data & 0xFFFF
+                self.fired = 0
+                self.history = []
+                self.segment = 0
+                self.segment_total = 0
+                self.segment_flags = 0
         elif reg < 12:
             self.regs[reg] = data & 0xFFFFFFFF
 
@@ -92,26 +115,28 @@ class Tile:
         return (self.regs[reg] >> low) & ((1 << width) - 1)
 
     # Firing
-    def start_run(self):
-        """Fire the whole remaining count as one run."""
-        count = self.remaining
-        if count == 0:
-            return
+    def can_fire(self):
         mode = self.regs[REG_MODE]
-        use_a = bool(mode & MODE_USE_A)
-        use_b = bool(mode & MODE_USE_B)
-        reuse_a = self.field(REG_REUSE, 0, 8)
-        reuse_b = self.field(REG_REUSE, 8, 8)
-        pops_a = self.pop_count(count, reuse_a) if use_a else 0
-        pops_b = self.pop_count(count, reuse_b) if use_b else 0
-        if pops_a > len(self.fifo_a) or pops_b > len(self.fifo_b):
-            raise ModelError(f"tile {self.index}: run of {count} needs {pops_a}/{pops_b} "
-                             f"entries, FIFOs hold {len(self.fifo_a)}/{len(self.fifo_b)}")
-        self.remaining = 0
-        if mode & MODE_REDUCE:
-            self.reduce_run(count, use_a, use_b, reuse_a, reuse_b)
-        else:
-            self.elementwise_run(count, use_a, use_b, reuse_a, reuse_b)
+        if self.remaining == 0:
+            return False
+        if mode & MODE_USE_A and not self.fifo_a:
+            return False
+        if mode & MODE_USE_B and not self.fifo_b:
+            return False
+        return True
+
+    def starved(self):
+        """A run that has started and cannot go on: its pipeline stays full."""
+        return self.remaining != 0 and self.fired != 0 and not self.can_fire()
+
+    def start_run(self):
+        """Fire while the FIFOs feed the run; results go to results or east."""
+        while self.can_fire():
+            self.fire_once()
+        self.resolve()
+        if self.starved():
+            raise ModelError(f"tile {self.index}: run stopped after {self.fired} firings with "
+                             f"{self.remaining} to go and its FIFOs empty")
 
     @staticmethod
     def pop_count(count, reuse):
@@ -120,63 +145,69 @@ class Tile:
             pops += 1
         return pops
 
-    def operands(self, count, use_a, use_b, reuse_a, reuse_b):
-        """Head words of FIFO A and B for each firing, popping as the tile does."""
-        for n in range(count):
-            last = n == count - 1
-            word_a = self.fifo_a[0] if use_a else 0
-            word_b = self.fifo_b[0] if use_b else 0
-            yield n, last, word_a, word_b
-            if use_a and (n % (reuse_a + 1) == reuse_a or last):
-                self.fifo_a.popleft()
-            if use_b and (n % (reuse_b + 1) == reuse_b or last):
-                self.fifo_b.popleft()
-
     def lanes(self, word_a, word_b, unit):
         select = self.regs[REG_FU_SEL + unit]
         words = [lane(word_a, i) for i in range(4)] + [lane(word_b, i) for i in range(4)]
         return words[select & 7], words[(select >> 3) & 7], (select >> 6) & 3
 
-    def elementwise_run(self, count, use_a, use_b, reuse_a, reuse_b):
-        every = self.field(REG_OUT_EVERY, 0, 8)
-        history = []
-        for n, last, word_a, word_b in self.operands(count, use_a, use_b, reuse_a, reuse_b):
-            row = []
-            for unit in range(self.fu_count):
-                a, b, c_sel = self.lanes(word_a, word_b, unit)
-                if c_sel == 0:
-                    c = arith.POSITIVE_ZERO
-                elif c_sel == 3:
-                    c = self.regs[REG_BIAS]
-                else:
-                    source = unit if c_sel == 1 else unit ^ 1
-                    c = history[n - 6][source] if n >= 6 and source < self.fu_count else 0
-                row.append(arith.fma(a, b, c))
-            history.append(row)
-            if n % (every + 1) == every or last:
-                entry = 0
-                for unit in range(min(4, self.fu_count)):
-                    entry |= row[unit] << (32 * unit)
-                self.results.append(entry)
+    def fire_once(self):
+        mode = self.regs[REG_MODE]
+        use_a = bool(mode & MODE_USE_A)
+        use_b = bool(mode & MODE_USE_B)
+        n = self.fired
+        last = self.remaining == 1
+        word_a = self.fifo_a[0] if use_a else 0
+        word_b = self.fifo_b[0] if use_b else 0
+        if mode & MODE_REDUCE:
+            self.reduce_firing(n, last, word_a, word_b)
+        else:
+            self.elementwise_firing(n, last, word_a, word_b)
+        reuse_a = self.field(REG_REUSE, 0, 8)
+        reuse_b = self.field(REG_REUSE, 8, 8)
+        if use_a and (n % (reuse_a + 1) == reuse_a or last):
+            self.fifo_a.popleft()
+        if use_b and (n % (reuse_b + 1) == reuse_b or last):
+            self.fifo_b.popleft()
+        self.fired += 1
+        self.remaining -= 1
 
-    def reduce_run(self, count, use_a, use_b, reuse_a, reuse_b):
+    def elementwise_firing(self, n, last, word_a, word_b):
+        every = self.field(REG_OUT_EVERY, 0, 8)
+        row = []
+        for unit in range(self.fu_count):
+            a, b, c_sel = self.lanes(word_a, word_b, unit)
+            if c_sel == 0:
+                c = arith.POSITIVE_ZERO
+            elif c_sel == 3:
+                c = self.regs[REG_BIAS]
+            else:
+                source = unit if c_sel == 1 else unit ^ 1
+                c = self.history[n - 6][source] if n >= 6 and source < self.fu_count else 0
+            row.append(arith.fma(a, b, c))
+        self.history.append(row)
+        if n % (every + 1) == every or last:
+            for entry_index in range(self.entries):
+                entry = 0
+                for position in range(4):
+                    unit = 4 * entry_index + position
+                    if unit < self.fu_count:
+                        entry |= row[unit] << (32 * position)
+                self.results.append((entry, 0))
+
+    def reduce_firing(self, n, last, word_a, word_b):
         segment_length = self.field(REG_REDUCTION, 0, 8) + 1
         window = self.field(REG_REDUCTION, 16, 10)
-        total = 0
-        flags = 0
-        segment = 0
-        for n, last, word_a, word_b in self.operands(count, use_a, use_b, reuse_a, reuse_b):
-            for unit in range(self.fu_count):
-                a, b, _ = self.lanes(word_a, word_b, unit)
-                value, flag = arith.place_product(a, b, window)
-                total += value
-                flags |= flag
-            if (n + 1) % segment_length == 0 or last:
-                self.waiting.append((arith.wrap_window(total), flags, segment, last, window))
-                segment += 1
-                total = 0
-                flags = 0
-        self.resolve()
+        for unit in range(self.fu_count):
+            a, b, _ = self.lanes(word_a, word_b, unit)
+            value, flag = arith.place_product(a, b, window, self.limit)
+            self.segment_total += value
+            self.segment_flags |= flag
+        if (n + 1) % segment_length == 0 or last:
+            self.waiting.append((arith.wrap_window(self.segment_total), self.segment_flags,
+                                 self.segment, last, window))
+            self.segment += 1
+            self.segment_total = 0
+            self.segment_flags = 0
 
     # Partial sums
     def take_west(self, total, flags):
@@ -196,18 +227,22 @@ class Tile:
             total = arith.wrap_window(local + west_total)
             flags |= west_flags
             if mode & MODE_CHAIN_LAST:
-                self.pack(arith.chain_end_round(total, flags, window), segment, last)
+                value, flags = arith.chain_end_round(total, flags, window)
+                self.pack(value, flags, segment, last)
             else:
                 self.east.append((total, flags))
 
-    def pack(self, value, segment, last):
+    def pack(self, value, flags, segment, last):
         lane_index = segment % 4
         if lane_index == 0:
             self.packing = 0
+            self.packing_flags = 0
         self.packing |= value << (32 * lane_index)
+        self.packing_flags |= flags
         if lane_index == 3 or last:
-            self.results.append(self.packing)
+            self.results.append((self.packing, self.packing_flags))
             self.packing = 0
+            self.packing_flags = 0
 
 
 # -----------------------------------------------------------------------------
@@ -229,7 +264,8 @@ class Cluster:
         self.tiles = [Tile(t, self.fu_count) for t in range(TILE_COUNT)]
         self.patterns = [(0, 0, 0, 0)] * 4
         self.pointers = [0, 128, 0, 128, 0, 128, 0, 128]
-        self.run_since_barrier = False
+        self.window_flags = 0
+        self.unsettled = False
         self.read_beats = deque()
         self.beats = []
 
@@ -247,6 +283,8 @@ class Cluster:
             reg = (command >> 48) & 0xF
             for tile in range(first, last + 1):
                 self.tiles[tile].write(reg, command & 0xFFFFFFFF)
+            if reg == REG_FIRE and first <= last:
+                self.unsettled = True
         elif opcode == OP_PATTERN:
             agu = (command >> 56) & 3
             self.patterns[agu] = (signed12(command >> 32), signed12(command >> 16),
@@ -255,18 +293,17 @@ class Cluster:
             self.load(command & 0x7FF)
         elif opcode == OP_RUN:
             self.run(command)
-            self.run_since_barrier = True
+            self.unsettled = True
         elif opcode == OP_STORE:
             self.store(command & 0x3FF)
         elif opcode == OP_BARRIER:
-            if self.run_since_barrier:
-                self.settle()
-            self.run_since_barrier = False
+            self.settle()
         elif opcode == OP_NOTIFY:
             self.done_count += 1
         elif opcode == OP_RESULTS:
             self.settle()
             self.pointers = [0, 128] * 4
+            self.window_flags = 0
 
     def load(self, base):
         for address in self.addresses(0, base, 1 << 11):
@@ -294,7 +331,7 @@ class Cluster:
                     fifo.append(word)
 
     def settle(self):
-        """Finish every run and move results into staging, as a barrier does."""
+        """Fire what the FIFOs feed and move results into staging, as a barrier does."""
         for tile in self.tiles:
             tile.start_run()
         for index, tile in enumerate(self.tiles[:-1]):
@@ -306,12 +343,14 @@ class Cluster:
                 raise ModelError(f"tile {index} keeps more unused operands than its FIFO holds")
             if tile.waiting:
                 raise ModelError(f"tile {index} waits for west partial sums")
-            for entry in tile.results:
+            for entry, flags in tile.results:
                 bank = index // 2
                 half = (index % 2) * 128
                 self.staging[bank][self.pointers[index]] = entry
                 self.pointers[index] = half + (self.pointers[index] + 1 - half) % 128
+                self.window_flags |= flags
             tile.results = []
+        self.unsettled = False
 
     def store(self, base):
         rows = list(self.addresses(3, base, 1 << 10))

@@ -8,7 +8,7 @@ module cgra_cluster_tb;
   import cgra_pkg::*;
   import cgra_tb_pkg::*;
 
-  localparam int RECORD_LIMIT    = 16384;
+  localparam int RECORD_LIMIT    = 32768;
   localparam int CYCLE_LIMIT     = 400000;
   localparam int SECTION_TIMEOUT = 60000;
   localparam int AHB_WAIT_LIMIT  = 4000;
@@ -543,9 +543,14 @@ module cgra_cluster_tb;
     end
   endtask
 
-  task automatic report_timing(int firings);
+  // Two runs between single-beat stores: the difference of their spans is
+  // the time of the extra firings, free of the fixed start and end costs
+  task automatic report_timing(int firings, int long_run, bit full_load);
     longint first_span;
     longint second_span;
+    longint overhead;
+    longint steady_start;
+    longint steady_end;
     real macs_per_cycle;
     if (wr_last_cycles.size() != 3) begin
       fail($sformatf("timing: %0d marker beats, expected 3", wr_last_cycles.size()));
@@ -555,11 +560,30 @@ module cgra_cluster_tb;
     second_span = wr_last_cycles[2] - wr_last_cycles[1];
     macs_per_cycle = real'(TILE_COUNT * FU_COUNT * firings) / real'(second_span - first_span);
     $display("timing: runs took %0d and %0d cycles for %0d more firings", first_span, second_span, firings);
-    $display("FIGURE macs_per_cycle %.2f", macs_per_cycle);
-    $display("FIGURE workload_start_ns %.1f", wr_last_cycles[1] * period_ns);
-    $display("FIGURE workload_end_ns %.1f", wr_last_cycles[2] * period_ns);
     if (second_span - first_span != firings)
-      fail($sformatf("sustained workload not at full rate: %.2f multiply-adds per cycle", macs_per_cycle));
+      fail($sformatf("sustained run not at full rate: %.2f multiply-adds per cycle", macs_per_cycle));
+    if (!full_load) begin
+      $display("FIGURE macs_per_cycle %.2f", macs_per_cycle);
+      $display("FIGURE workload_start_ns %.1f", wr_last_cycles[1] * period_ns);
+      $display("FIGURE workload_end_ns %.1f", wr_last_cycles[2] * period_ns);
+      return;
+    end
+
+    // The long run fires in every cycle of a stretch as long as its count,
+    // which starts at most the fixed overhead after the first marker and
+    // ends at most that long before the second
+    overhead = second_span - long_run;
+    steady_start = wr_last_cycles[1] + overhead;
+    steady_end = wr_last_cycles[2] - overhead;
+    $display("FIGURE unit_macs_per_cycle %.2f", macs_per_cycle);
+    $display("full load: every unit busy from cycle %0d to cycle %0d (%0d cycles)",
+             steady_start, steady_end, steady_end - steady_start);
+    $display("FIGURE full_load_start_cycle %0d", steady_start);
+    $display("FIGURE full_load_end_cycle %0d", steady_end);
+    $display("FIGURE full_load_start_ns %.1f", steady_start * period_ns);
+    $display("FIGURE full_load_end_ns %.1f", steady_end * period_ns);
+    if (steady_end - steady_start < 2000)
+      fail($sformatf("full load held for only %0d cycles", steady_end - steady_start));
   endtask
 
   task automatic report_stream(bit first);
@@ -711,6 +735,7 @@ module cgra_cluster_tb;
       expect_register(REG_CMD_LO, 32'h0, "CMD_LO after AHB reset");
       expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after AHB reset");
       expect_register(REG_DONE_COUNT, 32'h0, "DONE_COUNT after AHB reset");
+      expect_register(REG_WINDOW_FLAGS, 32'h0, "WINDOW_FLAGS after AHB reset");
     end
     episode++;
   endtask
@@ -810,6 +835,7 @@ module cgra_cluster_tb;
     int           section_flags;
     int           notifies;
     int           parameter_value;
+    logic [4:0]   window_expected;
     int unsigned  deadline;
     int           expected_count;
 
@@ -839,6 +865,7 @@ module cgra_cluster_tb;
           section_flags = flags;
           notifies = payload[31:0];
           parameter_value = payload[63:32];
+          window_expected = payload[68:64];
           section_end = 1'b1;
         end
         default: begin
@@ -912,8 +939,14 @@ module cgra_cluster_tb;
 
     wait_section(deadline);
 
+    // Bit 4 marks a section whose window flags have one defined value
+    if (window_expected[4])
+      expect_register(REG_WINDOW_FLAGS, {28'h0, window_expected[3:0]}, "WINDOW_FLAGS");
+
     if (section_flags & SECTION_TIMING)
-      report_timing(parameter_value);
+      report_timing(parameter_value, parameter_value, 1'b0);
+    if (section_flags & SECTION_FULL_LOAD)
+      report_timing(parameter_value[15:0], parameter_value[31:16], 1'b1);
     if (section_flags & SECTION_STREAM) begin
       report_stream(!stream_reported);
       stream_reported = 1'b1;
@@ -946,6 +979,7 @@ module cgra_cluster_tb;
     expect_register(REG_DONE_COUNT, 32'h0, "DONE_COUNT reset");
     expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
     expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
+    expect_register(REG_WINDOW_FLAGS, 32'h0, "WINDOW_FLAGS reset");
 
     // Read-write and read-only behaviour
     write_register(REG_CMD_LO, 32'hA5C3_5A3C);
@@ -961,10 +995,13 @@ module cgra_cluster_tb;
     write_register(REG_IRQ_ENABLE, 32'h0);
     write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a write of ones");
+    write_register(REG_WINDOW_FLAGS, 32'hFFFF_FFFF);
+    expect_register(REG_WINDOW_FLAGS, 32'h0, "WINDOW_FLAGS after a write");
 
     // Errors: unmapped offsets, sizes other than a word
-    expect_error(1'b0, 12'h018, 3'd2, "read of offset 018");
+    expect_error(1'b0, 12'h01C, 3'd2, "read of offset 01C");
     expect_error(1'b1, 12'h01C, 3'd2, "write of offset 01C");
+    expect_error(1'b0, 12'h020, 3'd2, "read of offset 020");
     expect_error(1'b0, 12'hFFC, 3'd2, "read of offset FFC");
     expect_error(1'b1, 12'h100, 3'd2, "write of offset 100");
     expect_error(1'b0, 12'h002, 3'd2, "read of offset 002");

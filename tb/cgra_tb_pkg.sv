@@ -19,13 +19,16 @@ package cgra_tb_pkg;
   localparam logic [7:0] TILE_GROUP_END   = 8'h09;
 
   // Tile group options
-  localparam int GROUP_RATE       = 'h01;
-  localparam int GROUP_ABANDON    = 'h02;
-  localparam int GROUP_NO_GAPS    = 'h04;
-  localparam int GROUP_LATENCY    = 'h08;
-  localparam int GROUP_NO_TOKEN   = 'h10;
-  localparam int GROUP_RESET_IDLE = 'h20;
-  localparam int GROUP_WEST_LATE  = 'h40;
+  localparam int GROUP_RATE         = 'h01;
+  localparam int GROUP_ABANDON      = 'h02;
+  localparam int GROUP_NO_GAPS      = 'h04;
+  localparam int GROUP_LATENCY      = 'h08;
+  localparam int GROUP_NO_TOKEN     = 'h10;
+  localparam int GROUP_RESET_IDLE   = 'h20;
+  localparam int GROUP_WEST_LATE    = 'h40;
+  localparam int GROUP_HOLD_RESULTS = 'h80;
+  localparam int GROUP_HOLD_EAST    = 'h100;
+  localparam int GROUP_EARLY_TOKEN  = 'h200;
 
   // Cluster records
   localparam logic [7:0] CLUSTER_CMD      = 8'h01;
@@ -46,6 +49,7 @@ package cgra_tb_pkg;
   localparam int SECTION_PRE_BEATS  = 'h10;
   localparam int SECTION_IDLE       = 'h20;
   localparam int SECTION_SLOW_LOAD  = 'h40;
+  localparam int SECTION_FULL_LOAD  = 'h80;
 
   // Marks inside a section
   localparam int MARK_HOLD_BEATS    = 1;
@@ -55,12 +59,13 @@ package cgra_tb_pkg;
   localparam int MARK_AHB_RESET     = 5;
 
   // Register offsets
-  localparam logic [11:0] REG_CMD_LO      = 12'h000;
-  localparam logic [11:0] REG_CMD_HI      = 12'h004;
-  localparam logic [11:0] REG_STATUS      = 12'h008;
-  localparam logic [11:0] REG_DONE_COUNT  = 12'h00C;
-  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h010;
-  localparam logic [11:0] REG_IRQ_STATUS  = 12'h014;
+  localparam logic [11:0] REG_CMD_LO       = 12'h000;
+  localparam logic [11:0] REG_CMD_HI       = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_DONE_COUNT   = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h010;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h014;
+  localparam logic [11:0] REG_WINDOW_FLAGS = 12'h018;
 
   // Status bits
   localparam int STATUS_CORE_RESET  = 0;

@@ -14,6 +14,9 @@ module cgra_tile_tb;
   localparam int LATENCY_BOUND  = 12;
   localparam int CFG_LATENCY    = 2;
   localparam int ERROR_PRINTS   = 20;
+  localparam int FLAG_BITS      = 4;
+  localparam int ENTRIES        = (FU_COUNT + 3) / 4;
+  localparam int STALL_WINDOW   = 40;
 
   // ===========================================================================
   // Design under test
@@ -48,6 +51,7 @@ module cgra_tile_tb;
   logic                     feed_b_credit;
   logic                     result_valid;
   logic [RESULT_WIDTH-1:0]  result_data;
+  logic [FLAG_BITS-1:0]     result_flags;
   logic                     result_credit;
 
   cgra_tile dut (
@@ -80,6 +84,7 @@ module cgra_tile_tb;
     .feed_b_credit    (feed_b_credit),
     .result_valid     (result_valid),
     .result_data      (result_data),
+    .result_flags     (result_flags),
     .result_credit    (result_credit)
   );
 
@@ -90,7 +95,7 @@ module cgra_tile_tb;
   real          period_ns;
   int unsigned  seed;
   string        test_name;
-  logic [135:0] records [0:RECORD_LIMIT-1];
+  logic [143:0] records [0:RECORD_LIMIT-1];
   int           record_index;
   int           group_index;
 
@@ -111,11 +116,12 @@ module cgra_tile_tb;
   logic [TOKEN_WIDTH-1:0]          token_value;
 
   // Expected outputs
-  logic [RESULT_WIDTH-1:0]          result_expect [$];
-  logic [PSUM_FLAGS+PSUM_WIDTH-1:0] east_expect   [$];
-  logic [CFG_WIDTH-1:0]             cfg_expect    [$];
-  bit                               token_held;
-  int                               tokens_returned;
+  logic [FLAG_BITS+RESULT_WIDTH-1:0] result_expect [$];
+  logic [PSUM_FLAGS+PSUM_WIDTH-1:0]  east_expect   [$];
+  logic [CFG_WIDTH-1:0]              cfg_expect    [$];
+  bit                                token_held;
+  bit                                early_token;
+  int                                tokens_returned;
 
   // Credits on both sides of every port
   int feed_a_credits;
@@ -125,6 +131,12 @@ module cgra_tile_tb;
   int east_credits;
   int unsigned result_returns [$];
   int unsigned east_returns   [$];
+
+  // Credits kept back by a group, and FIFO entries it leaves for the next
+  int unsigned result_hold_until;
+  int unsigned east_hold_until;
+  int          feed_a_left;
+  int          feed_b_left;
 
   // Timing records
   int unsigned pop_cycles     [$];
@@ -191,7 +203,7 @@ module cgra_tile_tb;
   endfunction
 
   function automatic void watch_results();
-    logic [RESULT_WIDTH-1:0] expected;
+    logic [FLAG_BITS+RESULT_WIDTH-1:0] expected;
     if (result_valid !== 1'b1)
       return;
     if (result_credits == 0)
@@ -204,8 +216,10 @@ module cgra_tile_tb;
       return;
     end
     expected = result_expect.pop_front();
-    if (result_data !== expected)
-      fail($sformatf("result %0d %h, expected %h", result_cycles.size() - 1, result_data, expected));
+    if ({result_flags, result_data} !== expected)
+      fail($sformatf("result %0d %h flags %b, expected %h flags %b", result_cycles.size() - 1,
+                     result_data, result_flags, expected[RESULT_WIDTH-1:0],
+                     expected[FLAG_BITS+RESULT_WIDTH-1:RESULT_WIDTH]));
   endfunction
 
   function automatic void watch_east_psum();
@@ -292,13 +306,13 @@ module cgra_tile_tb;
 
     // Credits returned to the tile
     result_credit = 1'b0;
-    if (result_returns.size() != 0 && result_returns[0] <= cycle) begin
+    if (result_returns.size() != 0 && result_returns[0] <= cycle && cycle >= result_hold_until) begin
       void'(result_returns.pop_front());
       result_credit = 1'b1;
       result_credits++;
     end
     east_psum_credit = 1'b0;
-    if (east_returns.size() != 0 && east_returns[0] <= cycle) begin
+    if (east_returns.size() != 0 && east_returns[0] <= cycle && cycle >= east_hold_until) begin
       void'(east_returns.pop_front());
       east_psum_credit = 1'b1;
       east_credits++;
@@ -314,10 +328,12 @@ module cgra_tile_tb;
         cfg_sent.push_back(cycle);
     end
 
-    // Token after the last configuration word
+    // Token after the last configuration word and after the last feed word,
+    // which went out in an earlier cycle, as the dispatcher sends it
     west_token_valid = 1'b0;
     west_token_tag = $urandom;
-    if (token_send && !west_cfg_valid) begin
+    if (token_send && !west_cfg_valid
+        && (early_token || (feed_a_queue.size() == 0 && feed_b_queue.size() == 0))) begin
       west_token_valid = 1'b1;
       west_token_tag = token_value;
       token_send = 1'b0;
@@ -350,6 +366,20 @@ module cgra_tile_tb;
       west_credits--;
     end
   endfunction
+
+  // From the second edge of a reset on, every valid and credit output
+  // register holds its reset value
+  int reset_edges;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n !== 1'b0)
+      reset_edges = 0;
+    else if (reset_edges < 2)
+      reset_edges++;
+    else if ({result_valid, east_psum_valid, east_cfg_valid, east_token_valid, feed_a_credit,
+              feed_b_credit, west_psum_credit} !== '0)
+      fail("a valid or credit output is not 0 during reset");
+  end
 
   // Outputs are read and inputs driven at the falling edge, half a cycle
   // away from the tile's sampling edge
@@ -389,8 +419,13 @@ module cgra_tile_tb;
     cfg_sent.delete();
     token_send = 1'b0;
     token_held = 1'b0;
+    early_token = 1'b0;
     feed_a_credits = IN_FIFO_DEPTH;
     feed_b_credits = IN_FIFO_DEPTH;
+    feed_a_left = 0;
+    feed_b_left = 0;
+    result_hold_until = 0;
+    east_hold_until = 0;
     west_credits = PSUM_CREDITS;
     result_credits = RESULT_CREDITS;
     east_credits = PSUM_CREDITS;
@@ -423,7 +458,7 @@ module cgra_tile_tb;
     return result_expect.size() == 0 && east_expect.size() == 0 && cfg_expect.size() == 0
         && feed_a_queue.size() == 0 && feed_b_queue.size() == 0 && west_queue.size() == 0
         && cfg_queue.size() == 0 && !token_send && (!has_token || !token_held)
-        && feed_a_credits == IN_FIFO_DEPTH && feed_b_credits == IN_FIFO_DEPTH
+        && feed_a_credits == IN_FIFO_DEPTH - feed_a_left && feed_b_credits == IN_FIFO_DEPTH - feed_b_left
         && west_credits == PSUM_CREDITS && result_returns.size() == 0 && east_returns.size() == 0;
   endfunction
 
@@ -453,14 +488,15 @@ module cgra_tile_tb;
     int latency;
     worst = 0;
     for (int entry = 0; entry < result_cycles.size(); entry++) begin
-      firing = (entry + 1) * (every + 1) - 1;
+      firing = (entry / ENTRIES + 1) * (every + 1) - 1;
       if (firing > firings - 1)
         firing = firings - 1;
       if (firing >= pop_cycles.size()) begin
         fail("latency: fewer pops than firings");
         return;
       end
-      latency = result_cycles[entry] - pop_cycles[firing];
+      // the entries of one write leave in consecutive cycles
+      latency = result_cycles[entry] - pop_cycles[firing] - entry % ENTRIES;
       if (latency > worst)
         worst = latency;
     end
@@ -469,9 +505,31 @@ module cgra_tile_tb;
       fail($sformatf("latency: result %0d cycles after its firing's pop", worst));
   endtask
 
+  // Credits held back until the tile stalls: the pops must have stopped one
+  // short of a multiple of the write or segment period
+  task automatic check_stall(int unsigned release_cycle, int period);
+    int pops_before;
+    int pops_after;
+    while (cycle + STALL_WINDOW < release_cycle)
+      @(negedge core_clk);
+    pops_before = pop_cycles.size();
+    while (cycle + 1 < release_cycle)
+      @(negedge core_clk);
+    pops_after = pop_cycles.size();
+    $display("group %0d: credits held until cycle %0d, tile stalled after %0d pops", group_index,
+             release_cycle, pops_after);
+    if (pops_before != pops_after)
+      fail($sformatf("stall: %0d pops in the last %0d cycles of the hold", pops_after - pops_before,
+                     STALL_WINDOW));
+    if (pops_after % period != period - 1)
+      fail($sformatf("stall: held after %0d firings, expected one short of a multiple of %0d",
+                     pops_after, period));
+  endtask
+
   task automatic play_group();
-    logic [135:0] record;
+    logic [143:0] record;
     logic [7:0]   tag;
+    logic [7:0]   record_flags;
     logic [127:0] payload;
     logic [PSUM_FLAGS+PSUM_WIDTH-1:0] late_west [$];
     bit has_token;
@@ -491,14 +549,15 @@ module cgra_tile_tb;
     while (!group_end) begin
       record = records[record_index];
       record_index++;
-      tag = record[135:128];
+      tag = record[143:136];
+      record_flags = record[135:128];
       payload = record[127:0];
       case (tag)
         TILE_CFG:       cfg_queue.push_back(payload[CFG_WIDTH-1:0]);
         TILE_FEED_A:    feed_a_queue.push_back(payload[FEED_WIDTH-1:0]);
         TILE_FEED_B:    feed_b_queue.push_back(payload[FEED_WIDTH-1:0]);
         TILE_WEST_PSUM: late_west.push_back(payload[PSUM_FLAGS+PSUM_WIDTH-1:0]);
-        TILE_RESULT:    result_expect.push_back(payload);
+        TILE_RESULT:    result_expect.push_back({record_flags[FLAG_BITS-1:0], payload});
         TILE_EAST_PSUM: east_expect.push_back(payload[PSUM_FLAGS+PSUM_WIDTH-1:0]);
         TILE_EAST_CFG:  cfg_expect.push_back(payload[CFG_WIDTH-1:0]);
         TILE_TOKEN: begin
@@ -508,6 +567,8 @@ module cgra_tile_tb;
         TILE_GROUP_END: begin
           flags = payload[15:0];
           option = payload[47:16];
+          feed_a_left = payload[55:48];
+          feed_b_left = payload[63:56];
           group_end = 1'b1;
         end
         default: begin
@@ -517,10 +578,15 @@ module cgra_tile_tb;
       endcase
     end
     no_gaps = (flags & GROUP_NO_GAPS) != 0;
+    early_token = (flags & GROUP_EARLY_TOKEN) != 0;
 
     // Configuration first, then the token and the west sums of this run,
     // as a west neighbour only sends sums of a run that has started
     deadline = cycle + GROUP_TIMEOUT;
+    if ((flags & GROUP_HOLD_RESULTS) != 0)
+      result_hold_until = cycle + (option >> 8);
+    if ((flags & GROUP_HOLD_EAST) != 0)
+      east_hold_until = cycle + (option >> 8);
     while (cfg_queue.size() != 0)
       @(negedge core_clk);
     if (has_token)
@@ -534,6 +600,11 @@ module cgra_tile_tb;
       foreach (late_west[i])
         west_queue.push_back(late_west[i]);
     end
+
+    if ((flags & GROUP_HOLD_RESULTS) != 0)
+      check_stall(result_hold_until, option & 8'hFF);
+    if ((flags & GROUP_HOLD_EAST) != 0)
+      check_stall(east_hold_until, option & 8'hFF);
 
     // Reset in mid-run: results so far have been checked in order
     if ((flags & GROUP_ABANDON) != 0) begin
@@ -576,7 +647,7 @@ module cgra_tile_tb;
 
   initial begin
     string path;
-    logic [135:0] header;
+    logic [143:0] header;
 
     cycle = 0;
     errors = 0;
@@ -614,7 +685,7 @@ module cgra_tile_tb;
     path = {"tests/cases/tile_", test_name, ".hex"};
     $readmemh(path, records);
     header = records[0];
-    if (header[135:128] != TAG_HEADER) begin
+    if (header[143:136] != TAG_HEADER) begin
       $display("ERROR: %s has no header", path);
       finish_bench();
     end
@@ -628,7 +699,7 @@ module cgra_tile_tb;
 
     apply_reset(20);
     wait_cycles(5);
-    while (records[record_index][135:128] != TAG_END) begin
+    while (records[record_index][143:136] != TAG_END) begin
       play_group();
       group_index++;
     end
