@@ -51,7 +51,7 @@ plusargs entry.
      - A tile passes the token only when empty; the barrier also waits for
        the fill and the write-back; RUN waits for the fill; NOTIFY waits for
        the last beat.
-     - ``cluster:test=barrier``
+     - ``cluster:test=ordering`` (which took over the barrier run)
    * - R4
      - The drain's five-cycle read loop with a two-entry buffer gives 0.4
        beats per cycle.
@@ -255,11 +255,11 @@ after the fixes (cluster runs ``ordering`` and ``notify_reset``).
    * - T3
      - Window flags have no path to the host.
      - high
-     - open: ``ABOVE`` and ``SPECIAL`` reach the host as NaN codes
-       0x7FC00001 and 0x7FC00000, but ``BELOW`` does not leave the row.
-       A flag output beside ``result_data`` changes the tile's pins and is
-       not built.
-     - ``tile:test=reduce`` (NaN codes only)
+     - fixed: a ``result_flags`` tile output carries ``BELOW``, ``ABOVE``,
+       ``SPECIAL`` and ``OVERFLOW`` of each chain-end entry, the
+       write-back collects them, and ``WINDOW_FLAGS`` shows them with each
+       counted NOTIFY (commit a03cdd7).
+     - ``cluster:test=flags``, ``tile:test=reduce``
    * - T4
      - After an AHB reset alone, a NOTIFY taken before it completes and is
        counted as new work.
@@ -268,7 +268,7 @@ after the fixes (cluster runs ``ordering`` and ``notify_reset``).
        dispatcher holds but has not started and withdraws a NOTIFY in
        progress, and no completion is counted while the queue is closed.
        Before the fix the old NOTIFY was counted once the old STORE ended.
-     - ``cluster:test=notify_reset``
+     - ``cluster:test=ahb_reset`` (which took over the NOTIFY reset run)
    * - T5
      - A barrier count reached before the end of a stream leaves results in
        a pipeline that only advances on ``fire``.
@@ -282,16 +282,15 @@ after the fixes (cluster runs ``ordering`` and ``notify_reset``).
    * - T6
      - A token that arrives before a tile's count is reached.
      - medium
-     - fixed: a BARRIER sends its token only if a RUN has started since the
-       previous BARRIER, and completes on the unit conditions alone
-       otherwise. A tile armed by ``FIRE`` still holds the token until its
-       count is reached, so ``FIRE`` may come before the BARRIER that
-       follows a LOAD. Firings fed only by rows left from an earlier RUN
-       now need a RUN (one with no stream enabled serves) before their
-       BARRIER. Without it the BARRIER does not wait for them and a STORE
-       behind it reads old rows with no error (listed as a weakness in the
-       README).
-     - ``cluster:test=ordering`` (FIRE, LOAD, BARRIER, RUN, BARRIER, STORE)
+     - fixed: a BARRIER sends its token once the streams have settled,
+       and a tile holds it only while it can still fire on what its FIFOs
+       hold, so an armed tile with empty FIFOs passes it (commit a03cdd7).
+       Firings fed only by rows left from an earlier RUN are waited for.
+       The first fix (commit 9a28553) sent no token without a RUN since
+       the last BARRIER, and a STORE then read old rows.
+     - ``cluster:test=ordering`` (FIRE, LOAD, BARRIER, RUN, BARRIER,
+       STORE), ``cluster:test=leftover`` (fails on the first fix with the
+       old rows of tile 7)
 
 5. Findings on the change of unit count
 =======================================
@@ -317,7 +316,7 @@ specification alone. The findings are listed in the following table.
      - high
      - The output FIFO holds 8 x ``E`` entries, 16 at six units, enough
        for every firing in flight, 16 at five units.
-     - ``tile:test=elementwise`` (``K`` = 0 runs)
+     - ``tile:test=credit`` (``K`` = 0, 40 firings, result credits held)
    * - U2
      - RUN leaving four rows, BARRIER, ``FIRE`` = 8, BARRIER: the tile
        fires four times and keeps their results in its pipeline, so it is
@@ -348,7 +347,7 @@ specification alone. The findings are listed in the following table.
      - low
      - The register is cleared by ``ahb_hresetn``, and the core-side
        collection is not.
-     - ``cluster:test=flags``
+     - ``cluster:test=ahb_reset``
    * - U6
      - A total with ``ABOVE`` and ``BELOW`` both set read as rounded
        under "if only ``ABOVE`` is set".

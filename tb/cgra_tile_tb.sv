@@ -686,12 +686,12 @@ module cgra_tile_tb;
     $readmemh(path, records);
     header = records[0];
     if (header[143:136] != TAG_HEADER) begin
-      $display("ERROR: %s has no header", path);
+      fail($sformatf("%s has no header", path));
       finish_bench();
     end
     if (header[7:0] != FU_COUNT) begin
-      $display("ERROR: %s was made for FU_COUNT %0d, the package has %0d; run model/make_cases.py",
-               path, header[7:0], FU_COUNT);
+      fail($sformatf("%s was made for FU_COUNT %0d, the package has %0d; run model/make_cases.py",
+                   path, header[7:0], FU_COUNT));
       finish_bench();
     end
     record_index = 1;
