@@ -120,7 +120,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sum
 # Floorplan
 $(BUILD)/$(1)/stamps/1_floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_SDC) $$($(1)_FLOW) \
     flow/floorplan.tcl flow/scan_swap.tcl flow/$(1)_outline.tcl flow/$(1)_grid.tcl flow/$(1)_pins.tcl \
-    $(wildcard flow/$(1)_macros.tcl flow/$(1)_clock.tcl) $($(1)_VIEWS) FORCE
+    $(wildcard flow/$(1)_macros.tcl flow/$(1)_clock.tcl flow/$(1)_regions.tcl) $($(1)_VIEWS) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/1_floorplan.sum
@@ -149,19 +149,21 @@ $(BUILD)/$(1)/4_grt.odb: $(BUILD)/$(1)/stamps/4_grt.sum
 	$$(call run_stage,$(1),4_grt,grt)
 
 # Detailed route
-$(BUILD)/$(1)/stamps/5_route.sum: $(BUILD)/$(1)/4_grt.odb $($(1)_SDC) $$($(1)_FLOW) flow/route.tcl FORCE
+$(BUILD)/$(1)/stamps/5_route.sum: $(BUILD)/$(1)/4_grt.odb $($(1)_SDC) $$($(1)_FLOW) flow/route.tcl flow/timing.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route.sum
 	$$(call run_stage,$(1),5_route,route)
+	$$(call time_stage,$(1),5_route,5_route)
 
 # ECO, fill and final views
 $(BUILD)/$(1)/stamps/6_final.sum: $(BUILD)/$(1)/5_route.odb $($(1)_SDC) $$($(1)_FLOW) \
-    flow/final.tcl flow/eco.tcl FORCE
+    flow/final.tcl flow/eco.tcl flow/timing.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final.sum
 	$$(call run_stage,$(1),6_final,final)
+	$$(call time_stage,$(1),6_final,final)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final.spef: \
     $(BUILD)/$(1)/6_final.odb
@@ -210,6 +212,22 @@ define run_stage
 	@grep -E "^(WNS|TNS|Hold WNS|Overflow|Cells|Area)" $(BUILD)/$(1)/reports/$(2).txt || true
 endef
 
+# A routed stage's slack as sign-off reads it: the sign-off timer on the
+# stage's DEF and SPEF, one corner a session, rewrites the stage report's
+# timing lines
+TIMER_RUN = openroad -exit -no_splash -threads $(PNR_THREADS)
+
+define time_stage
+	$(call time_corner,$(1),$(2),$(3),slow)
+	$(call time_corner,$(1),$(2),$(3),fast)
+	@grep -E "^(WNS|TNS|Hold WNS)" $(BUILD)/$(1)/reports/$(2).txt
+endef
+
+define time_corner
+$($(1)_ENV) STAGE=$(2) TIMING_LAYOUT=$(3) TIMING_CORNER=$(4) $(TIMER_RUN) flow/timing.tcl \
+	  > $(BUILD)/$(1)/logs/$(2)_$(4).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2)_$(4).log; exit 1; }
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ==============================================================================
@@ -219,10 +237,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # One session a corner, from constraints without the driving cells, so that
 # each view keeps its own clock-to-output and no port counts a driver twice.
 # The second argument names what else a level's views read (the cluster's
-# read the tile's).
+# read the tile's), the third the Liberty views of its macros.
 define view_rules
 $(1)_HANDOFF_DIR = $(BUILD)/$(1)/views
-$(1)_HANDOFF     = $$(addprefix $(BUILD)/$(1)/views/$($(1)_TOP), .lef _ss.lib _tt.lib _ff.lib .gds .v .spef .sdc)
+$(1)_HANDOFF     = $$(addprefix $(BUILD)/$(1)/views/$($(1)_TOP), .lef _ss.lib _tt.lib _ff.lib .gds .v .spef _func.sdc _shift.sdc)
 
 $(BUILD)/$(1)/views/views.sdc: $($(1)_SDC)
 	@mkdir -p $$(dir $$@)
@@ -248,16 +266,52 @@ $(BUILD)/$(1)/views/$($(1)_TOP).v: $(BUILD)/$(1)/final.v
 $(BUILD)/$(1)/views/$($(1)_TOP).spef: $(BUILD)/$(1)/final.spef
 	cp $$< $$@
 
-$(BUILD)/$(1)/views/$($(1)_TOP).sdc: $(BUILD)/$(1)/final.sdc
-	cp $$< $$@
+# Each mode's constraints with the port delays' reference registers named
+$(BUILD)/$(1)/views/$($(1)_TOP)_%.sdc: constraints/$(1)_%.sdc $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
+    scripts/view_sdc.tcl $(3)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_MACRO_LIBS="$(3)" VIEW_NETLIST=$(BUILD)/$(1)/final.v VIEW_TOP=$($(1)_TOP) \
+	  VIEW_SPEF=$(BUILD)/$(1)/final.spef VIEW_MODE_SDC=$$< VIEW_OUT=$$@ \
+	  sta -no_init -exit scripts/view_sdc.tcl > $(BUILD)/$(1)/logs/8_views_$$*_sdc.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/8_views_$$*_sdc.log; exit 1; }
 endef
 
-$(eval $(call view_rules,tile,))
+$(eval $(call view_rules,tile,,))
 TILE_HANDOFF = $(tile_HANDOFF)
-$(eval $(call view_rules,cluster,$(TILE_HANDOFF)))
+$(eval $(call view_rules,cluster,$(TILE_HANDOFF),$(TILE_VIEWS)/cgra_tile_ss.lib))
 
-.PHONY: views
-views: $(tile_HANDOFF) $(cluster_HANDOFF)
+# The tile's abstract and timing models are committed in views/. The copies
+# under handoff/ carry the project's header in place of the writer's, and
+# sign-off compares them with the committed files.
+TILE_COMMITTED = cgra_tile.lef cgra_tile_ss.lib cgra_tile_tt.lib cgra_tile_ff.lib
+TILE_STAMPED   = $(addprefix $(BUILD)/tile/handoff/,$(TILE_COMMITTED))
+
+$(BUILD)/tile/handoff/%: $(TILE_VIEWS)/% scripts/stamp_view.py
+	python3 scripts/stamp_view.py $< $@
+
+# Placement pictures and the tile's pin table for the documents
+PICTURES = doc/tile_layout.png doc/cluster_layout.png
+
+doc/tile_layout.png: $(BUILD)/tile/reports/tile.png
+	cp $< $@
+
+doc/cluster_layout.png: $(BUILD)/cluster/reports/cluster.png
+	cp $< $@
+
+doc/tile_pins.rst: $(TILE_VIEWS)/cgra_tile.lef scripts/pin_map.py
+	CHECK_BUILD=$(BUILD) python3 scripts/pin_map.py --lef $< --out $@
+
+.PHONY: views views-commit pictures pin-map
+views: $(tile_HANDOFF) $(cluster_HANDOFF) $(TILE_STAMPED)
+
+pictures: $(PICTURES)
+
+pin-map: doc/tile_pins.rst
+
+# Copies fresh views into views/, only when built from committed sources
+views-commit: $(TILE_STAMPED)
+	@if grep -l -e "with local changes" -e "outside a git checkout" $^; then \
+	  echo "views-commit: the views above were built from uncommitted sources"; exit 1; fi
+	cp $^ views/
 
 # ==============================================================================
 # Whole runs
@@ -271,8 +325,8 @@ route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
 
 # Every level is signed off whole, the tile first, then the project's own checks
 signoff: all
-	$(SIGNOFF) run signoff/tile.toml
-	$(SIGNOFF) run signoff/cluster.toml
+	$(SIGNOFF) run signoff/tile.toml --release --out $(BUILD)/signoff/tile
+	$(SIGNOFF) run signoff/cluster.toml --release --out $(BUILD)/signoff/cluster
 	$(MAKE) $(CHECK_TARGETS)
 
 ci: route $(BUILD)/tile/equiv.ok $(BUILD)/cluster/equiv.ok $(CI_TARGETS)

@@ -51,9 +51,9 @@ set_input_delay  {*}$core_reference -min 0   $network_inputs
 set_output_delay {*}$core_reference -max 420 $network_outputs
 set_output_delay {*}$core_reference -min 0   $network_outputs
 
-# Scan chains 0 to 3 run on core_clk. Their pins sit at the south-west
-# corner, 200 um or more from tile 0's scan_in, and tile 0 keeps 228 ps of
-# the period behind that pin, so the outside gets only 100 ps.
+# Scan chains 0 to 3 run on core_clk. Their pins sit on the west edge, up
+# to 200 um from tile 0's scan_in, and tile 0 keeps 228 ps of the period
+# behind that pin, so the outside gets only 100 ps.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay  {*}$core_reference -max 100 $core_scan_inputs

@@ -19,6 +19,11 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
+# The cluster's buffers take at most 320 ps at their inputs. Each output is
+# held to 160 ps at its pin, so that the wire the cluster adds there cannot
+# reach that, even where the port's register stands far from the pin.
+set_max_transition 160 [all_outputs]
+
 # ==============================================================================
 # On-chip variation
 # ==============================================================================
@@ -33,13 +38,13 @@ set_timing_derate -late  -net_delay  1.05
 # ==============================================================================
 
 # Every port is registered inside the tile, so a tile-crossing path is one
-# flop, the port, the wiring and one flop. An output gets 308 ps of the
-# period inside the tile. A west or east input gets 40 ps more, because it
-# also carries the hold delay derived below (about 210 ps at SS):
+# flop, the port, the wiring and one flop. A chain output gets 248 ps of the
+# period inside the tile, a chain input 160 ps more, because it also carries
+# the hold delay derived below (about 250 ps at SS):
 #
-#   output     833.3 - 25 (setup uncertainty) - 500 = 308 ps
-#   chain in   833.3 - 25 - 460                     = 348 ps
-#   between    833.3 - 25 - 308 - 348               = 152 ps
+#   chain out  833.3 - 25 (setup uncertainty) - 560 = 248 ps
+#   chain in   833.3 - 25 - 400                     = 408 ps
+#   between    833.3 - 25 - 248 - 408               = 152 ps
 #
 # The 152 ps between two tiles cover the neighbour skew (40 ps), the 5% OCV
 # on the unshared clock path at SS (5% of 2 x 350 ps = 35 ps) and the wire
@@ -86,12 +91,12 @@ set south_inputs [get_ports {core_rst_n
                              feed_a_valid feed_a_data[*] feed_b_valid feed_b_data[*]
                              result_credit}]
 set south_outputs [get_ports {feed_a_credit feed_b_credit
-                              result_valid result_data[*]}]
+                              result_valid result_data[*] result_flags[*]}]
 
 # West and east chain
-set_input_delay  {*}$core_reference -max 460 $chain_inputs
+set_input_delay  {*}$core_reference -max 400 $chain_inputs
 set_input_delay  {*}$core_reference -min -60 $chain_inputs
-set_output_delay {*}$core_reference -max 500 $chain_outputs
+set_output_delay {*}$core_reference -max 560 $chain_outputs
 set_output_delay {*}$core_reference -min 0   $chain_outputs
 
 # South feeders, write-back and reset

@@ -24,6 +24,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
+# The cluster's buffers take at most 320 ps at their inputs. Each output is
+# held to 160 ps at its pin, so that the wire the cluster adds there cannot
+# reach that, even where the port's register stands far from the pin.
+set_max_transition 160 [all_outputs]
+
 # ==============================================================================
 # On-chip variation
 # ==============================================================================

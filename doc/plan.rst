@@ -157,17 +157,52 @@ asserted every gate enable is forced on, so a reset reaches gated flops.
 
 The tile is 1:4 (width to height) at 68% utilization on M1 to M6, with supply
 pins on M6. West and east pins use M4 and M6 at matching offsets, so a
-neighbour's pins face them across the channel. South pins use M5. The input
-FIFOs sit at the south beside the feed pins, the units above them in a
-2 x 3 grid (two columns, three rows, five units), the reduction unit at the height of the chain pins, the output
-FIFO at the south beside the result pins and the firing controller at the
-grid's centre.
+neighbour's pins face them across the channel. South pins use M5, in groups
+from west to east: FIFO A's feed, FIFO B's feed, clock, reset and scan
+enable, then the result port (``result_valid``, ``result_data``,
+``result_flags`` and ``result_credit``).
+
+Data enter and leave at the south, so the tile is laid out in bands from
+south to north. The regions are given in the following table, with the
+heights of run 020.
+
+.. list-table:: Tile regions, south to north
+   :header-rows: 1
+
+   * - Region
+     - Height (um)
+     - Holds
+     - Reason
+   * - FIFO band
+     - 0.5 to 65.1
+     - input FIFOs A and B, output FIFO
+     - beside the feed and result pins they serve
+   * - unit grid, rows 0 to 2
+     - 65.1 to 148.2
+     - units 0 to 4, two columns of 18.6 um with a 6.0 um channel
+     - operands come from the FIFOs below, sums go to the reduction unit
+       above
+   * - channel and sixth slot
+     - 65.1 to 148.2
+     - firing controller, operand switch, configuration
+     - ``fire`` reaches every unit's clock gates from the grid's centre
+   * - reduction band
+     - 148.2 to 176.0
+     - reduction chain and accumulator, chain pins
+     - the partial sums pass west to east at the height of the chain pins
+
+Each unit's cells are fenced in its box for the first placement only; the
+timing-driven placement then keeps the order and spreads the units among
+the other cells. Fenced to the end, the units were dense in pins where the
+FIFOs are not, and overflowed M3 on 3,360 gcell edges. Five units leave the
+east box of the top row empty, which the channel's logic shares. The boxes
+share the core height in proportion to their parts' synthesized areas.
 
 With the plan's 36,000 cells at 0.13 um2 a cell, the core needs
-36,000 x 0.13 / 0.68 = 6,880 um2, so 42 x 168 um (7,056 um2). Synthesis gave
-20,700 cells, fewer than planned, and the flow derives the outline from the
-synthesized area with scan flops: the core is 38.39 x 156.06 um at 68% and
-the die 39.26 x 157.14 um (1:4.003).
+36,000 x 0.13 / 0.68 = 6,880 um2, so 42 x 168 um (7,056 um2). The flow
+derives the outline from the synthesized area with scan flops (5,158 um2 at
+``FU_COUNT`` = 5): the core is 43.25 x 175.50 um at 67.9% and the die
+44.12 x 176.58 um (1:4.002).
 
 4. Cluster
 ==========
@@ -196,33 +231,81 @@ is vertical, every horizontal top-level net runs in the south band. That band
 holds four slices, one under each tile pair: four scratchpad banks in two
 stacks of two, one staging bank, the feeders and the write-back. SRAM pins
 are on the macros' west edge (M4), so macros are mirrored in pairs to face a
-shared logic channel. Network pins and the address generators sit at the
-south centre, and the AHB slave, command queue, dispatcher and scan pins at
-the south-west.
+shared logic channel.
 
-The area budget is given in the following table, with the plan's tile
-outline.
+The regions of the die are given in the following table, with the figures
+of run 020.
+
+.. list-table:: Cluster regions
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Holds
+     - Reason
+   * - north channel
+     - y 275.5 to 282.4, the die's width
+     - buffers of the token from tile 7 back to the dispatcher
+     - the chain pins stand near the tiles' north edge, 420 um apart at the
+       row's ends
+   * - tile row
+     - x 37.6 to 460.4, y 98.9 to 275.5
+     - tiles 0 to 7, 9.98 um channels with no cells
+     - chain pins face across the channels
+   * - south band
+     - y 2.2 to 98.9, under the row
+     - four SRAM slices, feeders, write-back, drain, network read, address
+       generators, reset tree
+     - each slice lies under the tile pair that it feeds; a 2 um strip along
+       each bank's pin edge is kept free of cells for the pins' wires
+   * - west band
+     - x 2.2 to 35.6, full height
+     - AHB-Lite slave, command queue, completion handshake, dispatcher
+       (770 um2 of cells)
+     - beside the bus pins and tile 0's chain inputs, which the dispatcher
+       drives
+   * - east band
+     - x 460.4 to 495.9, full height
+     - supply mesh, fill and 145 um2 of write-back buffers
+     - no logic belongs at the row's east end
+   * - network pins
+     - south edge, in the write-back channel nearest the centre
+     - read and write streams, clock, reset, scan enable
+     - pins under a bank routed out over it and overflowed M6
+
+The bands exist because the die is set by its utilization and aspect: the
+row of eight tiles with its channels is 423 um long and the die 498 um
+wide. The bus logic is fenced into the west band for the first placement
+only. Nothing in the design needs the east end of the row, since tile 7's
+chain outputs carry only the barrier token back to the dispatcher, so the
+east band holds no logic. Routed through the south band, that token took
+670 um and missed setup by 73 ps; the north channel carries it across the
+top of the row. The scan enable reaches every tile's pin, and
+from the south centre the farthest tile is half a row away.
+
+The area budget is given in the following table, with the tile's outline
+of run 020.
 
 .. list-table:: Cluster area budget
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - 8 tiles of 42 x 168 um
-     - 56,448
+   * - 8 tiles of 44.12 x 176.58 um
+     - 62,323
    * - 16 x ``fakeram_256x64`` (16.72 x 42 um)
      - 11,236
    * - 4 x ``fakeram_256x128`` (16.72 x 84 um)
      - 5,618
-   * - top cells, 32,000 x 0.13 um2
-     - 4,160
+   * - top cells as synthesized, with scan flops
+     - 6,625
    * - total
-     - 77,462
+     - 85,802
 
-At 62% the core is 124,900 um2, which at 7:4 is 467 x 267 um. The tile row
-takes 168 um, leaving a south band of 99 um. The flow derives the outline
-from the tile's real outline: the die is 459.05 x 262.44 um (7:4.001),
-with channels of 9.99 um between tiles.
+At 62% the core is 138,390 um2. The flow derives the outline from the
+tile's real outline: the die is 498.04 x 284.58 um (7:4.000), the tile row
+176.6 um tall, the north channel 7.0 um and the south band 96.7 um, with
+channels of 9.98 um between tiles.
 
 5. Timing budgets
 =================
@@ -244,7 +327,34 @@ has almost no data delay. Neighbouring tiles share a clock branch, so their
 skew is at most 40 ps. Each west and east input of the tile is given a
 minimum input delay in the tile's constraints that covers that skew and the
 5% OCV on the unshared clock path, so the tile's Liberty and flat timing show
-the same hold margin. The derivation is in the tile's constraint file.
+the same hold margin.
+
+The hold delay on a chain input is built at FF, where a delay cell is about
+2.7 times faster than at SS, so it costs the input about 250 ps of setup at
+SS. The period is therefore split unevenly between the two ends of a
+crossing, as given in the following table. The sum outside the two tiles
+stays 152 ps, which covers the neighbour skew (40 ps), the 5% OCV on the
+unshared clock path at SS (35 ps) and the wire across the channel.
+
+.. list-table:: Budget of a tile-crossing path at SS
+   :header-rows: 1
+
+   * - Part
+     - Time (ps)
+   * - sending tile, register to east pin (output delay 560 ps)
+     - 248
+   * - between the tiles
+     - 152
+   * - receiving tile, west pin to register (input delay 400 ps)
+     - 408
+   * - setup uncertainty
+     - 25
+   * - period
+     - 833.3
+
+With the even split of run 018 (308 ps and 348 ps), the first six-unit
+layout met the inputs by 0.3 ps while the outputs had 150 ps to spare (run
+019). The derivation is in the tile's constraint file.
 
 5.3 SRAM hold
 -------------
@@ -258,19 +368,45 @@ falls short.
 6. Clock tree
 =============
 
-The ``core_clk`` pin is at the south centre. The top tree reaches every tile
-clock pin within 250 ps and the tile's own tree is planned at 330 ps, against
-limits of 650 ps and 380 ps. Skew is at most 120 ps across tiles and 60 ps
-inside a tile.
+The ``core_clk`` pin stands on the south edge, in the write-back channel
+nearest the die's centre. The top's tree reaches each pair of tile clock
+pins through a buffer of its own, midway between them, and the tile's tree
+hangs below its root clock gate at the clock pin. The SRAM clock pins take
+their clock from a buffer beside the tap of the register tree above their
+registers (section 5.3).
 
 The top's own registers are balanced to the tiles' port registers, not to
-the tile clock pins. A feeder register clocked at the tile pin's 250 ps
-would launch about 330 ps before the tile's input register captures, and
-each of the 1,064 feed inputs would then need about 300 ps of hold delay.
-The tile's Liberty model carries its insertion delay, so the top's tree
-builder sees the tile's clock pin as a sink about 330 ps deep and places the
-top's registers near 580 ps, within the 650 ps limit. Clock wires are estimated on M5, whose resistance is less
-than half the platform default.
+the tile clock pins. A feeder register clocked at the tile pin would launch
+about 270 ps before the tile's input register captures, and each of the
+feed inputs would then need that much hold delay. The tile's Liberty model
+carries its insertion delay, so the top's tree builder sees the tile's
+clock pin as a sink about 270 ps deep. Clock wires are estimated on M5,
+whose resistance is less than half the platform default.
+
+The budgets and the figures of run 020 at SS are given in the following
+table.
+
+.. list-table:: Clock tree at SS
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run 020
+   * - insertion inside the tile
+     - 380 ps
+     - 270 ps (mean of the registers)
+   * - skew inside the tile
+     - 60 ps
+     - 30 ps in the tile alone, 33 ps in flat timing
+   * - top root to the tile clock pins
+     -
+     - 161 to 174 ps
+   * - skew across the tile clock pins
+     - 120 ps, 40 ps between neighbours
+     - 12 ps, 11 ps between neighbours
+   * - insertion from the cluster root
+     - 650 ps
+     - 480 ps (flat timing)
 
 7. Power
 ========
@@ -284,7 +420,29 @@ The 2% static IR drop is shared as 0.6% in the tile and 1.4% at the cluster.
 The SRAMs are counted at 4 mW for each 256 x 64 bank and 7 mW for each
 256 x 128 bank, which is 92 mW for the 20 banks. The tile's grid ends on M6
 with supply pins there, and the cluster's grid reaches M7 and joins the
-tiles' M6 pins.
+tiles' M6 pins. Most of the tile's drop lies along the M1 and M2 rails
+between M5 straps, which stand 1.8 um apart. The M5 straps also take a
+quarter of M5's tracks, which is why the tile's global routing reserves
+only 10% of M3 and M5 beyond them.
+
+The drops of run 020 are given in the following table. They rest on the
+SRAMs' estimated power and are estimates.
+
+.. list-table:: Static IR drop, run 020
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop
+     - Power at TT
+   * - tile
+     - 0.6%
+     - 0.13%
+     - 13.2 mW on the rate run
+   * - cluster
+     - 1.4%
+     - 0.58% (VSS), 0.46% (VDD)
+     - POWER_CLUSTER on the workload
 
 8. Test
 =======

@@ -28,6 +28,13 @@ set macro_halo        2.0
 set tile_channel      10.0
 set row_min_width     12.0
 
+# The tiles' chain pins stand near their north edge, and the row's two ends
+# (the dispatcher's words into tile 0, tile 7's token back to it) are 420 um
+# apart. A channel of rows along the north edge, 36 M4 and M6 pitches tall,
+# carries that token across the top of the row instead of through the
+# south band, which made it 670 um long.
+set north_channel     6.912
+
 # Each slice under a tile pair, west to east: the stack of the even tile's
 # banks (pins east), the feeder channel, the stack of the odd tile's banks
 # (pins west), the staging bank (pins east) and the write-back channel

@@ -34,7 +34,7 @@ set tiles      [instances_of cgra_tile]
 set tile_pitch [expr {floor(($tile_width + $tile_channel) / $pitch_x) * $pitch_x}]
 set row_span   [expr {7 * $tile_pitch + $tile_width}]
 set tile_left  [expr {round(($core_left + $core_right - $row_span) / 2 / $pitch_x) * $pitch_x}]
-set tile_y     [expr {floor(($core_top - $tile_height) / $pitch_y) * $pitch_y}]
+set tile_y     [expr {floor(($core_top - $north_channel - $tile_height) / $pitch_y) * $pitch_y}]
 
 set tile_index 0
 foreach tile $tiles {
@@ -67,4 +67,25 @@ foreach bank [instances_of fakeram_256x128] {
   regexp {gen_bank\\?\[(\d+)\\?\]} $bank -> slice
   set slice_left [expr {$tile_left + 2 * $slice * $tile_pitch}]
   place_fixed $bank [expr {$slice_left + 2 * $sram_width + $feeder_channel + $staging_gap}] $core_bottom MY
+}
+
+# ==============================================================================
+# Pin edges
+# ==============================================================================
+
+# Cells kept off a strip along each bank's pin edge leave the pins' wires
+# their low layers; crowded there, they climbed to M6 over the bank and
+# overflowed it by a track
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] left bottom right top
+  if {[$inst getOrient] eq "MY"} {
+    set strip [list $right $bottom [expr {$right + $macro_halo}] $top]
+  } else {
+    set strip [list [expr {$left - $macro_halo}] $bottom $left $top]
+  }
+  create_blockage -region $strip -soft
 }

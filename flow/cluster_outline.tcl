@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # The die is 7:4 and its core, 2.16 um in from each edge, holds cells, tiles
-# and SRAMs at the set utilization. The tile row and a south band for the
-# stacked SRAMs must fit; where they do not, the die grows at the same aspect.
+# and SRAMs at the set utilization. The tile row, the channel north of it and
+# a south band for the stacked SRAMs must fit; where they do not, the die
+# grows at the same aspect.
 set margin      2.16
 set tile_master [[ord::get_db] findMaster cgra_tile]
 set tile_width  [ord::dbu_to_microns [$tile_master getWidth]]
@@ -22,7 +23,7 @@ set die_width  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set row_width  [expr {8 * $tile_width + 7 * $tile_channel + 2 * $macro_halo}]
 set band_least [expr {$stack_height + 2 * $macro_halo + 5.0}]
 set die_width  [expr {max($die_width, $row_width + 2 * $margin)}]
-set die_width  [expr {max($die_width, ($tile_height + $band_least + 2 * $margin) / $core_aspect)}]
+set die_width  [expr {max($die_width, ($tile_height + $north_channel + $band_least + 2 * $margin) / $core_aspect)}]
 
 set die_width  [expr {round($die_width / $site_width) * $site_width}]
 set die_height [expr {round($die_width * $core_aspect / $row_height) * $row_height}]

@@ -76,6 +76,96 @@ proc repair_hold {margin} {
 }
 
 # ==============================================================================
+# Fences
+# ==============================================================================
+
+# Parts of a level for its fences: each register and clock gate takes the
+# part that part_proc gives its name, and every other cell the part of the
+# register nearest to it, counted in nets of fewer than 24 pins, so that
+# enables, resets and clocks join no part
+proc cells_by_part {part_proc} {
+  global block
+  set part [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![$inst isFixed] && [$master isSequential]} {
+      dict set part $inst [$part_proc [$inst getName]]
+      lappend queue $inst
+    }
+  }
+  for {set head 0} {$head < [llength $queue]} {incr head} {
+    set inst [lindex $queue $head]
+    set label [dict get $part $inst]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] >= 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set next [$other getInst]
+        if {[dict exists $part $next] || [$next isFixed] || [[$next getMaster] getType] ne "CORE"} {
+          continue
+        }
+        dict set part $next $label
+        lappend queue $next
+      }
+    }
+  }
+  return $part
+}
+
+# A fence of one part: a region with its group, holding the part's cells
+proc fence_part {part label name box} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  dict for {inst found} $part {
+    if {$found eq $label} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  return $members
+}
+
+# Cells that repair and the clock tree add belong to no group, and the
+# legalizer would push them out of every fence. Each joins the fence that it
+# stands in before it is legalized.
+proc claim_fenced_cells {} {
+  global block
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+    }
+  }
+  if {![llength $fences]} {
+    return
+  }
+  set claimed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $fences {
+      lassign $fence left bottom right top group
+      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        $group addInst $inst
+        incr claimed
+        break
+      }
+    }
+  }
+  puts "Cells joining their fences: $claimed"
+}
+
+# ==============================================================================
 # Stage figures
 # ==============================================================================
 

@@ -20,6 +20,21 @@ global_placement -density $place_density -overflow 0.3
 source flow/scan_stitch.tcl
 
 # ==============================================================================
+# Fences
+# ==============================================================================
+
+# The unit fences set out the first placement only. Arithmetic is dense in
+# pins and the FIFOs are not, so fenced units overflowed the vertical layers
+# (3,360 gcell edges); freed, the timing-driven placement keeps the order
+# and spreads the units among the flops.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# ==============================================================================
 # Port buffers
 # ==============================================================================
 
@@ -74,6 +89,7 @@ foreach {cell pin} [list $tie_high H $tie_low L] {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout $library/$cell/$pin
 }
+claim_fenced_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -13,11 +13,12 @@ detailed_route \
   -verbose          1
 
 set violations [detailed_route_num_drvs]
+write_db  $build_dir/5_route.odb
+write_def $build_dir/5_route.def
 
 # Timing takes the extraction once it is read back
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/5_route.spef
 read_spef  $build_dir/5_route.spef
 stage_report 5_route [list "DRC" $violations]
-write_db $build_dir/5_route.odb
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build_dir/5_route.v

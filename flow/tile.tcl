@@ -17,9 +17,9 @@ set tap_distance      25
 set row_min_width     0
 
 # Chain pins sit on both long edges at one height, in a band around the
-# reduction unit; feed, result, clock and reset pins on the south edge
+# reduction unit, whose height the regions give; feed, result, clock and
+# reset pins on the south edge
 set chain_pin_layers  {M4 M6}
-set chain_band_centre 0.5
 set chain_pin_step    0.384
 set south_pin_layer   M5
 set south_pin_tracks  2
@@ -54,7 +54,7 @@ set cts_skew_limit    40
 
 set signal_layers     M2-M6
 set clock_layers      M4-M6
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15}
+set layer_adjustments {M2 0.5 M3 0.1 M4 0.2 M5 0.1 M6 0.15}
 set route_iterations  64
 
 # ==============================================================================

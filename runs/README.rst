@@ -6,12 +6,14 @@ Guadalope-CGRA: layout runs
 ========
 
 ``runs.csv`` has one row per layout run and level: the run number, the
-commit it was built from, the last stage reached, setup WNS and TNS and
-hold WNS at the slow and fast corners by the flow's own timer, the global
-route overflow, the router's DRC count, the standard-cell area and the cell
-count. ``uncommitted`` marks runs made on a working tree ahead of its
-commit. ``signoff.csv`` holds the main figures of the last recorded sign-off
-run of each level, which the sign-off command compares with later runs.
+commit it was built from, the last stage reached, setup WNS and TNS and hold
+WNS at the slow and fast corners by the flow's own timer (from run 019, the
+routed stages are timed in sign-off's timer, one corner a session), the
+global route overflow, the router's DRC count, the standard-cell area and
+the cell count. ``uncommitted`` marks runs made on a working tree ahead of
+its commit. ``signoff.csv`` holds the main figures of the last recorded
+sign-off run of each level, which the sign-off command compares with later
+runs.
 
 2. Records
 ==========
@@ -54,15 +56,17 @@ table.
      - SRAM clock buffers at their taps, and the tiles' ``scan_en`` arcs
    * - ``018-barrier-token.rst``
      - the barrier token after RUN, and sign-off of both levels
+   * - ``019-flow-timer-and-unit-grid.rst``
+     - the flow's timer against sign-off, the unit grid and the chain budget
+   * - ``020-five-units.rst``
+     - both levels at five units, and their sign-off runs
 
 3. Sizing
 =========
 
 The first synthesis at ``FU_COUNT`` = 4 gave 20,907 cells for the tile and
-32,342 for the top's own logic (run 001 and the cluster's first synthesis),
-about 200,000 synthesized cells with eight tiles against the statement's
-320,000 placed. ``FU_COUNT`` stays at 4: the interface formats (four FP32
-lanes per output entry, neighbour pairs, 13 guard bits) are defined for four
-units, and 6 would add about 35,000 cells, still short of the estimate.
-Run 014 places 25,917 cells in each tile and 56,841 in the top, 264,177 in
-all.
+32,342 for the top's own logic (run 001 and the cluster's first synthesis).
+With the output packing and the 16-entry output FIFO that more than four
+units need, the tile synthesizes to 27,161 cells at five units and 29,148
+at six, and ``FU_COUNT`` is 5. Run 020 places 35,293 cells in each tile.
+Runs up to 018 are at four units, run 019 at six and run 020 at five.

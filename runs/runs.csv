@@ -18,3 +18,8 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 017,3c6e7a4,cluster,6_final,0.0555,0.0000,0.0056,0,0,8999.5,56038
 018,9a28553,tile,6_final,-0.0126,-0.0327,0.0075,0,0,4542.8,25917
 018,9a28553,cluster,6_final,0.0505,0.0000,0.0061,0,0,8601.6,55059
+019,uncommitted,tile,4_grt,0.0115,0.0000,0.0060,3360,,6292.9,37789
+019,uncommitted,tile,6_final,0.0278,0.0000,0.0079,0,0,6185.2,36742
+019,uncommitted,cluster,6_final,0.0002,0.0000,0.0067,0,0,8555.6,53984
+020,uncommitted,tile,6_final,0.0266,0.0000,0.0077,0,0,5852.1,35292
+020,uncommitted,cluster,6_final,0.0242,0.0000,0.0079,0,0,8632.7,53722

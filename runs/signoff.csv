@@ -18,16 +18,16 @@ cluster,setup_slack_ns,0.041857
 cluster,synth_cells,32157
 cluster,timed_endpoints,68194
 cluster,wire_length_um,493951
-tile,cell_area_um2,4542.78
-tile,core_area_um2,5991.77
-tile,die_area_um2,6169
-tile,excepted_endpoints,14394
+tile,cell_area_um2,5834.33
+tile,core_area_um2,7591.08
+tile,die_area_um2,7790.36
+tile,excepted_endpoints,17594
 tile,exceptions,3
-tile,hold_slack_ns,0.007216
+tile,hold_slack_ns,0.007882
 tile,max_delays_ns,0.8333
 tile,period_ns,0.8333
-tile,power_mw,11.7943
-tile,setup_slack_ns,0.003158
-tile,synth_cells,20683
-tile,timed_endpoints,36337
-tile,wire_length_um,138357
+tile,power_mw,13.1282
+tile,setup_slack_ns,0.027664
+tile,synth_cells,27161
+tile,timed_endpoints,44307
+tile,wire_length_um,189036
