@@ -145,14 +145,15 @@ def expected_side(level, name):
         if name.startswith(("east_", "scan_out")):
             return "E"
         return "S"
-    if name.startswith(("net_", "core_")):
+    if name.startswith(("net_", "core_")) or name == "scan_en":
         return "S"
     return "W"
 
 
 def check_pins(findings, level, design):
     die = design.die
-    width, height = die[2] - die[0], die[3] - die[1]
+    core = design.core()
+    width = die[2] - die[0]
     signal = {name: pin for name, pin in design.pins.items() if pin.use not in ("POWER", "GROUND")}
     wrong_side, wrong_layer, wrong_place = [], [], []
     for name, pin in signal.items():
@@ -167,7 +168,7 @@ def check_pins(findings, level, design):
                 wrong_layer.append(f"{name} on {pin.layer}")
         elif side == "S" and not width / 4 <= centre_x - die[0] <= 3 * width / 4:
             wrong_place.append(f"{name} at x {centre_x:.1f}")
-        elif side == "W" and centre_y - die[1] > height / 2:
+        elif side == "W" and not core[1] <= centre_y <= core[3]:
             wrong_place.append(f"{name} at y {centre_y:.1f}")
     findings.item("pin_sides", not wrong_side, f"{len(signal)} signal pins, {len(wrong_side)} on the wrong edge" +
                   (f" ({', '.join(wrong_side[:4])})" if wrong_side else ""))
@@ -177,7 +178,7 @@ def check_pins(findings, level, design):
         check_offsets(findings, design)
     else:
         findings.item("pin_regions", not wrong_place,
-                      f"{len(wrong_place)} network pins off the south centre or AHB and scan pins off the south-west" +
+                      f"{len(wrong_place)} south pins off the middle half or west pins beyond the core's height" +
                       (f" ({', '.join(wrong_place[:4])})" if wrong_place else ""))
 
 
@@ -404,9 +405,9 @@ def main():
 
     def body():
         root = checklib.ROOT
-        def_file = root / (options.def_file or f"build/{options.level}/placed.def")
-        report = root / (options.floorplan_report or f"build/{options.level}/reports/1_floorplan.txt")
-        record = root / (options.chain_record or f"build/{options.level}/scan_chains.tsv")
+        def_file = checklib.path_of(options.def_file or f"build/{options.level}/placed.def")
+        report = checklib.path_of(options.floorplan_report or f"build/{options.level}/reports/1_floorplan.txt")
+        record = checklib.path_of(options.chain_record or f"build/{options.level}/scan_chains.tsv")
 
         settings = layout.flow_settings(options.level)
         masters = layout.read_lefs(layout.platform_views(settings, options.level))

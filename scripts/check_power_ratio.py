@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -12,18 +13,15 @@ import checklib
 import check_scan_shift
 
 RATIO = 0.15
+CORNER = "typical"
 
 # A window of the flat cluster dumps about 2 GB a microsecond, so each run's
 # window is cut to its first microsecond of steady activity
 WINDOW_NS = 1000.0
 FIGURE = re.compile(r"^FIGURE (\w+) ([-0-9.eE+]+)$", re.M)
 MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram_256x128.sv"]
-
-# Windows of the cluster bench's runs, by the figures that bound them
-WINDOWS = {
-    "+test=idle": ("idle_start_ns", "idle_end_ns"),
-    "+test=workload": ("workload_start_ns", "workload_end_ns"),
-}
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+TILE = re.compile(r"^(gen_tile\[\d+\]\.u_tile)/")
 
 
 def window_module(path, scopes):
@@ -57,25 +55,110 @@ def simulate(name, files, plusargs, folder, bench_top, minutes):
     return code, text
 
 
-def standard_cell_mw(report):
-    """Total less the macro and pad groups, in mW."""
+def power_groups(report):
+    """Internal, switching, leakage and total of each group of the power report, in mW."""
     rows = {}
     for line in report.read_text().splitlines():
         words = line.split()
-        if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
-            rows[words[0]] = float(words[4])
-    if set(rows) != {"Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"}:
+        if len(words) >= 5 and words[0] in GROUPS:
+            try:
+                rows[words[0]] = [1000 * float(word) for word in words[1:5]]
+            except ValueError:
+                raise checklib.CannotRun(f"unparsed line of {report}: {line[:80]}")
+    if set(rows) != set(GROUPS):
         raise checklib.CannotRun(f"{report} lacks a group of the power report")
-    return 1000 * (rows["Total"] - rows["Macro"] - rows["Pad"]), 1000 * rows["Macro"]
+    return rows
+
+
+def owner_of(instance):
+    """A tile instance, or the top's unit that a flat cell name starts with."""
+    instance = instance.replace("\\", "")
+    match = TILE.match(instance)
+    if match:
+        return match[1]
+    head = re.split(r"[./]", instance, maxsplit=1)[0]
+    return head if head.startswith("u_") else "top clock tree and glue"
+
+
+def power_by_owner(path):
+    owners = {}
+    rows = 0
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) != 5 or not re.fullmatch(r"[-0-9.eE+]+", words[0]):
+            continue
+        owner = owner_of(words[4])
+        owners[owner] = owners.get(owner, 0.0) + 1000 * float(words[3])
+        rows += 1
+    if not rows:
+        raise checklib.CannotRun(f"{path} lists no instance")
+    return owners
+
+
+def clocked_registers(path):
+    """Registers by owner whose clock pin toggled in the window, against all registers."""
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "END":
+        raise checklib.CannotRun(f"{path} ends early")
+    counts = {}
+    for number, line in enumerate(lines[:-1], 1):
+        words = line.split("\t")
+        if len(words) != 3 or words[0] != "CLOCK":
+            raise checklib.CannotRun(f"unparsed line {number} of {path}: {line[:80]}")
+        try:
+            density = float(words[2])
+        except ValueError:
+            raise checklib.CannotRun(f"unparsed line {number} of {path}: {line[:80]}")
+        owner = owner_of(words[1])
+        total, toggled = counts.get(owner, (0, 0))
+        counts[owner] = (total + 1, toggled + (density > 0))
+    return counts
+
+
+def describe_idle(groups, owners, clocks):
+    cells = {name: values for name, values in groups.items() if name not in ("Macro", "Pad", "Total")}
+    total = sum(values[3] for values in cells.values())
+    parts = sorted(((values[3], name) for name, values in cells.items()), reverse=True)
+    kinds = [sum(values[index] for values in cells.values()) for index in range(3)]
+    shares = ", ".join(f"{name.lower()} {100 * value / total:.0f}%" for value, name in parts)
+    kind_text = ", ".join(f"{name} {100 * value / total:.0f}%" for name, value in zip(("internal", "switching", "leakage"), kinds))
+    tiles = sum(value for owner, value in owners.items() if TILE.match(owner + "/"))
+    top = sorted(((value, owner) for owner, value in owners.items() if not TILE.match(owner + "/")), reverse=True)[:3]
+    tile_regs = [counts for owner, counts in clocks.items() if TILE.match(owner + "/")]
+    tile_total = sum(total for total, _ in tile_regs)
+    tile_clocked = sum(clocked for _, clocked in tile_regs)
+    top_total = sum(total for owner, (total, _) in clocks.items() if not TILE.match(owner + "/"))
+    top_clocked = sum(clocked for owner, (_, clocked) in clocks.items() if not TILE.match(owner + "/"))
+    busiest = sorted(((clocked, owner) for owner, (_, clocked) in clocks.items() if not TILE.match(owner + "/") and clocked),
+                     reverse=True)[:4]
+    return (f"idle power by group: {shares}; by kind: {kind_text}; tiles {tiles:.2f} mW, top's largest "
+            f"{', '.join(f'{owner} {value:.2f}' for value, owner in top)} mW; clocked in idle: {tile_clocked} of {tile_total} "
+            f"tile registers and {top_clocked} of {top_total} of the top's "
+            f"({', '.join(f'{owner} {clocked}' for clocked, owner in busiest)})")
+
+
+def window_of(text, test, run):
+    """The window that the bench prints for a run as FIGURE TEST_start_ns and TEST_end_ns."""
+    figures = dict(FIGURE.findall(text))
+    start, end = f"{test}_start_ns", f"{test}_end_ns"
+    if "BENCH PASS" not in text or start not in figures or end not in figures:
+        raise checklib.CannotRun(f"the {run} run on RTL did not pass or gave no {start} and {end}")
+    start_ns = float(figures[start])
+    end_ns = min(float(figures[end]), start_ns + WINDOW_NS)
+    if end_ns <= start_ns:
+        raise checklib.CannotRun(f"the {run} window from {start_ns} to {end_ns} ns is empty")
+    return start_ns, end_ns, float(figures[end])
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Idle standard-cell power of the cluster against its sustained workload")
-    parser.add_argument("--idle-run", default="+test=idle", choices=WINDOWS, help="the idle run")
-    parser.add_argument("--full-run", default="+test=workload", choices=WINDOWS, help="the sustained run")
+    parser = argparse.ArgumentParser(description="Idle standard-cell power of the cluster against its full load")
+    parser.add_argument("--idle-run", default="+test=idle", help="the idle run")
+    parser.add_argument("--full-run", default="+test=full_load", help="the full-load run, every unit firing each cycle")
+    parser.add_argument("--reduction-run", default="+test=workload", help="the reduction workload, reported only")
+    parser.add_argument("--jobs", type=int, default=2, help="power sessions side by side, 4 threads each")
     parser.add_argument("--minutes", type=float, default=120)
     options = parser.parse_args()
-    runs = {"idle": options.idle_run, "full": options.full_run}
+    runs = {"idle": options.idle_run, "full": options.full_run, "reduction": options.reduction_run}
 
     def body():
         if shutil.which("sta") is None:
@@ -83,6 +166,9 @@ def main():
         os.environ.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
         design = checklib.design("cluster")
         bench = design["bench"]
+        for run, plusarg in runs.items():
+            if plusarg not in bench["plusargs"]:
+                raise checklib.CannotRun(f"the cluster bench has no {plusarg} run for the {run} load")
         bench_files = [checklib.existing(name, "bench file") for name in bench["files"]]
         tile_netlist = checklib.existing("build/tile/final.v", "tile netlist")
         cluster_netlist = checklib.existing("build/cluster/final.v", "cluster netlist")
@@ -101,48 +187,63 @@ def main():
         gates = [*check_scan_shift.cell_models(folder), *(checklib.ROOT / name for name in MODELS),
                  checklib.ROOT / "rtl/cgra_pkg.sv", tile_netlist, cluster_netlist]
 
-        power = {}
-        for run, plusarg in runs.items():
-            start, end = WINDOWS[plusarg]
-            # The RTL run gives the window, the netlist run its activity
-            code, text = simulate(f"{run}_rtl", [*rtl, *(checklib.ROOT / name for name in models), *bench_files, no_window],
+        # Activity of each distinct run: the RTL run gives the window, the
+        # netlist run its activity
+        windows, sessions = {}, {}
+        for plusarg in dict.fromkeys(runs.values()):
+            test = plusarg.split("=", 1)[1]
+            code, text = simulate(f"{test}_rtl", [*rtl, *(checklib.ROOT / name for name in models), *bench_files, no_window],
                                   [plusarg], folder, bench["top"], options.minutes)
             # Four-state runs end with exit 1 on assertions that fail on
             # unknown state before reset, so the bench's own verdict decides
-            figures = dict(FIGURE.findall(text))
-            if "BENCH PASS" not in text or start not in figures or end not in figures:
-                raise checklib.CannotRun(f"the {run} run on RTL did not pass or gave no {start} and {end} (exit {code})")
-            start_ns = float(figures[start])
-            end_ns = min(float(figures[end]), start_ns + WINDOW_NS)
-            if end_ns <= start_ns:
-                raise checklib.CannotRun(f"the {run} window from {start_ns} to {end_ns} ns is empty")
-            dump = folder / f"{run}.vcd"
+            start_ns, end_ns, steady_end = window_of(text, test, plusarg)
+            windows[plusarg] = (start_ns, end_ns, steady_end)
+            dump = folder / f"{test}.vcd"
             dump.unlink(missing_ok=True)
-            code, text = simulate(f"{run}_netlist", [*gates, *bench_files, window],
+            code, text = simulate(f"{test}_netlist", [*gates, *bench_files, window],
                                   [plusarg, f"+window_from_ns={start_ns}", f"+window_to_ns={end_ns}",
                                    f"+dump_file={dump}"], folder, bench["top"], options.minutes)
             if "power_window:" not in text or not dump.is_file():
-                raise checklib.CannotRun(f"the {run} run on the netlist dumped no window (exit {code}); see {folder}")
-
-            report = folder / f"{run}_power.txt"
-            os.environ.update({
+                raise checklib.CannotRun(f"the {plusarg} run on the netlist dumped no window (exit {code}); see {folder}")
+            report = folder / f"{test}_power.txt"
+            sessions[plusarg] = (report, dump, {
                 "POWER_NETLISTS": f"{tile_netlist} {cluster_netlist}", "POWER_TOP": "cgra_cluster",
-                "POWER_SPEF": str(cluster_spef),
+                "POWER_CORNER": CORNER, "POWER_SPEF": str(cluster_spef),
                 "POWER_BLOCK_SPEFS": " ".join(f"{{{tile}}} {tile_spef}" for tile in tiles),
                 "POWER_SDC": str(checklib.ROOT / "constraints/cluster_func.sdc"),
                 "POWER_SCOPE": f"{bench['top']}/dut", "POWER_VCD": str(dump), "POWER_OUT": str(report),
             })
-            code, _ = checklib.run(["sta", "-no_init", "-threads", "4", "-exit", "scripts/power.tcl"],
-                                   folder / f"{run}_power.log", options.minutes)
-            if code != 0 or not report.is_file():
-                raise checklib.CannotRun(f"sta ended with {code} on the {run} activity; see {folder / f'{run}_power.log'}")
-            power[run] = (*standard_cell_mw(report), end_ns - start_ns)
-            dump.unlink()
 
+        def analyse(plusarg):
+            report, dump, environment = sessions[plusarg]
+            log = folder / f"{report.stem}.log"
+            code, _ = checklib.run(["sta", "-no_init", "-threads", "4", "-exit", "scripts/power.tcl"], log,
+                                   options.minutes, environment)
+            if code != 0 or not report.is_file():
+                raise checklib.CannotRun(f"sta ended with {code} on {plusarg}; see {log}")
+            dump.unlink()
+            return plusarg, report
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+            reports = dict(pool.map(analyse, sessions))
+
+        power = {}
+        for run, plusarg in runs.items():
+            groups = power_groups(reports[plusarg])
+            cells = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
+            power[run] = (cells, groups["Macro"][3], groups)
+            start_ns, end_ns, steady_end = windows[plusarg]
+            print(f"  {run:<10} {plusarg:<16} window {start_ns:.1f} to {end_ns:.1f} ns"
+                  f"{f' (steady to {steady_end:.1f})' if steady_end > end_ns else ''}: "
+                  f"standard cells {cells:.2f} mW, SRAMs {groups['Macro'][3]:.2f} mW left out")
+
+        idle_report = reports[runs["idle"]]
+        print("  " + describe_idle(power["idle"][2], power_by_owner(idle_report.with_name(idle_report.name + ".instances")),
+                                   clocked_registers(idle_report.with_name(idle_report.name + ".clocks"))))
         ratio = power["idle"][0] / power["full"][0]
-        figures = (f"idle {power['idle'][0]:.2f} mW over {power['idle'][2]:.0f} ns, full load {power['full'][0]:.2f} mW "
-                   f"over {power['full'][2]:.0f} ns, ratio {100 * ratio:.1f}% (at most {100 * RATIO:.0f}%); "
-                   f"SRAMs {power['idle'][1]:.2f} and {power['full'][1]:.2f} mW left out")
+        figures = (f"at TT with extracted parasitics: idle {power['idle'][0]:.2f} mW, full load {power['full'][0]:.2f} mW "
+                   f"({runs['full']}), ratio {100 * ratio:.1f}% (at most {100 * RATIO:.0f}%); reduction workload "
+                   f"{power['reduction'][0]:.2f} mW ({100 * power['idle'][0] / power['reduction'][0]:.1f}% idle to it)")
         return ratio <= RATIO, figures
 
     checklib.guarded("power_ratio cluster", body)

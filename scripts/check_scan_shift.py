@@ -80,7 +80,7 @@ def main():
             lengths = {int(key): int(value) for key, value in (pair.split("=") for pair in options.lengths.split(","))}
         else:
             def_file = checklib.existing(options.def_file or f"build/{level}/final.def", "DEF")
-            tile_def = checklib.ROOT / "build/tile/final.def"
+            tile_def = checklib.path_of("build/tile/final.def")
             lengths = chain_lengths(level, def_file, tile_def)
         if sorted(lengths) != list(range(CHAINS[level])):
             raise checklib.CannotRun(f"lengths for chains {sorted(lengths)}, expected 0 to {CHAINS[level] - 1}")

@@ -67,7 +67,7 @@ def main():
         os.environ.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
         settings = layout.flow_settings(level)
         masters = layout.read_lefs(layout.platform_views(settings, level))
-        design = layout.Design(checklib.ROOT / (options.def_file or f"build/{level}/final.def"))
+        design = layout.Design(checklib.path_of(options.def_file or f"build/{level}/final.def"))
         items = []
 
         # Threshold mix, own cells and with the tiles

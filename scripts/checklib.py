@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 import json
+import os
 import pathlib
 import shlex
 import shutil
@@ -11,6 +12,12 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LEVELS = {"tile": "cgra_tile", "cluster": "cgra_cluster"}
+
+# Make passes its build folder, so that a check can judge a copy of a layout
+# while the flow rebuilds the real one
+BUILD = pathlib.Path(os.environ.get("CHECK_BUILD") or "build")
+BUILD = BUILD if BUILD.is_absolute() else ROOT / BUILD
+OUT = pathlib.Path(os.environ.get("CHECK_OUT") or BUILD / "checks")
 
 
 class CannotRun(Exception):
@@ -41,10 +48,18 @@ def guarded(check, body):
 # Inputs
 # ==============================================================================
 
+def path_of(name):
+    """A project path, with a leading build/ taken as the build folder in use."""
+    name = pathlib.Path(name)
+    if not name.is_absolute() and name.parts and name.parts[0] == "build":
+        return BUILD.joinpath(*name.parts[1:])
+    return ROOT / name
+
+
 def existing(path, what):
-    path = ROOT / path
+    path = path_of(path)
     if not path.is_file() or path.stat().st_size == 0:
-        raise CannotRun(f"{what} {path.relative_to(ROOT)} is missing or empty")
+        raise CannotRun(f"{what} {path} is missing or empty")
     return path
 
 
@@ -79,14 +94,15 @@ def tool_command(name, **fields):
     return command
 
 
-def run(command, log, minutes):
+def run(command, log, minutes, environment=None):
     """Runs a command from the project's root, keeps its output in log and returns (code, text)."""
     if shutil.which(command[0]) is None:
         raise CannotRun(f"{command[0]} is not installed")
     log = pathlib.Path(log)
     log.parent.mkdir(parents=True, exist_ok=True)
     try:
-        done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=minutes * 60)
+        done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=minutes * 60,
+                              env=None if environment is None else {**os.environ, **environment})
     except subprocess.TimeoutExpired:
         raise CannotRun(f"{command[0]} had not finished after {minutes} minutes")
     text = done.stdout + done.stderr
@@ -97,6 +113,6 @@ def run(command, log, minutes):
 
 
 def build_folder(name):
-    folder = ROOT / "build" / "checks" / name
+    folder = OUT / name
     folder.mkdir(parents=True, exist_ok=True)
     return folder

@@ -6,11 +6,16 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 BUILD    ?= build
 CHECKS    = $(BUILD)/checks
+FAULTS    = $(CHECKS)/faults
 
-CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan
-CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-targets check-power-ratio
+# The scripts read the layout from the build folder that make uses
+export CHECK_BUILD = $(BUILD)
 
-.PHONY: ci-bench ci-route ci-early ci-floorplan $(CHECK_TARGETS)
+CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan ci-chain-pins fault-chain-pins
+CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-chain-pins check-flat-timing check-targets \
+                check-power-ratio fault-chain-pins fault-flat-timing
+
+.PHONY: ci-bench ci-route ci-early ci-floorplan ci-chain-pins $(CHECK_TARGETS) fault-power-ratio
 
 # ==============================================================================
 # CI on every landing
@@ -37,6 +42,10 @@ ci-floorplan: $(BUILD)/tile/placed.def $(BUILD)/cluster/placed.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level tile
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level cluster
 
+# The tiles are fixed from the floorplan on, so the placed cluster serves
+ci-chain-pins: $(BUILD)/cluster/placed.def $(BUILD)/tile/views/cgra_tile.lef
+	$(PYTHON) scripts/check_chain_pins.py --def $(BUILD)/cluster/placed.def
+
 # ==============================================================================
 # Checks beside a whole sign-off run
 # ==============================================================================
@@ -51,7 +60,10 @@ check-scan-shift: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_scan_shift.py --level tile
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_scan_shift.py --level cluster
 
-check-flat-timing: $(BUILD)/cluster/final.def $(BUILD)/tile/views/cgra_tile_ss.lib $(BUILD)/tile/views/cgra_tile_ff.lib
+check-chain-pins: $(BUILD)/cluster/final.def $(BUILD)/tile/views/cgra_tile.lef
+	$(PYTHON) scripts/check_chain_pins.py
+
+check-flat-timing: $(BUILD)/cluster/final.def $(addprefix $(BUILD)/tile/views/cgra_tile_,ss.lib tt.lib ff.lib)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_flat_timing.py
 
 check-targets: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
@@ -60,3 +72,37 @@ check-targets: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
 
 check-power-ratio: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_power_ratio.py
+
+# ==============================================================================
+# Bad inputs
+# ==============================================================================
+
+# Each target passes only when its check fails on a planted fault, for the
+# reason named in the grep, and not because it could not run
+
+# One east chain pin of the abstract one M4 track higher
+fault-chain-pins: $(BUILD)/cluster/placed.def $(BUILD)/tile/views/cgra_tile.lef
+	$(PYTHON) scripts/make_faults.py moved-pin --tech-lef $(TECH_LEF) --pin east_psum_valid \
+	  --out $(FAULTS)/moved_pin/cgra_tile.lef
+	$(PYTHON) scripts/check_chain_pins.py --def $(BUILD)/cluster/placed.def --lef $(FAULTS)/moved_pin/cgra_tile.lef \
+	  > $(FAULTS)/chain_pins.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL chain_pins cluster: .*failed: abstract_twins, abutments$$" $(FAULTS)/chain_pins.log
+
+# The slow view's clock-to-output of east_psum_valid 15 ps late
+fault-flat-timing: $(BUILD)/cluster/final.def $(addprefix $(BUILD)/tile/views/cgra_tile_,ss.lib tt.lib ff.lib)
+	mkdir -p $(FAULTS)/shifted_arc
+	cp $(BUILD)/tile/views/cgra_tile_tt.lib $(BUILD)/tile/views/cgra_tile_ff.lib $(FAULTS)/shifted_arc/
+	$(PYTHON) scripts/make_faults.py shifted-arc --lib $(BUILD)/tile/views/cgra_tile_ss.lib --pin east_psum_valid \
+	  --ps 15 --out $(FAULTS)/shifted_arc/cgra_tile_ss.lib
+	CHECK_OUT=$(FAULTS)/shifted_arc PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_flat_timing.py \
+	  --views $(FAULTS)/shifted_arc --corners slow > $(FAULTS)/flat_timing.log 2>&1; test $$? -eq 1
+	grep -E "^    ss over 10 ps: gen_tile.*east_psum_valid" $(FAULTS)/flat_timing.log
+	! grep -q "cannot run" $(FAULTS)/flat_timing.log
+
+# The sustained run given as the idle one, outside make signoff for its
+# half hour
+fault-power-ratio: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
+	mkdir -p $(FAULTS)
+	CHECK_OUT=$(FAULTS)/power PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_power_ratio.py \
+	  --idle-run +test=workload > $(FAULTS)/power_ratio.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL power_ratio cluster: at TT" $(FAULTS)/power_ratio.log

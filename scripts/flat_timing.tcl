@@ -62,6 +62,13 @@ if {$view eq "flat" && [info exists ::env(FLAT_REFERENCES)]} {
   trace add execution source leave keep_references
 }
 
+# Clock reconvergence credit is left out in both views. A pin's slack keeps
+# only part of it (10 ps at SS between tiles on one clock branch), where a
+# Liberty input, being an endpoint, keeps all of it. A tile-crossing path
+# has its common clock point in the top's tree in both views, so the credit
+# is equal in both and the difference does not depend on it.
+set sta_crpr_enabled 0
+
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -105,10 +112,65 @@ proc worst {pins property} {
   format %.2f [tcl::mathfunc::min {*}$values]
 }
 
+# Worst path through one tile pin: slack, start, end, and the arrival where
+# the path crosses the tile's edge. That is the last point outside the tile
+# for an input and the last point inside it for an output, so the two views
+# differ there only by the side that the path starts on.
+proc worst_path {instance port check view} {
+  set pin [get_pins $instance/$port]
+  set direction [get_property $pin direction]
+  if {$view eq "liberty" && $direction eq "input"} {
+    set ends [find_timing_paths -to $pin -path_delay $check -sort_by_slack -group_path_count 1]
+  } else {
+    set ends [find_timing_paths -through $pin -path_delay $check -sort_by_slack -group_path_count 1]
+  }
+  if {[llength $ends] == 0} {
+    return [list none - - - none none]
+  }
+  set end [lindex $ends 0]
+  set points [get_property $end points]
+  set edge_pin -
+  set edge_arrival none
+  set inside_before 0
+  foreach point $points {
+    set name [get_full_name [get_property $point pin]]
+    set inside [expr {[string first "$instance/" $name] == 0}]
+    if {$direction eq "input" && $inside} {
+      break
+    }
+    if {$direction eq "output" && !$inside && $inside_before} {
+      break
+    }
+    if {$direction eq "input" || $inside} {
+      set edge_pin $name
+      set edge_arrival [format %.2f [get_property $point arrival]]
+    }
+    set inside_before $inside
+  }
+  set last [lindex $points end]
+  list [format %.2f [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]] $edge_pin $edge_arrival [format %.2f [get_property $last arrival]]
+}
+
 set out [open $out_file w]
 foreach {key pin} [array get ::clock_arrival::chosen] {
   puts $out [join [list REFERENCE [lindex [split $key ,] 0] [get_full_name $pin]] "\t"]
 }
+
+# A detail run reports the worst path through each listed pin and stops
+if {[info exists ::env(FLAT_DETAIL)]} {
+  set channel [open $::env(FLAT_DETAIL)]
+  set items [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach item $items {
+    lassign [split $item "\t"] instance port check
+    puts $out [join [concat DETAIL $instance $port $check [worst_path $instance $port $check $view]] "\t"]
+  }
+  puts $out "END"
+  close $out
+  exit
+}
+
 foreach tile $tiles {
   set instance [get_full_name $tile]
   foreach pin [get_pins -of_objects $tile] {

@@ -44,6 +44,7 @@ module four_state_tile;
   logic                    feed_b_credit;
   logic                    result_valid;
   logic [RESULT_WIDTH-1:0] result_data;
+  logic [RESULT_FLAGS-1:0] result_flags;
 
   cgra_tile dut (.*);
 

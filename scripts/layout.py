@@ -9,7 +9,7 @@ import re
 import shutil
 import subprocess
 
-from checklib import ROOT, CannotRun
+from checklib import ROOT, CannotRun, path_of
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
@@ -456,7 +456,7 @@ def platform_views(settings, level):
     """LEF files for reading a level's DEF."""
     lefs = [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["sram_lefs"].split()]
     if level == "cluster":
-        lefs.append(str(ROOT / "build" / "tile" / "views" / "cgra_tile.lef"))
+        lefs.append(str(path_of("build/tile/views/cgra_tile.lef")))
     return lefs
 
 

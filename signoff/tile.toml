@@ -27,10 +27,11 @@ sdc  = ["constraints/tile_shift.sdc"]
 # ==============================================================================
 
 # The tile's own budgets, derived in its functional constraints: 500 ps
-# outside each port but 460 ps outside the west and east inputs, which carry
-# hold delay, -60 ps of hold margin on those inputs, and
-# the half-period scan path behind each chain's lockup latch, which also
-# holds scan_in until 350 ps after the rising edge.
+# outside each south port, 560 ps outside the west and east outputs and
+# 400 ps outside the west and east inputs, which carry hold delay, -60 ps of
+# hold margin on those inputs, and the half-period scan path behind each
+# chain's lockup latch, which also holds scan_in until 350 ps after the
+# rising edge.
 
 [[timing.port]]
 name      = ["scan_out*"]
@@ -45,8 +46,8 @@ input_ns  = [0.35, 0.58]
 [[timing.port]]
 name      = ["west_*", "east_*"]
 modes     = ["func"]
-input_ns  = [-0.06, 0.46]
-output_ns = [0.0, 0.5]
+input_ns  = [-0.06, 0.40]
+output_ns = [0.0, 0.56]
 
 # scan_en is a static input in the functional mode, bounded by one period
 [[timing.port]]
@@ -109,3 +110,17 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 # The rate run keeps the tile firing every cycle
 [power]
 workload = "test=rate"
+
+# ==============================================================================
+# Committed views
+# ==============================================================================
+
+# The abstract and timing models in views/ against those of this build, both
+# headed by make views with the commit of the sources they come from
+[[rebuilt]]
+committed = "views/cgra_tile.lef"
+built     = "build/tile/handoff/cgra_tile.lef"
+
+[[rebuilt]]
+committed = "views/cgra_tile_*.lib"
+built     = "build/tile/handoff/cgra_tile_*.lib"
