@@ -394,16 +394,16 @@ table.
      - Run 020
    * - insertion inside the tile
      - 380 ps
-     - 270 ps (mean of the registers)
+     - 269 ps (mean of the registers)
    * - skew inside the tile
      - 60 ps
-     - 30 ps in the tile alone, 33 ps in flat timing
+     - 37 ps, alone and in flat timing
    * - top root to the tile clock pins
      -
-     - 161 to 174 ps
+     - 159 to 172 ps
    * - skew across the tile clock pins
      - 120 ps, 40 ps between neighbours
-     - 12 ps, 11 ps between neighbours
+     - 13 ps, 13 ps between neighbours
    * - insertion from the cluster root
      - 650 ps
      - 480 ps (flat timing)
@@ -426,7 +426,8 @@ quarter of M5's tracks, which is why the tile's global routing reserves
 only 10% of M3 and M5 beyond them.
 
 The drops of run 020 are given in the following table. They rest on the
-SRAMs' estimated power and are estimates.
+SRAMs' estimated power and are estimates. The tile draws 13.1 mW at TT on
+its rate run.
 
 .. list-table:: Static IR drop, run 020
    :header-rows: 1
@@ -434,15 +435,12 @@ SRAMs' estimated power and are estimates.
    * - Level
      - Share
      - Drop
-     - Power at TT
    * - tile
      - 0.6%
-     - 0.13%
-     - 13.2 mW on the rate run
+     - 0.17%
    * - cluster
      - 1.4%
-     - 0.58% (VSS), 0.46% (VDD)
-     - POWER_CLUSTER on the workload
+     - 0.86% (VSS), 0.45% (VDD)
 
 8. Test
 =======
@@ -479,19 +477,21 @@ following table.
      - 26,200
      - 264,700
    * - 5
-     - 27,142
+     - 27,161
      - 8,685
-     - 34,010
-     - 327,100
+     - 34,889 (measured)
+     - 335,700 (measured)
    * - 6
      - 29,148
      - 9,152
      - 36,520
      - 347,200
 
-A fifth unit adds about 6,200 synthesized cells, because it also doubles
-the output FIFO (1,056 more flops), and a sixth adds about 2,000. Five units
-bring the total nearest 320,000, about 2% above it, and the tile near the
-statement's 36,000 cells. An earlier count at five and six units without the
-two-entry packing (21,674 and 22,687 cells) had dropped the elementwise
-adders of units 4 and 5, whose results then reached no output.
+The measured figures at five units are those of run 020, whose top places
+56,605 cells of its own. A fifth unit adds about 6,200 synthesized cells,
+because it also doubles the output FIFO (1,056 more flops), and a sixth adds
+about 2,000. Five units bring the total nearest 320,000, about 5% above it
+as placed, and the tile near the statement's 36,000 cells. An earlier count
+at five and six units without the two-entry packing (21,674 and 22,687
+cells) had dropped the elementwise adders of units 4 and 5, whose results
+then reached no output.

@@ -127,8 +127,76 @@ data, +22.4 ps), whose hold delay at FF (four HB1 cells on
 
 The project's floorplan check passed on both levels. The flat timing check
 of the first cluster found five tile-crossing slacks 10.1 to 10.2 ps from
-the views, against 10 ps, at SS: the token hold paths from tile 0 to 1 and
-from tile 6 to 7, and the reset setup into tile 7. Their cause was not
-found in this run.
+the views at SS, against 10 ps: the token hold paths from tile 0 to 1 and
+from tile 6 to 7, and the reset setup into tile 7. On the last layout, with
+the tile's output limit, it passed: 8,170 slacks per corner, worst 5.6 ps at
+SS, 4.3 ps at TT and 3.5 ps at FF, and 480 ps of insertion from the root at
+SS. The four-state, scan shift, targets and power-ratio checks were not run
+on run 020.
 
-The sign-off figures of the cluster and the release runs are in section 4.
+4. Sign-off
+===========
+
+A release run of the tile at commit 5cf23a0, whose committed views were
+built from commit f1d89f2 with the same flow and constraints, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna,
+        levels, goals, faults
+
+A whole run of the cluster with ``--record`` on the same sources renewed
+the cluster's figures in ``signoff.csv`` (the bench gained five figures)
+and passed every check but one. Its check of the tile read the tile's
+previous run, made before the views were committed:
+
+.. code-block:: text
+
+   FAIL  levels  0 of 1 items passed
+         fail cgra_tile: .../tile_b/report.json says FAIL
+   SIGNOFF FAIL cluster (not signed off): 28 passed; failed: levels
+
+The sign-off figures are given in the following table.
+
+.. list-table:: Sign-off figures, run 020
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Cluster
+   * - Setup slack, func, SS / TT / FF
+     - +27.7 / +56.8 / +69.4 ps
+     - +20.5 / +124.8 / +182.0 ps
+   * - Hold slack, func, SS / TT / FF
+     - +23.7 / +14.0 / +7.9 ps
+     - +23.5 / +12.9 / +7.0 ps
+   * - Setup slack, shift, SS
+     - +2.90 ns
+     - +0.59 ns
+   * - Placed cells
+     - 34,889
+     - 56,694 own, 249,897 logic cells with the tiles
+   * - Cell area
+     - 5,834.3 um2
+     - 8,882.6 um2
+   * - Die
+     - 44.12 x 176.58 um
+     - 498.04 x 284.58 um
+   * - Utilization
+     - 77.5%
+     - 63.9%
+   * - Clock latency and skew at SS
+     - 269 ps, 37 ps
+     - 412 ps, 33 ps (own registers)
+   * - Port skew
+     - 13.0 ps
+     - 7.8 ps
+   * - IR drop
+     - 0.17%
+     - 0.86%
+   * - Power at TT
+     - 13.1 mW (rate run)
+     - 278.9 mW (workload)
+
+The cluster's release run was started after this record was written and
+its verdict is not part of it.

@@ -1,23 +1,28 @@
 name,figure,value
-cluster,bench_idle_end_ns,2778.9
-cluster,bench_idle_start_ns,777.3
-cluster,bench_macs_per_cycle,32
+cluster,bench_full_load_end_cycle,5472
+cluster,bench_full_load_end_ns,4559.8
+cluster,bench_full_load_start_cycle,2460
+cluster,bench_full_load_start_ns,2049.9
+cluster,bench_idle_end_ns,2823.9
+cluster,bench_idle_start_ns,822.3
+cluster,bench_macs_per_cycle,40
 cluster,bench_stream_beats_per_cycle,1
-cluster,bench_workload_end_ns,4475.7
-cluster,bench_workload_start_ns,1863.3
-cluster,cell_area_um2,8605.52
-cluster,core_area_um2,117376
-cluster,die_area_um2,120474
-cluster,excepted_endpoints,25730
+cluster,bench_unit_macs_per_cycle,40
+cluster,bench_workload_end_ns,4502.3
+cluster,bench_workload_start_ns,1889.9
+cluster,cell_area_um2,8882.56
+cluster,core_area_um2,138371
+cluster,die_area_um2,141733
+cluster,excepted_endpoints,26100
 cluster,exceptions,15
-cluster,hold_slack_ns,0.006243
+cluster,hold_slack_ns,0.006979
 cluster,max_delays_ns,0.8333
 cluster,period_ns,0.8333
-cluster,power_mw,267.938
-cluster,setup_slack_ns,0.041857
-cluster,synth_cells,32157
-cluster,timed_endpoints,68194
-cluster,wire_length_um,493951
+cluster,power_mw,278.939
+cluster,setup_slack_ns,0.020536
+cluster,synth_cells,32652
+cluster,timed_endpoints,69059
+cluster,wire_length_um,519647
 tile,cell_area_um2,5834.33
 tile,core_area_um2,7591.08
 tile,die_area_um2,7790.36
