@@ -89,16 +89,16 @@ arrival and spread at SS and FF.
      - Spread in one tile (ps)
      - Limit (ps)
    * - SS
-     - 272 to 306
-     - 33
+     - 270 to 308
+     - 37
      - 380, spread 60
    * - TT
-     - 201 to 229
-     - 28
+     - 200 to 229
+     - 29
      - 380, spread 60
    * - FF
-     - 160 to 187
-     - 27
+     - 158 to 185
+     - 26
      - 380, spread 60
 
 Every tile port is registered inside the tile. The timing models match
@@ -118,24 +118,24 @@ in the following table (run 020, ``make check-flat-timing``).
      - Worst path
    * - SS
      - 1.0
-     - 5.2
-     - 5.9
+     - 4.4
+     - 5.6
      - setup of ``scan_en`` into tile 0
    * - TT
      - 0.6
-     - 4.9
+     - 4.3
      - 4.1
      - setup of ``result_credit`` into tile 2
    * - FF
      - 0.5
-     - 3.9
-     - 2.8
+     - 3.5
+     - 2.9
      - setup of ``result_credit`` into tile 2
 
 On ``result_credit`` the top's driver arrives 5.7 ps later at SS with the
 model than in flat timing, because the model's pin capacitance is larger
 than the load that the driver sees through the tile's wiring. On
-``scan_en`` the model's setup constraint is 5.9 ps looser than the flat
+``scan_en`` the model's setup constraint is 5.6 ps looser than the flat
 path to the units' scan-enable pins, so the model is the optimistic view
 there. Flat timing still leaves 65.6 ps of slack on that path.
 
@@ -224,16 +224,16 @@ insertion delay from its ``core_clk`` pin is given in the following table
      - Between tile clock pins (ps)
    * - SS
      - 480
-     - 161 to 174
-     - 12
+     - 159 to 172
+     - 13
    * - TT
-     - 361
-     - 121 to 132
-     - 11
+     - 360
+     - 118 to 131
+     - 13
    * - FF
-     - 294
-     - 98 to 107
-     - 9
+     - 292
+     - 95 to 107
+     - 12
 
 The limits are 650 ps from the cluster's pin and 120 ps between tiles.
 
@@ -328,11 +328,11 @@ following table.
    * - Tile
      - M6 strap ends on both side edges
      - 0.6%
-     - 0.13%
+     - 0.17%
    * - Cluster, fed at its M7 pins
      - M7
      - 1.4%
-     - 0.46% on ``VDD``, 0.58% on ``VSS``
+     - 0.86% (sign-off, worse rail)
    * - Chip grid to the cluster's pins
      - 
      - the rest of the chip's budget
@@ -355,15 +355,15 @@ figures of run 020 are given in the following table.
      - Idle against it
    * - ``idle``
      - 822.3 to 1,822.3
-     - 15.41
+     - 15.36
      - 
    * - ``full_load``, every unit firing each cycle
      - 2,049.9 to 3,049.9
-     - 136.67
+     - 136.18
      - 11.3%
    * - ``workload``, the reduction workload
      - 1,889.9 to 2,889.9
-     - 112.90
+     - 112.32
      - 13.7%
 
 In the idle run every tile's root gate is closed. What stays clocked is the
@@ -371,9 +371,8 @@ free-running branch of each tile (292 flops at its ports and on the
 FIFOs' write side), 1,888 flops of the cluster's own ``core_clk`` logic
 (the 28 synchronizer flops of the crossings among them), the 641
 ``ahb_hclk`` flops and the clock pins of all 20 SRAMs. The clock
-network takes 50% of idle power and the clocked flops 46%. The largest
-single part is the tiles' free-running branches, 4.44 mW for 352
-buffers.
+network takes 50% of idle power and the clocked flops 46%. The tiles
+take 9.01 mW of it and the top's clock tree and glue 3.29 mW.
 
 5. SRAM views
 =============
@@ -395,14 +394,13 @@ The following items are open at hand-off.
 
    * - Item
      - State
-   * - Sign-off
-     - Run 020 is not yet signed off at either level. The tile's abstract
-       and timing models are not yet committed in ``views/``, because
-       ``make views-commit`` takes them only from a build of committed
-       sources.
+   * - Release
+     - The tile of run 020 gave SIGNOFF PASS under ``--release`` at commit
+       5cf23a0, with its views committed in ``views/``. The cluster's state
+       and the release are given in the README.
    * - Boundary timing margin
      - The worst difference between the models and flat timing is
-       5.9 ps at SS, on the setup of ``scan_en``, against a limit of
+       5.6 ps at SS, on the setup of ``scan_en``, against a limit of
        10 ps.
    * - SRAM timing
      - Typical-only views, so SRAM paths are estimates at SS and FF.
