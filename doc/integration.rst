@@ -101,7 +101,11 @@ arrival and spread at SS and FF.
      - 26
      - 380, spread 60
 
-Every tile port is registered inside the tile. The timing models match
+Every tile port is registered inside the tile. The tile is closed against
+budgets outside its ports: 400 ps before the chain inputs and 560 ps after
+the chain outputs, which with the two registers leave 152 ps for a channel
+between neighbours, and 500 ps outside each south port. Every output is
+held to a 160 ps transition at its pin. The timing models match
 flat timing within 10 ps on every tile-crossing path, checked for setup and
 hold at each corner on 8,170 slacks of the eight tiles. The check leaves
 clock reconvergence credit out of both views, because a tile-crossing path
@@ -187,6 +191,9 @@ tile's abstract.
        apart)
    * - Orientation
      - one for the whole row, N or FS, never mirrored left to right
+   * - Row position
+     - 7 um below the core's north edge; the channel above the row carries
+       the barrier token back from tile 7 to the dispatcher
    * - Tile 0, west side
      - partial-sum inputs tied low, ``west_psum_credit`` unconnected,
        configuration and tokens from the dispatcher, ``scan_in[3:0]`` from
