@@ -103,8 +103,7 @@ arrival and spread at SS and FF.
 
 Every tile port is registered inside the tile. The tile is closed against
 budgets outside its ports: 400 ps before the chain inputs and 560 ps after
-the chain outputs, which with the two registers leave 152 ps for a channel
-between neighbours, and 500 ps outside each south port. Every output is
+the chain outputs, and 500 ps outside each south port. Every output is
 held to a 160 ps transition at its pin. The timing models match
 flat timing within 10 ps on every tile-crossing path, checked for setup and
 hold at each corner on 8,170 slacks of the eight tiles. The check leaves
