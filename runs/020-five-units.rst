@@ -198,5 +198,16 @@ The sign-off figures are given in the following table.
      - 13.1 mW (rate run)
      - 278.9 mW (workload)
 
-The cluster's release run was started after this record was written and
-its verdict is not part of it.
+The cluster's release run, started at commit 5cf23a0 after the record was
+written, passed with the tile's release run of the same sources beside it:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2592 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna,
+        rebuilt, faults
+
+Both levels are therefore signed off on the layout of run 020. The rebuild
+of both levels by ``make signoff`` from a clean clone was not run.
