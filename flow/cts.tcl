@@ -178,7 +178,6 @@ foreach {inst root} $sram_clocks {
     -location $driver_location -buffer_name sram_clock_$sram_index -net_name sram_clock_$sram_index
   puts "SRAM [$inst getName] clocked from [$tap getName] through sram_clock_$sram_index"
 }
-claim_fenced_cells
 detailed_placement
 repair_clock_nets
 
@@ -197,7 +196,6 @@ report_clock_skew    > $report_dir/3_cts_skew.txt
 
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
-claim_fenced_cells
 detailed_placement
 check_placement -verbose
 

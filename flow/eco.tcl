@@ -2,8 +2,9 @@
 # eco.tcl : repair of the last violations on the routed design
 # ------------------------------------------------------------------------------
 
-# Repairs run on the extracted wires. Only nets whose cells were added,
-# resized or moved lose their wires, and the router joins them again.
+# Repairs run on the extracted wires. The repairs and the incremental global
+# route take the wires off every net whose pins they change, and the router
+# joins those nets again.
 
 # Whether to repair is decided on the detailed route's slack as the sign-off
 # timer read it, one corner a session. This session reads every output port
@@ -25,36 +26,21 @@ puts [format "ECO start: setup %.1f ps, hold %.1f ps at sign-off; here %.1f ps a
 # Hold is mended up to the flow's margin, which flat timing of the cluster
 # needs; routing takes a few picoseconds of it
 if {$eco_setup < 0 || $eco_hold < $hold_margin} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-
   global_route -start_incremental
   if {$eco_setup < 0} {
     repair_timing -setup -setup_margin 0
   }
   repair_hold $hold_margin
-  claim_fenced_cells
   detailed_placement
   global_route -end_incremental
 
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
-      }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
     }
   }
-  puts "ECO: $touched nets to route again"
+  puts "ECO: $unrouted nets without wires go to the router"
 
   detailed_route \
     -output_drc      $report_dir/6_final_drc.rpt \

@@ -46,7 +46,6 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 
 global_route -start_incremental
-claim_fenced_cells
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -131,40 +131,6 @@ proc fence_part {part label name box} {
   return $members
 }
 
-# Cells that repair and the clock tree add belong to no group, and the
-# legalizer would push them out of every fence. Each joins the fence that it
-# stands in before it is legalized.
-proc claim_fenced_cells {} {
-  global block
-  set fences {}
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
-    }
-  }
-  if {![llength $fences]} {
-    return
-  }
-  set claimed 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach fence $fences {
-      lassign $fence left bottom right top group
-      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
-        $group addInst $inst
-        incr claimed
-        break
-      }
-    }
-  }
-  puts "Cells joining their fences: $claimed"
-}
-
 # ==============================================================================
 # Stage figures
 # ==============================================================================

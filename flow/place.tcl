@@ -89,7 +89,6 @@ foreach {cell pin} [list $tie_high H $tie_low L] {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout $library/$cell/$pin
 }
-claim_fenced_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
