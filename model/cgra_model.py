@@ -49,6 +49,10 @@ class ModelError(Exception):
     """A program that the model cannot give one defined outcome for."""
 
 
+class Stall(ModelError):
+    """A program that stalls the cluster until core_rst_n."""
+
+
 def lane(word, index):
     return (word >> (16 * index)) & 0xFFFF
 
@@ -131,12 +135,18 @@ class Tile:
 
     def start_run(self):
         """Fire while the FIFOs feed the run; results go to results or east."""
+        self.fire_fed()
+        if self.starved():
+            raise self.starved_stall()
+
+    def fire_fed(self):
         while self.can_fire():
             self.fire_once()
         self.resolve()
-        if self.starved():
-            raise ModelError(f"tile {self.index}: run stopped after {self.fired} firings with "
-                             f"{self.remaining} to go and its FIFOs empty")
+
+    def starved_stall(self):
+        return Stall(f"tile {self.index}: run stopped after {self.fired} firings with "
+                     f"{self.remaining} to go and its FIFOs empty")
 
     @staticmethod
     def pop_count(count, reuse):
@@ -331,18 +341,18 @@ class Cluster:
                     fifo.append(word)
 
     def settle(self):
-        """Fire what the FIFOs feed and move results into staging, as a barrier does."""
+        """Fire what the FIFOs feed and move results into staging, as a barrier does.
+
+        Results reach staging before a stall is raised, so that a section
+        abandoned at the stall marks every row the tiles may have written.
+        """
         for tile in self.tiles:
-            tile.start_run()
+            tile.fire_fed()
         for index, tile in enumerate(self.tiles[:-1]):
             for total, flags in tile.east:
                 self.tiles[index + 1].take_west(total, flags)
             tile.east = []
         for index, tile in enumerate(self.tiles):
-            if len(tile.fifo_a) > IN_FIFO_DEPTH or len(tile.fifo_b) > IN_FIFO_DEPTH:
-                raise ModelError(f"tile {index} keeps more unused operands than its FIFO holds")
-            if tile.waiting:
-                raise ModelError(f"tile {index} waits for west partial sums")
             for entry, flags in tile.results:
                 bank = index // 2
                 half = (index % 2) * 128
@@ -350,6 +360,15 @@ class Cluster:
                 self.pointers[index] = half + (self.pointers[index] + 1 - half) % 128
                 self.window_flags |= flags
             tile.results = []
+
+        # Stalls by misuse, then chains left waiting
+        for index, tile in enumerate(self.tiles):
+            if tile.starved():
+                raise tile.starved_stall()
+            if len(tile.fifo_a) > IN_FIFO_DEPTH or len(tile.fifo_b) > IN_FIFO_DEPTH:
+                raise Stall(f"tile {index}: RUN sends more rows than the armed firings and the FIFO take")
+            if tile.waiting:
+                raise ModelError(f"tile {index} waits for west partial sums")
         self.unsettled = False
 
     def store(self, base):

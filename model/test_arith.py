@@ -263,7 +263,7 @@ class TileTest(unittest.TestCase):
         tile.write(model.REG_FIRE, 3)
         tile.start_run()
         tile.fifo_a.append(0)
-        with self.assertRaises(model.ModelError):
+        with self.assertRaises(model.Stall):
             tile.start_run()
 
 
@@ -296,6 +296,21 @@ class ClusterTest(unittest.TestCase):
         self.assertEqual(cluster.pointers[0], 2)
         cluster.execute(0x8 << 60)
         self.assertEqual(cluster.window_flags, 0)
+
+    def test_overfed_run_stalls(self):
+        cluster = model.Cluster(5)
+        for row in range(40):
+            for bank in range(16):
+                cluster.scratchpad[bank][row] = 0x3F80
+        cluster.execute((0x1 << 60) | (7 << 54) | (model.REG_MODE << 48) | model.MODE_USE_A | model.MODE_USE_B)
+        cluster.execute((0x2 << 60) | (1 << 56) | (1 << 16) | 39)
+        cluster.execute((0x2 << 60) | (2 << 56) | (1 << 16) | 39)
+        cluster.execute((0x1 << 60) | (7 << 54) | (model.REG_FIRE << 48) | 16)
+        cluster.execute((0x4 << 60) | (3 << 16))
+        with self.assertRaises(model.Stall):
+            cluster.execute(0x6 << 60)
+        self.assertEqual(cluster.pointers[0], 32)
+        self.assertEqual(len(cluster.tiles[0].fifo_a), 24)
 
 
 if __name__ == "__main__":
