@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import cgra_arith as arith
-from cgra_model import (Cluster, Tile, ModelError, TILE_COUNT, lane, read_fu_count,
+from cgra_model import (Cluster, Tile, ModelError, Stall, TILE_COUNT, lane, read_fu_count,
                         REG_MODE, REG_FU_SEL, REG_BIAS, REG_REUSE, REG_REDUCTION,
                         REG_OUT_EVERY, REG_FIRE,
                         MODE_REDUCE, MODE_CHAIN_FIRST, MODE_CHAIN_LAST, MODE_USE_A, MODE_USE_B)
@@ -721,8 +721,17 @@ class ClusterCase:
         self.file.add(CLUSTER_MARK, value)
 
     def dropped(self, value):
-        """A command that an AHB reset drops before it starts."""
+        """A command that never starts: an AHB reset drops it, or it waits behind a stall."""
         self.file.add(CLUSTER_CMD, value)
+
+    def stalls(self, value):
+        """A command that the model finds stalled until core_rst_n."""
+        try:
+            self.model.execute(value)
+        except Stall:
+            self.file.add(CLUSTER_CMD, value)
+            return
+        raise ModelError(f"{self.file.path.name}: command {value:016x} does not stall")
 
     def window_flags(self):
         """WINDOW_FLAGS once the section's last NOTIFY is counted, with bit 4 set if known.
@@ -1192,7 +1201,8 @@ def reset_setup(case, values, rows):
 
 
 def cluster_core_reset(fu_count):
-    case = ClusterCase("core_reset", "core reset alone in mid-traffic and while tiles are idle", fu_count)
+    case = ClusterCase("core_reset", "core reset alone in mid-traffic, while tiles are idle and "
+                       "as the recovery from the two misuse stalls", fu_count)
     values = Values(17)
     rows = 32
 
@@ -1250,7 +1260,78 @@ def cluster_core_reset(fu_count):
     store_halves(case, 1, halves=[7])
     case.cmd(c_notify())
     case.section()
+
+    misuse_sections(case, values)
     return case
+
+
+def misuse_sections(case, values):
+    """The two misuse orders that stall a barrier, each ended by core_rst_n.
+
+    A stall section carries the window in core cycles over which the bench
+    requires that the NOTIFY behind the stalled barrier is not counted.
+    """
+    fu_count = case.fu_count
+    entries = case.model.tiles[0].entries
+    window = 3000
+
+    # 12 firings on a stream of 16 rows leave 4 rows in every FIFO
+    case.cmd(c_results())
+    elementwise_setup(case, 0, 7, straight_selects(fu_count, 1))
+    operand_patterns(case, 16, 1)
+    case.cmd(c_run(0, 0))
+    case.cmd(c_config(0, 7, REG_FIRE, 12))
+    case.cmd(c_barrier(5))
+    store_halves(case, 12 * entries)
+    case.cmd(c_notify())
+    case.section()
+
+    # FIRE = 8 fires on the 4 rows and then waits for operands with its
+    # results in the pipeline, so the tiles never pass the token
+    case.begin_abandon()
+    case.cmd(c_config(0, 7, REG_FIRE, 8))
+    case.stalls(c_barrier(6))
+    case.dropped(c_notify())
+    case.section(SECTION_CORE_RESET, window)
+
+    # after the reset: fresh rows and a full run
+    rows = 40
+    case.load_rows(values, list(range(8)), rows)
+    case.cmd(c_results())
+    elementwise_setup(case, 0, 7, straight_selects(fu_count, 2), every=1)
+    operand_patterns(case, rows, 1)
+    case.cmd(c_run(0, 0))
+    case.cmd(c_config(0, 7, REG_FIRE, rows))
+    case.cmd(c_barrier(7))
+    store_halves(case, rows // 2 * entries)
+    case.cmd(c_notify())
+    case.section()
+
+    # A RUN of 40 rows against FIRE = 16. The tiles take 16 rows and their
+    # FIFOs 16 more, and the operand generators wait with 8 rows to go, so
+    # the barrier never sends its token.
+    case.begin_abandon()
+    case.cmd(c_results())
+    operand_patterns(case, rows, 1)
+    case.cmd(c_config(0, 7, REG_FIRE, 16))
+    case.cmd(c_run(0, 0))
+    case.stalls(c_barrier(8))
+    case.dropped(c_notify())
+    case.section(SECTION_CORE_RESET, window)
+
+    # after the reset: staging rows beyond the stalled run's results, then a
+    # run from rows kept in the scratchpad
+    store_rows(case, 8 * entries, (rows // 2 - 8) * entries, range(8))
+    case.cmd(c_notify())
+    case.cmd(c_results())
+    elementwise_setup(case, 0, 7, straight_selects(fu_count, 0))
+    operand_patterns(case, 32, 1)
+    case.cmd(c_run(8, 8))
+    case.cmd(c_config(0, 7, REG_FIRE, 32))
+    case.cmd(c_barrier(9))
+    store_halves(case, 32 * entries)
+    case.cmd(c_notify())
+    case.section()
 
 
 def cluster_ahb_reset(fu_count):

@@ -689,6 +689,28 @@ module cgra_cluster_tb;
     episode++;
   endtask
 
+  // A barrier stalled by misuse holds the queue: over the whole window the
+  // NOTIFY behind it stays unread and uncounted, and no beat is written
+  task automatic stall_window(int length);
+    logic [31:0] done;
+    logic [31:0] status;
+    int unsigned end_cycle;
+
+    end_cycle = cycle + length;
+    do begin
+      read_register(REG_DONE_COUNT, done);
+      if (longint'(done) != done_expected) begin
+        fail($sformatf("stall: DONE_COUNT %0d, expected %0d behind the stalled barrier", done, done_expected));
+        break;
+      end
+      wait_ahb(8);
+    end while (cycle < end_cycle);
+    read_register(REG_STATUS, status);
+    if (status !== 32'h0)
+      fail($sformatf("stall: STATUS %h after %0d cycles, expected 0 with the queue held", status, length));
+    $display("stall held for %0d cycles with DONE_COUNT %0d and STATUS %h", length, done, status);
+  endtask
+
   // Released for the next rising edge, which also samples the first transfer
   task automatic ahb_reset_pulse(int length);
     ahb_step();
@@ -927,7 +949,10 @@ module cgra_cluster_tb;
     end
     rd_hold = 1'b0;
 
+    // A core reset section with a window is a stall, held before the reset
     if (section_flags & SECTION_CORE_RESET) begin
+      if (parameter_value != 0)
+        stall_window(parameter_value);
       core_reset_episode(notifies, expected_count);
       return;
     end
