@@ -694,21 +694,24 @@ module cgra_cluster_tb;
   task automatic stall_window(int length);
     logic [31:0] done;
     logic [31:0] status;
-    int unsigned end_cycle;
+    int unsigned start_cycle;
 
-    end_cycle = cycle + length;
+    start_cycle = cycle;
     do begin
       read_register(REG_DONE_COUNT, done);
       if (longint'(done) != done_expected) begin
-        fail($sformatf("stall: DONE_COUNT %0d, expected %0d behind the stalled barrier", done, done_expected));
-        break;
+        fail($sformatf("stall: DONE_COUNT %0d after %0d cycles, expected %0d behind the stalled barrier",
+                       done, cycle - start_cycle, done_expected));
+        return;
       end
       wait_ahb(8);
-    end while (cycle < end_cycle);
+    end while (cycle < start_cycle + length);
     read_register(REG_STATUS, status);
-    if (status !== 32'h0)
+    if (status !== 32'h0) begin
       fail($sformatf("stall: STATUS %h after %0d cycles, expected 0 with the queue held", status, length));
-    $display("stall held for %0d cycles with DONE_COUNT %0d and STATUS %h", length, done, status);
+      return;
+    end
+    $display("stall held for %0d cycles with DONE_COUNT %0d", cycle - start_cycle, done);
   endtask
 
   // Released for the next rising edge, which also samples the first transfer
