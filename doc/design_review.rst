@@ -326,7 +326,9 @@ specification alone. The findings are listed in the following table.
        fired part of its run and has no operands for the rest. The quiet
        rule for an armed, starved tile applies only before its first
        firing.
-     - specification only, no run
+     - ``cluster:test=core_reset`` (``FIRE`` = 8 on 4 leftover rows holds
+       a NOTIFY uncounted for 3,000 cycles, then ``core_rst_n`` and a
+       checked run)
    * - U3
      - NOTIFY, RESULTS queued: RESULTS clears the flags about 10 ns after
        ``DONE_COUNT`` counts the NOTIFY, before the host can read them.
@@ -361,7 +363,9 @@ specification alone. The findings are listed in the following table.
      - low
      - Listed as a stall: a RUN must not send more rows than the armed
        firings and the 16 FIFO entries take.
-     - specification only, no run
+     - ``cluster:test=core_reset`` (RUN of 40 rows with ``FIRE`` = 16
+       holds a NOTIFY uncounted for 3,000 cycles, then ``core_rst_n`` and
+       a checked run)
    * - U8
      - ``FIRE``, LOAD, BARRIER completes with the tiles armed, so "write
        other registers after a barrier" allows writes during a run.
