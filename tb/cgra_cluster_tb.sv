@@ -168,7 +168,7 @@ module cgra_cluster_tb;
   function automatic void fail(string message);
     errors++;
     if (errors <= ERROR_PRINTS)
-      $display("ERROR %0t ns cycle %0d section %0d: %s", $realtime, cycle, section_index, message);
+      $display("ERROR %.1f ns cycle %0d section %0d: %s", $realtime, cycle, section_index, message);
   endfunction
 
   task automatic finish_bench();
