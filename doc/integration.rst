@@ -7,8 +7,8 @@ It holds eight instances of one hard tile (``cgra_tile``) in a row along its
 north edge, 16 scratchpad and 4 staging SRAMs to the south, and its own
 logic between them. The tile is also delivered on its own for reuse in other
 products. The figures come from the layout of run 020 at ``FU_COUNT`` = 5,
-which is not yet signed off, and each table names the check or report that
-gave them.
+which the release build of run 021 rebuilt unchanged at release 1.0, and
+each table names the check or report that gave them.
 
 1. Hand-off views
 =================
@@ -47,8 +47,8 @@ committed files equal a fresh build.
 
 Each timing model is written in a session of its own corner, from
 constraints without driving cells. The models' clock-to-output therefore
-differs by corner, and the flat timing check confirms it (median 369 ps at
-SS, 271 ps at TT and 215 ps at FF over 532 arcs, run 020). The constraint views name the
+differs by corner, and the flat timing check confirms it (median 371 ps at
+SS, 273 ps at TT and 216 ps at FF over 532 arcs, run 021). The constraint views name the
 register that each port delay counts from, so they read without the
 procedures of the sign-off command that the source constraints use.
 
@@ -401,9 +401,9 @@ The following items are open at hand-off.
    * - Item
      - State
    * - Release
-     - The tile of run 020 gave SIGNOFF PASS under ``--release`` at commit
-       5cf23a0, with its views committed in ``views/``. The cluster's state
-       and the release are given in the README.
+     - Release 1.0 is commit 394c066. Both levels gave SIGNOFF PASS under
+       ``--release`` in a clean build of it, and the committed views in
+       ``views/`` equal that build's (run 021).
    * - Boundary timing margin
      - The worst difference between the models and flat timing is
        5.6 ps at SS, on the setup of ``scan_en``, against a limit of

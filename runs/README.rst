@@ -60,6 +60,8 @@ table.
      - the flow's timer against sign-off, the unit grid and the chain budget
    * - ``020-five-units.rst``
      - both levels at five units, and their sign-off runs
+   * - ``021-release.rst``
+     - ``make signoff`` from clean clones, and release 1.0
 
 3. Sizing
 =========

@@ -25,3 +25,7 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 020,uncommitted,cluster,6_final,0.0242,0.0000,0.0079,0,0,8632.7,53722
 020,5cf23a0,tile,6_final,0.0271,0.0000,0.0083,0,0,5834.3,34888
 020,5cf23a0,cluster,6_final,0.0204,0.0000,0.0071,0,0,8878.7,56605
+021,59b4ec4,tile,6_final,0.0271,0.0000,0.0083,0,0,5834.3,34888
+021,59b4ec4,cluster,6_final,0.0204,0.0000,0.0071,0,0,8878.7,56605
+021,394c066,tile,6_final,0.0271,0.0000,0.0083,0,0,5834.3,34888
+021,394c066,cluster,6_final,0.0204,0.0000,0.0071,0,0,8878.7,56605
