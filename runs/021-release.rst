@@ -1,6 +1,6 @@
-===========================================
+==============================================
 Run 021: both levels rebuilt from clean clones
-===========================================
+==============================================
 
 Run 021 is two runs of ``make signoff``, each in a fresh clone with an empty
 home folder and an empty build folder, with the command

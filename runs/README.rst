@@ -1,6 +1,6 @@
-==========================
+===========================
 Guadalope-CGRA: layout runs
-==========================
+===========================
 
 1. Table
 ========
