@@ -70,3 +70,8 @@ min    = 32.0
 [[goal]]
 figure = "bench_stream_beats_per_cycle"
 min    = 1.0
+
+# Outline fixed at the RTL freeze: 7:4 at 62% utilization, 498.04 x 284.58 um
+[[goal]]
+figure = "die_area_um2"
+max    = 142400

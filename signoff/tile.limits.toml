@@ -26,3 +26,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline fixed at the RTL freeze: 1:4 at 68% utilization, 44.12 x 176.58 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7830
