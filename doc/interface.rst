@@ -211,7 +211,8 @@ The registers are listed in the following table. Reset values apply after
      - ``STATUS``
      - R
      - 0x4 or 0x5
-     - bit 0 ``CORE_RESET``, bit 1 ``QUEUE_FULL``, bit 2 ``QUEUE_EMPTY``
+     - bit 0 ``CORE_RESET``, bit 1 ``QUEUE_FULL``, bit 2 ``QUEUE_EMPTY``,
+       bit 3 ``STALL`` (release 1.1, cleared by a read, section 4.4)
    * - 0x0C
      - ``DONE_COUNT``
      - R
@@ -221,19 +222,30 @@ The registers are listed in the following table. Reset values apply after
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bit 0 enables the completion interrupt
+     - bit 0 enables the completion interrupt, bit 1 the stall interrupt
+       (release 1.1)
    * - 0x14
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 is set by each completed NOTIFY, cleared by writing 1
+     - bit 0 is set by each completed NOTIFY, bit 1 by each stall that the
+       watchdog reports (release 1.1); a bit is cleared by writing 1
    * - 0x18
      - ``WINDOW_FLAGS``
      - R
      - 0
      - window flags of the reduction results, section 4.3
+   * - 0x1C
+     - ``WATCHDOG``
+     - RW
+     - 0
+     - bits 19:0 ``LIMIT``, the watchdog limit in ``core_clk`` cycles, 0 turns
+       the watchdog off (release 1.1, section 4.4)
 
-``irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, registered. Unused bits read 0.
+``irq`` is ``(IRQ_STATUS[0] & IRQ_ENABLE[0]) | (IRQ_STATUS[1] & IRQ_ENABLE[1])``,
+registered. Unused bits read 0 and ignore writes. Release 1.0 has no
+``WATCHDOG`` register, gives ERROR for offset 0x1C and reads bit 3 of
+``STATUS`` and bit 1 of ``IRQ_ENABLE`` and ``IRQ_STATUS`` as 0.
 
 The command queue holds 8 commands. A write of ``CMD_HI`` to a full queue is
 held with wait states until an entry frees. ``QUEUE_EMPTY`` is 1 when every
@@ -245,8 +257,9 @@ rises completes with ERROR and pushes nothing.
 A write of ``CMD_LO`` followed by a write of ``CMD_HI`` in the next data
 phase pushes the new ``CMD_LO`` value. A read of ``DONE_COUNT`` in the same
 cycle as a completion returns either the old or the new count; the order is
-free. A write of 1 to ``IRQ_STATUS[0]`` in the same cycle as a completion
-leaves the bit set. A NOTIFY that has not been counted when ``ahb_hresetn``
+free. A write of 1 to an ``IRQ_STATUS`` bit in the same cycle as an event
+that sets it (a completion for bit 0, a stall report for bit 1) leaves the
+bit set. A NOTIFY that has not been counted when ``ahb_hresetn``
 falls is never counted, so after the reset ``DONE_COUNT`` counts only
 NOTIFY commands pushed after it. The queue stays closed until the core side
 has dropped its commands and withdrawn such a NOTIFY, and a push in that
@@ -288,6 +301,104 @@ changes at no other time, except that ``ahb_hresetn`` clears it.
 staging after the last RESULTS and before the most recently counted NOTIFY
 started, and a later RESULTS does not change it until the next NOTIFY is
 counted.
+
+4.4 Watchdog (release 1.1)
+--------------------------
+
+The watchdog measures how long the dispatcher has held the command that it
+is executing, and reports a command that has waited longer than ``LIMIT``
+cycles of ``core_clk``. It lets the host see in hardware the stalls of
+section 6.3, which otherwise never end until ``core_rst_n``.
+
+A command begins in the first cycle in which it is at the head of the queue
+and the dispatcher can read it, and ends in the cycle in which the
+dispatcher retires it and takes the next. Every command counts. BARRIER
+waits for the token and the units, NOTIFY for the drain and the AHB
+domain's count, and the other commands wait for the resources given in
+section 5.1 (a RUN behind a RUN that has overfilled the tile FIFOs waits
+for ever, as does a PATTERN for a busy generator). LOAD, STORE and NOTIFY
+also wait on the network streams, so ``LIMIT`` must exceed the longest wait
+that the system allows on them. The wait of a command is the number of
+cycles from the cycle in which it begins to the cycle in which it ends, so
+a command that ends in its first cycle waits 0 cycles.
+
+A command that has waited ``LIMIT`` cycles and has not ended in that cycle
+is reported as a stall at the next rising edge of ``core_clk``. It is
+reported once, unless a new ``LIMIT`` reaches the core while it is still
+held and over that limit, which reports it again. ``LIMIT`` = 0 never
+reports. A report sets ``STATUS.STALL`` and ``IRQ_STATUS[1]`` in the AHB
+domain, whatever ``IRQ_ENABLE`` holds. ``STATUS.STALL`` stays 1 until a
+read of ``STATUS`` returns it, and ``IRQ_STATUS[1]`` until the host writes
+1 to it. Both survive ``core_rst_n``, which is the recovery from a stall.
+The watchdog does not end, retire or change a command.
+
+The wait is counted in the core domain from the command's beginning,
+whatever ``LIMIT`` is, and compared in each cycle with the limit that the
+core holds. A write of ``WATCHDOG`` changes the register at once, and its
+value reaches the core later, as the following table gives. A held command
+is judged against the new limit from the cycle in which it arrives, with
+the wait counted since it began, so a lower limit can report a command at
+once.
+
+.. list-table:: Watchdog crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Latency
+   * - ``LIMIT`` to the core after a write of ``WATCHDOG``
+     - at most 1 ``ahb_hclk`` cycle plus 4 ``core_clk`` cycles when no
+       earlier value is on its way, else at most 16 ``ahb_hclk`` cycles. The
+       last value written always arrives.
+   * - ``LIMIT`` to the core after ``STATUS.CORE_RESET`` falls
+     - at most 1 ``ahb_hclk`` cycle plus 4 ``core_clk`` cycles
+   * - a stall report to ``STATUS.STALL`` and ``IRQ_STATUS[1]``
+     - at most 4 ``ahb_hclk`` cycles after the ``core_clk`` edge that
+       reports it, when no earlier report is on its way, else at most
+       16 ``ahb_hclk`` cycles
+   * - ``IRQ_STATUS[1]`` to ``irq``
+     - 1 ``ahb_hclk`` cycle
+
+Where requests meet in one ``ahb_hclk`` cycle, the outcome is as follows.
+A stall report and a read of ``STATUS`` that clears ``STALL``: the read
+returns the value from before the cycle and the bit ends 1. A stall report
+and a write of 1 to ``IRQ_STATUS[1]``: the bit ends 1. A stall report and a
+completion set bits 1 and 0 alike, and each is cleared on its own. A write
+of ``WATCHDOG`` never withdraws a report that the core has already made,
+and a report made against the old limit before the new one arrives stands.
+Which of two such reports arrives first is free.
+
+The effects of each reset alone are given in the following table.
+
+.. list-table:: Watchdog and resets
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - AHB domain
+   * - ``core_rst_n`` low
+     - The wait count, the core's copy of the limit (then 0) and a report
+       not yet passed on are cleared. The command being executed is
+       abandoned (section 2). After ``STATUS.CORE_RESET`` falls, the core
+       gets ``LIMIT`` again.
+     - ``WATCHDOG``, ``STATUS.STALL``, ``IRQ_ENABLE`` and ``IRQ_STATUS``
+       keep their values. A report made at least 4 ``ahb_hclk`` cycles
+       before ``core_rst_n`` falls has reached them; a later one may be
+       lost.
+   * - ``ahb_hresetn`` low
+     - The wait count goes on, since the command being executed completes
+       or stays held (section 2). The core keeps its copy of the old limit
+       until a limit of 0 arrives, at most 8 ``ahb_hclk`` cycles after
+       ``ahb_hresetn`` is released.
+     - ``WATCHDOG``, ``STATUS.STALL``, ``IRQ_ENABLE`` and ``IRQ_STATUS``
+       return to 0. A stall that the core reported against the old limit
+       can still set ``STATUS.STALL`` and ``IRQ_STATUS[1]`` up to 16
+       ``ahb_hclk`` cycles after the release, and ``irq`` stays 0 until the
+       host sets ``IRQ_ENABLE[1]``.
+
+The watchdog adds no port and changes no tile. Release 1.0's registers and
+commands behave as before, and with ``LIMIT`` = 0 the cluster behaves
+exactly as release 1.0 but for the reads of section 4.2's new bits and
+register.
 
 5. Commands
 ===========
@@ -679,7 +790,8 @@ a chain whose first tile lacks ``CHAIN_FIRST``, a BARRIER while a tile has
 fired part of its run and has no operands for the rest, and a RUN that sends
 a tile more rows than its armed firings and its 16 FIFO entries can take
 stall the cluster. The barrier then never completes, and ``core_rst_n`` is
-the recovery.
+the recovery. From release 1.1 the watchdog reports such a stall (section
+4.4).
 
 Lanes: FIFO A's head entry gives lanes 0 to 3 (lane ``i`` is bits
 ``16i+15:16i``), FIFO B's head lanes 4 to 7. A FIFO whose ``USE_`` bit is 0
