@@ -324,8 +324,9 @@ a command that ends in its first cycle waits 0 cycles.
 
 A command that has waited ``LIMIT`` cycles and has not ended in that cycle
 is reported as a stall at the next rising edge of ``core_clk``. It is
-reported once, unless a new ``LIMIT`` reaches the core while it is still
-held and over that limit, which reports it again. ``LIMIT`` = 0 never
+reported once, unless a limit reaches the core again while it is still
+held and over that limit, which reports it again. A limit reaches the core
+after every write of ``WATCHDOG``, even of the same value. ``LIMIT`` = 0 never
 reports. A report sets ``STATUS.STALL`` and ``IRQ_STATUS[1]`` in the AHB
 domain, whatever ``IRQ_ENABLE`` holds. ``STATUS.STALL`` stays 1 until a
 read of ``STATUS`` returns it, and ``IRQ_STATUS[1]`` until the host writes
