@@ -175,7 +175,9 @@ response takes two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then
 
 * an offset other than those in section 4.2,
 * a transfer with ``ahb_hsize`` other than 2,
-* a write of ``CMD_HI`` while ``STATUS.CORE_RESET`` is 1.
+* a write of ``CMD_HI`` while ``STATUS.CORE_RESET`` is 1,
+* a write of ``CMD_HI`` to a full queue while ``IRQ_STATUS[1]`` is 1
+  (release 1.1).
 
 Writes to read-only registers are ignored with an OKAY response. IDLE and
 BUSY transfers get a zero-wait OKAY. After ``ahb_hresetn`` is released,
@@ -212,7 +214,7 @@ The registers are listed in the following table. Reset values apply after
      - R
      - 0x4 or 0x5
      - bit 0 ``CORE_RESET``, bit 1 ``QUEUE_FULL``, bit 2 ``QUEUE_EMPTY``,
-       bit 3 ``STALL`` (release 1.1, cleared by a read, section 4.4)
+       bit 3 ``STALL``, a copy of ``IRQ_STATUS[1]`` (release 1.1)
    * - 0x0C
      - ``DONE_COUNT``
      - R
@@ -244,11 +246,21 @@ The registers are listed in the following table. Reset values apply after
 
 ``irq`` is ``(IRQ_STATUS[0] & IRQ_ENABLE[0]) | (IRQ_STATUS[1] & IRQ_ENABLE[1])``,
 registered. Unused bits read 0 and ignore writes. Release 1.0 has no
-``WATCHDOG`` register, gives ERROR for offset 0x1C and reads bit 3 of
-``STATUS`` and bit 1 of ``IRQ_ENABLE`` and ``IRQ_STATUS`` as 0.
+``WATCHDOG`` register, gives ERROR for offset 0x1C, reads bit 3 of
+``STATUS`` and bit 1 of ``IRQ_ENABLE`` and ``IRQ_STATUS`` as 0, and ignores
+writes to those bits.
+
+Every NONSEQ or SEQ transfer is given at least one wait state. A write
+takes effect, and
+a read takes its data, at the rising edge of ``ahb_hclk`` at which
+``ahb_hreadyout`` returns to 1. An event in the cycle that ends at that edge
+is in the same cycle as the transfer.
 
 The command queue holds 8 commands. A write of ``CMD_HI`` to a full queue is
-held with wait states until an entry frees. ``QUEUE_EMPTY`` is 1 when every
+held with wait states until an entry frees. From release 1.1, while
+``IRQ_STATUS[1]`` is 1, such a write completes with ERROR and pushes
+nothing, and a write already held when the bit is set does so too, so that
+a stall behind a full queue never holds the bus. ``QUEUE_EMPTY`` is 1 when every
 pushed command has been read by the dispatcher. ``CORE_RESET`` is 1 while the
 core domain is in reset and until both sides of the queue have been cleared
 after it. A write of ``CMD_HI`` held by a full queue when ``CORE_RESET``
@@ -257,9 +269,8 @@ rises completes with ERROR and pushes nothing.
 A write of ``CMD_LO`` followed by a write of ``CMD_HI`` in the next data
 phase pushes the new ``CMD_LO`` value. A read of ``DONE_COUNT`` in the same
 cycle as a completion returns either the old or the new count; the order is
-free. A write of 1 to an ``IRQ_STATUS`` bit in the same cycle as an event
-that sets it (a completion for bit 0, a stall report for bit 1) leaves the
-bit set. A NOTIFY that has not been counted when ``ahb_hresetn``
+free. A write of 1 to ``IRQ_STATUS[0]`` in the same cycle as a completion
+leaves the bit set. A NOTIFY that has not been counted when ``ahb_hresetn``
 falls is never counted, so after the reset ``DONE_COUNT`` counts only
 NOTIFY commands pushed after it. The queue stays closed until the core side
 has dropped its commands and withdrawn such a NOTIFY, and a push in that
@@ -312,61 +323,75 @@ section 6.3, which otherwise never end until ``core_rst_n``.
 
 A command begins in the first cycle in which it is at the head of the queue
 and the dispatcher can read it, and ends in the cycle in which the
-dispatcher retires it and takes the next. Every command counts. BARRIER
-waits for the token and the units, NOTIFY for the drain and the AHB
-domain's count, and the other commands wait for the resources given in
-section 5.1 (a RUN behind a RUN that has overfilled the tile FIFOs waits
-for ever, as does a PATTERN for a busy generator). LOAD, STORE and NOTIFY
-also wait on the network streams, so ``LIMIT`` must exceed the longest wait
-that the system allows on them. The wait of a command is the number of
-cycles from the cycle in which it begins to the cycle in which it ends, so
-a command that ends in its first cycle waits 0 cycles.
+dispatcher retires it and takes the next, or drops it after ``ahb_hresetn``
+(section 2). The wait of a command is the number of cycles from the cycle
+in which it begins to the cycle in which it ends, so a command that ends in
+its first cycle waits 0 cycles. Begin and end are the dispatcher's own
+events. A test that sees only the ports, and sets ``LIMIT`` within 8 cycles
+of a wait, must accept either outcome.
+
+Every command counts. A command waits for the resources of section 5.1,
+and a BARRIER for the token, the units and every earlier STORE. LOAD and
+STORE hold the queue only until their unit starts, so the time that a
+transfer takes is charged to the next command that needs the same unit: a
+LOAD, RUN or BARRIER after a LOAD, and a STORE, NOTIFY or BARRIER after a
+STORE. A BARRIER also waits for the firings of every armed tile, up to
+65,535 of them, at one every 2 x ``E`` cycles in elementwise mode with a
+small ``K`` (section 6.9). The host must therefore set ``LIMIT`` above the
+longest legal wait of its command stream: the rest of the longest LOAD or
+STORE at the lowest rate that the network allows, or the longest run that
+a BARRIER follows, whichever is longer. The 20-bit ``LIMIT`` covers waits up
+to 1,048,575 cycles (874 us). A stream with longer legal waits must keep the
+watchdog off, or split its transfers and runs.
 
 A command that has waited ``LIMIT`` cycles and has not ended in that cycle
 is reported as a stall at the next rising edge of ``core_clk``. It is
-reported once, unless a limit reaches the core again while it is still
-held and over that limit, which reports it again. A limit reaches the core
-after every write of ``WATCHDOG``, even of the same value. ``LIMIT`` = 0 never
-reports. A report sets ``STATUS.STALL`` and ``IRQ_STATUS[1]`` in the AHB
-domain, whatever ``IRQ_ENABLE`` holds. ``STATUS.STALL`` stays 1 until a
-read of ``STATUS`` returns it, and ``IRQ_STATUS[1]`` until the host writes
-1 to it. Both survive ``core_rst_n``, which is the recovery from a stall.
-The watchdog does not end, retire or change a command.
+reported once. Every limit that reaches the core arms the held command
+again, so it is reported at once if its wait has reached the new limit, and
+otherwise when its wait reaches it. A limit reaches the core after every
+write of ``WATCHDOG``, even of the same value, after ``STATUS.CORE_RESET``
+falls and after ``ahb_hresetn``. ``LIMIT`` = 0 never reports. A report sets
+``IRQ_STATUS[1]``, which ``STATUS.STALL`` copies, whatever ``IRQ_ENABLE``
+holds. The bit stays 1 until the host writes 1 to ``IRQ_STATUS[1]``, so it
+survives ``core_rst_n``, which is the recovery from a stall, and any number
+of reads. Reports made while an earlier one is still on its way to the AHB
+domain are delivered with it, and set the bit once. The watchdog does not
+end, retire or change a command.
 
 The wait is counted in the core domain from the command's beginning,
 whatever ``LIMIT`` is, and compared in each cycle with the limit that the
 core holds. A write of ``WATCHDOG`` changes the register at once, and its
-value reaches the core later, as the following table gives. A held command
-is judged against the new limit from the cycle in which it arrives, with
-the wait counted since it began, so a lower limit can report a command at
-once.
+value reaches the core later, as the following table gives. A value may be
+replaced by a later write before it is sent. Only the last value written
+is sure to reach the core, and whether a replaced value arrives, and
+reports a command, is free.
 
 .. list-table:: Watchdog crossings
    :header-rows: 1
 
    * - Crossing
      - Latency
-   * - ``LIMIT`` to the core after a write of ``WATCHDOG``
+   * - ``LIMIT`` to the core after a write of ``WATCHDOG`` while
+       ``STATUS.CORE_RESET`` is 0
      - at most 1 ``ahb_hclk`` cycle plus 4 ``core_clk`` cycles when no
-       earlier value is on its way, else at most 16 ``ahb_hclk`` cycles. The
-       last value written always arrives.
+       earlier value is on its way, else at most 16 ``ahb_hclk`` cycles
    * - ``LIMIT`` to the core after ``STATUS.CORE_RESET`` falls
      - at most 1 ``ahb_hclk`` cycle plus 4 ``core_clk`` cycles
-   * - a stall report to ``STATUS.STALL`` and ``IRQ_STATUS[1]``
+   * - a stall report to ``IRQ_STATUS[1]``
      - at most 4 ``ahb_hclk`` cycles after the ``core_clk`` edge that
        reports it, when no earlier report is on its way, else at most
        16 ``ahb_hclk`` cycles
    * - ``IRQ_STATUS[1]`` to ``irq``
      - 1 ``ahb_hclk`` cycle
 
-Where requests meet in one ``ahb_hclk`` cycle, the outcome is as follows.
-A stall report and a read of ``STATUS`` that clears ``STALL``: the read
-returns the value from before the cycle and the bit ends 1. A stall report
-and a write of 1 to ``IRQ_STATUS[1]``: the bit ends 1. A stall report and a
-completion set bits 1 and 0 alike, and each is cleared on its own. A write
-of ``WATCHDOG`` never withdraws a report that the core has already made,
-and a report made against the old limit before the new one arrives stands.
-Which of two such reports arrives first is free.
+Where requests meet, the outcome is as follows. A read of ``STATUS`` or
+``IRQ_STATUS`` returns the bit as it stood before the cycle of the
+transfer. A write of 1 to ``IRQ_STATUS[1]`` clears the bit only if no
+report has arrived since the write's address phase, so a report that the
+host cannot have read is never cleared. A report and a completion set bits
+1 and 0 alike, and each is cleared on its own. A write of ``WATCHDOG`` never
+withdraws a report that the core has already made, and a report made
+against the old limit before the new one arrives stands.
 
 The effects of each reset alone are given in the following table.
 
@@ -381,25 +406,25 @@ The effects of each reset alone are given in the following table.
        not yet passed on are cleared. The command being executed is
        abandoned (section 2). After ``STATUS.CORE_RESET`` falls, the core
        gets ``LIMIT`` again.
-     - ``WATCHDOG``, ``STATUS.STALL``, ``IRQ_ENABLE`` and ``IRQ_STATUS``
-       keep their values. A report made at least 4 ``ahb_hclk`` cycles
-       before ``core_rst_n`` falls has reached them; a later one may be
-       lost.
+     - ``WATCHDOG``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` keep their values. A
+       report made at least 16 ``ahb_hclk`` cycles before ``core_rst_n``
+       falls, or 4 with no earlier report on its way, has reached them. A
+       later one may be lost.
    * - ``ahb_hresetn`` low
-     - The wait count goes on, since the command being executed completes
-       or stays held (section 2). The core keeps its copy of the old limit
-       until a limit of 0 arrives, at most 8 ``ahb_hclk`` cycles after
-       ``ahb_hresetn`` is released.
-     - ``WATCHDOG``, ``STATUS.STALL``, ``IRQ_ENABLE`` and ``IRQ_STATUS``
-       return to 0. A stall that the core reported against the old limit
-       can still set ``STATUS.STALL`` and ``IRQ_STATUS[1]`` up to 16
-       ``ahb_hclk`` cycles after the release, and ``irq`` stays 0 until the
+     - A command that the reset drops or withdraws ends, and the count
+       restarts with the next. A command being executed that stays held
+       (section 2) keeps its count. The core keeps its copy of the old
+       limit until a limit of 0 arrives, at most 8 ``ahb_hclk`` cycles
+       after ``ahb_hresetn`` is released.
+     - ``WATCHDOG``, ``IRQ_ENABLE`` and ``IRQ_STATUS`` return to 0. A stall
+       that the core reported against the old limit can still set
+       ``IRQ_STATUS[1]`` up to 24 ``ahb_hclk`` cycles after the release, so
+       ``STATUS`` may then read 0xC or 0xD, and ``irq`` stays 0 until the
        host sets ``IRQ_ENABLE[1]``.
 
 The watchdog adds no port and changes no tile. Release 1.0's registers and
-commands behave as before, and with ``LIMIT`` = 0 the cluster behaves
-exactly as release 1.0 but for the reads of section 4.2's new bits and
-register.
+commands behave as before. With ``LIMIT`` = 0 the cluster behaves as
+release 1.0 except for accesses to the new bits and to offset 0x1C.
 
 5. Commands
 ===========
@@ -791,8 +816,11 @@ a chain whose first tile lacks ``CHAIN_FIRST``, a BARRIER while a tile has
 fired part of its run and has no operands for the rest, and a RUN that sends
 a tile more rows than its armed firings and its 16 FIFO entries can take
 stall the cluster. The barrier then never completes, and ``core_rst_n`` is
-the recovery. From release 1.1 the watchdog reports such a stall (section
-4.4).
+the recovery. The first two stall only when the rows left in a tile's FIFO
+exceed its free entries, at once or at a later RUN. Otherwise the leftover
+rows feed the tile's next run, whose results are then wrong. From release
+1.1 the watchdog reports the command that waits on the blocked unit, which
+a BARRIER always does (section 4.4).
 
 Lanes: FIFO A's head entry gives lanes 0 to 3 (lane ``i`` is bits
 ``16i+15:16i``), FIFO B's head lanes 4 to 7. A FIFO whose ``USE_`` bit is 0

@@ -79,8 +79,10 @@ reset.
 Only these structures cross between the clocks: the command queue (Gray
 pointers through two-flop synchronizers, data qualified by them), the
 completion handshake, which also carries the four window flag bits as data
-qualified by it, and the reset handshakes and status bits. They are
-listed in the sign-off configuration of the cluster.
+qualified by it, and the reset handshakes and status bits. From release 1.1
+the watchdog adds two handshakes of its own: the 20-bit limit, sent to the
+core as data qualified by a request, and the stall report back to the AHB
+domain. They are listed in the sign-off configurations of the cluster.
 
 3. Tile
 =======
