@@ -251,10 +251,9 @@ registered. Unused bits read 0 and ignore writes. Release 1.0 has no
 writes to those bits.
 
 Every NONSEQ or SEQ transfer is given at least one wait state. A write
-takes effect, and
-a read takes its data, at the rising edge of ``ahb_hclk`` at which
-``ahb_hreadyout`` returns to 1. An event in the cycle that ends at that edge
-is in the same cycle as the transfer.
+takes effect, and a read takes its data, at the rising edge of ``ahb_hclk``
+at which ``ahb_hreadyout`` returns to 1. An event in the cycle that ends at
+that edge is in the same cycle as the transfer.
 
 The command queue holds 8 commands. A write of ``CMD_HI`` to a full queue is
 held with wait states until an entry frees. From release 1.1, while
