@@ -264,7 +264,7 @@ def main():
         failed = [name for name, passed, _ in findings if not passed]
         return not failed, f"{len(findings) - len(failed)} of {len(findings)} items" + (f"; failed: {', '.join(failed)}" if failed else "")
 
-    checklib.guarded("chain_pins cluster", body)
+    checklib.guarded(f"chain_pins {checklib.layout_name('cluster')}", body)
 
 
 if __name__ == "__main__":

@@ -313,7 +313,7 @@ def main():
         (folder / "figures.json").write_text(json.dumps(figures, indent=2) + "\n")
         return passed, "; ".join(parts)
 
-    checklib.guarded("flat_timing cluster", body)
+    checklib.guarded(f"flat_timing {checklib.layout_name('cluster')}", body)
 
 
 if __name__ == "__main__":

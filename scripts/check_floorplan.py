@@ -401,7 +401,7 @@ def main():
     parser.add_argument("--floorplan-report", help="default build/LEVEL/reports/1_floorplan.txt")
     parser.add_argument("--chain-record", help="the flow's chain record; default build/LEVEL/scan_chains.tsv")
     options = parser.parse_args()
-    check = f"floorplan {options.level}"
+    check = f"floorplan {checklib.layout_name(options.level)}"
 
     def body():
         root = checklib.ROOT

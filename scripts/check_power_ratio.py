@@ -157,6 +157,8 @@ def main():
     parser.add_argument("--reduction-run", default="+test=workload", help="the reduction workload, reported only")
     parser.add_argument("--jobs", type=int, default=2, help="power sessions side by side, 4 threads each")
     parser.add_argument("--minutes", type=float, default=120)
+    parser.add_argument("--cluster-netlist", default="build/cluster/final.v")
+    parser.add_argument("--cluster-spef", default="build/cluster/final.spef")
     options = parser.parse_args()
     runs = {"idle": options.idle_run, "full": options.full_run, "reduction": options.reduction_run}
 
@@ -171,9 +173,9 @@ def main():
                 raise checklib.CannotRun(f"the cluster bench has no {plusarg} run for the {run} load")
         bench_files = [checklib.existing(name, "bench file") for name in bench["files"]]
         tile_netlist = checklib.existing("build/tile/final.v", "tile netlist")
-        cluster_netlist = checklib.existing("build/cluster/final.v", "cluster netlist")
+        cluster_netlist = checklib.existing(options.cluster_netlist, "cluster netlist")
         tile_spef = checklib.existing("build/tile/final.spef", "tile parasitics")
-        cluster_spef = checklib.existing("build/cluster/final.spef", "cluster parasitics")
+        cluster_spef = checklib.existing(options.cluster_spef, "cluster parasitics")
 
         folder = checklib.build_folder("power_ratio")
         tiles = [name.lstrip("\\") for name in re.findall(r"^\s*cgra_tile\s+(\S+)\s*\(", cluster_netlist.read_text(), re.M)]
@@ -246,7 +248,7 @@ def main():
                    f"{power['reduction'][0]:.2f} mW ({100 * power['idle'][0] / power['reduction'][0]:.1f}% idle to it)")
         return ratio <= RATIO, figures
 
-    checklib.guarded("power_ratio cluster", body)
+    checklib.guarded(f"power_ratio {checklib.layout_name('cluster')}", body)
 
 
 if __name__ == "__main__":

@@ -64,8 +64,13 @@ def existing(path, what):
 
 
 def design(level):
-    path = existing(f"designs/{level}.json", "design description")
+    path = existing(os.environ.get("CHECK_DESIGN") or f"designs/{level}.json", "design description")
     return json.loads(path.read_text())
+
+
+def layout_name(level):
+    """The name that verdicts give a layout: the level, or CHECK_LAYOUT for a variant such as an ECO."""
+    return os.environ.get("CHECK_LAYOUT") or level
 
 
 def rtl_files(level):
