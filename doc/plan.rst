@@ -455,13 +455,23 @@ chain mixes clocks.
 9. Sizing
 =========
 
-The tile was synthesized at three unit counts to set ``FU_COUNT``, from the
-RTL with the two-entry output packing and the 16-entry output FIFO that five
-and six units need. The placed count is estimated with the
-placed-to-synthesized ratio of the tile at four units in run 018 (25,917
-placed for 20,683 synthesized, 1.253), and the top's own 55,059 placed
-cells of run 018 are added to eight tiles. The counts are given in the
-following table.
+The tile was synthesized at four, five and six units to set ``FU_COUNT``,
+with the sources, constraints and synthesis settings of release 1.0. Each
+count is the Makefile's synthesis rule of the tile, run into a build folder
+of its own on a copy of ``rtl/`` in which ``cgra_pkg`` sets ``FU_COUNT``,
+with the sources named on the command line:
+
+.. code-block:: text
+
+   make BUILD=build/sizing/fu6 SYNTH_THREADS=4 \
+        tile_RTL="build/sizing/fu6/rtl/cgra_pkg.sv ... build/sizing/fu6/rtl/cgra_tile.sv" \
+        build/sizing/fu6/tile/synth.v
+
+At five units this gives the netlist of the release build byte for byte.
+The placed tile is estimated with the placed-to-synthesized ratio of the
+tile at five units (34,889 placed for 27,161 synthesized in run 020,
+1.285), and the top's own 56,694 placed cells of run 021 are added to eight
+tiles. The counts are given in the following table.
 
 .. list-table:: Tile cell counts by ``FU_COUNT``
    :header-rows: 1
@@ -472,26 +482,83 @@ following table.
      - Placed tile (estimate)
      - Cluster total (estimate)
    * - 4
-     - 20,912
+     - 21,041
      - 7,158
-     - 26,200
-     - 264,700
+     - 27,000
+     - 272,900
    * - 5
      - 27,161
      - 8,685
      - 34,889 (measured)
-     - 335,700 (measured)
+     - 335,806 (measured)
    * - 6
-     - 29,148
+     - 29,180
      - 9,152
-     - 36,520
-     - 347,200
+     - 37,500
+     - 356,600
 
-The measured figures at five units are those of run 020, whose top places
-56,605 cells of its own. A fifth unit adds about 6,200 synthesized cells,
-because it also doubles the output FIFO (1,056 more flops), and a sixth adds
-about 2,000. Five units bring the total nearest 320,000, about 5% above it
-as placed, and the tile near the statement's 36,000 cells. An earlier count
-at five and six units without the two-entry packing (21,674 and 22,687
-cells) had dropped the elementwise adders of units 4 and 5, whose results
-then reached no output.
+Five units bring the total nearest 320,000, 4.9% above it as placed, where
+four units fall 14.7% short of it and six lie 11.4% above. The tile stays
+near the statement's 36,000 cells. The ratio of run 018 at four units
+(1.253) gives 267,600 and 349,200 cells and the same choice.
+
+The cells of each part of the tile are given in the following table. They
+come from a second synthesis of each count that keeps the module
+boundaries for counting but optimizes across them, and gives the same
+totals. The output FIFO and the tile's own logic are counted together,
+because that synthesis places the FIFO's read multiplexer in either.
+
+.. list-table:: Synthesized cells by part of the tile
+   :header-rows: 1
+
+   * - Part
+     - 4 units
+     - 5 units
+     - 6 units
+   * - functional units with their window alignment
+     - 8,656
+     - 10,798
+     - 12,886
+   * - output FIFO and the tile's own logic
+     - 4,143
+     - 7,994
+     - 8,037
+   * - reduction accumulator
+     - 1,423
+     - 1,561
+     - 1,410
+   * - reduction chain, input FIFOs, configuration and firing control
+     - 6,819
+     - 6,808
+     - 6,847
+   * - tile
+     - 21,041
+     - 27,161
+     - 29,180
+
+A unit with its window alignment takes about 2,150 cells at every count,
+459 of them registers, and a sixth unit adds 2,019 cells to the tile. The
+sixth unit is built whole. Its result reaches ``result_data`` in lane 1 of
+the second output entry, and synthesis removes only the five valid bits of
+the unit and the two of the alignment that nothing reads, as in every unit.
+The accumulator's adder tree is built for six units at every count, with
+absent units adding zero, so it changes by less than 160 cells.
+
+The large step is the fifth unit, which adds 6,120 cells: 2,142 for the
+unit and 3,851 for the output FIFO and the packing around it. From five
+units on, an elementwise write fills two output entries, so the FIFO holds
+16 entries instead of 8 (1,056 more flops) and takes two pushes a cycle.
+Every entry then selects its word from either push, a 132-bit multiplexer
+for each entry, the read multiplexer doubles, and the tile steers the
+second entry to the first push when the first entry goes straight to the
+port register. The earlier reading of this step, about 5,100 cells for the
+fifth unit beside the FIFO, counted the FIFO's flops alone.
+
+The earlier table took its counts at four and six units (20,912 and 29,148)
+with the tile constraints of commit a03cdd7, before the output slew limit
+and the present chain budgets, and its count at five with those of the
+release. With the constraints of commit a03cdd7 the three counts are
+20,912, 27,142 and 29,148, the same steps within 130 cells. An earlier
+count at five and six units without the two-entry packing (21,674 and
+22,687 cells) had dropped the elementwise adders of units 4 and 5, whose
+results then reached no output.

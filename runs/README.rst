@@ -69,6 +69,7 @@ table.
 The first synthesis at ``FU_COUNT`` = 4 gave 20,907 cells for the tile and
 32,342 for the top's own logic (run 001 and the cluster's first synthesis).
 With the output packing and the 16-entry output FIFO that more than four
-units need, the tile synthesizes to 27,161 cells at five units and 29,148
-at six, and ``FU_COUNT`` is 5. Run 020 places 35,293 cells in each tile.
+units need, the tile synthesizes to 27,161 cells at five units and 29,180
+at six with the constraints of release 1.0 (29,148 with those of the
+time), and ``FU_COUNT`` is 5. Run 020 places 35,293 cells in each tile.
 Runs up to 018 are at four units, run 019 at six and run 020 at five.
