@@ -268,7 +268,7 @@ $(BUILD)/$(1)/views/$($(1)_TOP).spef: $(BUILD)/$(1)/final.spef
 
 # Each mode's constraints with the port delays' reference registers named
 $(BUILD)/$(1)/views/$($(1)_TOP)_%.sdc: constraints/$(1)_%.sdc $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
-    scripts/view_sdc.tcl $(3)
+    scripts/view_sdc.tcl scripts/load_layout.tcl $(3)
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_MACRO_LIBS="$(3)" VIEW_NETLIST=$(BUILD)/$(1)/final.v VIEW_TOP=$($(1)_TOP) \
 	  VIEW_SPEF=$(BUILD)/$(1)/final.spef VIEW_MODE_SDC=$$< VIEW_OUT=$$@ \
 	  sta -no_init -exit scripts/view_sdc.tcl > $(BUILD)/$(1)/logs/8_views_$$*_sdc.log 2>&1 \

@@ -4,17 +4,8 @@
 
 sta::set_thread_count 4
 
-source flow/platform.tcl
-foreach lib [concat [dict get $corner_libs $::env(ARRIVAL_CORNER)] $sram_libs] {
-  read_liberty $lib
-}
-read_verilog $::env(ARRIVAL_NETLIST)
-link_design $::env(ARRIVAL_TOP)
-read_spef $::env(ARRIVAL_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(ARRIVAL_SDC)
-set_propagated_clock [all_clocks]
+source scripts/load_layout.tcl
+load_layout $::env(ARRIVAL_CORNER) $::env(ARRIVAL_NETLIST) $::env(ARRIVAL_TOP) $::env(ARRIVAL_SPEF) $::env(ARRIVAL_SDC)
 
 # Registers only: macros and clock gates are no sinks of the tree
 set out [open $::env(ARRIVAL_OUT) w]

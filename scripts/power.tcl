@@ -4,23 +4,9 @@
 
 sta::set_thread_count 4
 
-source flow/platform.tcl
-foreach lib [concat [dict get $corner_libs $::env(POWER_CORNER)] $sram_libs] {
-  read_liberty $lib
-}
-foreach netlist $::env(POWER_NETLISTS) {
-  read_verilog $netlist
-}
-link_design $::env(POWER_TOP)
-
-read_spef $::env(POWER_SPEF)
-foreach {path spef} $::env(POWER_BLOCK_SPEFS) {
-  read_spef -path $path $spef
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(POWER_SDC)
-set_propagated_clock [all_clocks]
+source scripts/load_layout.tcl
+load_layout $::env(POWER_CORNER) $::env(POWER_NETLISTS) $::env(POWER_TOP) $::env(POWER_SPEF) $::env(POWER_SDC) {} \
+  $::env(POWER_BLOCK_SPEFS)
 
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_power -digits 6 > $::env(POWER_OUT)

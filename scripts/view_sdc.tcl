@@ -6,17 +6,8 @@
 # sign-off command's SDC procedures, which an integrator lacks. Written out
 # after the layout is read, they name the reference register itself.
 
-source flow/platform.tcl
-foreach lib [concat [dict get $corner_libs slow] $sram_libs $::env(VIEW_MACRO_LIBS)] {
-  read_liberty $lib
-}
-read_verilog $::env(VIEW_NETLIST)
-link_design $::env(VIEW_TOP)
-read_spef $::env(VIEW_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_MODE_SDC)
-set_propagated_clock [all_clocks]
+source scripts/load_layout.tcl
+load_layout slow $::env(VIEW_NETLIST) $::env(VIEW_TOP) $::env(VIEW_SPEF) $::env(VIEW_MODE_SDC) $::env(VIEW_MACRO_LIBS)
 
 set scratch $::env(VIEW_OUT).body
 write_sdc -no_timestamp -digits 4 $scratch
