@@ -60,31 +60,31 @@ foreach inst [$block getInsts] {
 set longest [expr {max([$die dx], [$die dy])}]
 set depth [expr {$longest * 3 / 200}]
 set across [expr {$longest / 1000}]
+array set die_low  [list x [$die xMin] y [$die yMin]]
+array set die_high [list x [$die xMax] y [$die yMax]]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set x1 [$box xMin]
-      set y1 [$box yMin]
-      set x2 [$box xMax]
-      set y2 [$box yMax]
-      if {$x1 <= [$die xMin] || $x2 >= [$die xMax]} {
-        if {$x1 <= [$die xMin]} {
-          set x2 [expr {$x1 + $depth}]
-        } else {
-          set x1 [expr {$x2 - $depth}]
-        }
-        set y1 [expr {($y1 + $y2 - $across) / 2}]
-        set y2 [expr {$y1 + $across}]
+      array set low  [list x [$box xMin] y [$box yMin]]
+      array set high [list x [$box xMax] y [$box yMax]]
+
+      # West and east pins reach in along x, south and north pins along y
+      if {$low(x) <= $die_low(x) || $high(x) >= $die_high(x)} {
+        set inward x
+        set along  y
       } else {
-        if {$y1 <= [$die yMin]} {
-          set y2 [expr {$y1 + $depth}]
-        } else {
-          set y1 [expr {$y2 - $depth}]
-        }
-        set x1 [expr {($x1 + $x2 - $across) / 2}]
-        set x2 [expr {$x1 + $across}]
+        set inward y
+        set along  x
       }
-      odb::dbBox_create $bpin [$box getTechLayer] $x1 $y1 $x2 $y2
+
+      if {$low($inward) <= $die_low($inward)} {
+        set high($inward) [expr {$low($inward) + $depth}]
+      } else {
+        set low($inward) [expr {$high($inward) - $depth}]
+      }
+      set low($along)  [expr {($low($along) + $high($along) - $across) / 2}]
+      set high($along) [expr {$low($along) + $across}]
+      odb::dbBox_create $bpin [$box getTechLayer] $low(x) $low(y) $high(x) $high(y)
     }
   }
 }
