@@ -62,6 +62,8 @@ table.
      - both levels at five units, and their sign-off runs
    * - ``021-release.rst``
      - ``make signoff`` from clean clones, and release 1.0
+   * - ``022-script-mends.rst``
+     - shared layout loading and one pin branch, outputs unchanged
 
 3. Sizing
 =========
