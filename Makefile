@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 -include tools/checks.mk
+-include scripts/eco_checks.mk
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -o pipefail -c

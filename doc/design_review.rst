@@ -164,7 +164,8 @@ table.
      - high
      - The outcome (a stall, recovered by core reset) is stated as a rule
        for software; the hardware does not check it.
-     - not tested; stated as a software rule
+     - not tested in release 1.0. From release 1.1, ``cluster:test=core_reset``
+       runs each order to a stall that the watchdog reports
    * - S4
      - A window overflow and a NaN input both give 0x7FC00000 at the chain
        end, and ``BELOW`` is lost there.
@@ -328,7 +329,7 @@ specification alone. The findings are listed in the following table.
        firing.
      - ``cluster:test=core_reset`` (``FIRE`` = 8 on 4 leftover rows holds
        a NOTIFY uncounted for 3,000 cycles, then ``core_rst_n`` and a
-       checked run)
+       checked run); from release 1.1 the watchdog reports it
    * - U3
      - NOTIFY, RESULTS queued: RESULTS clears the flags about 10 ns after
        ``DONE_COUNT`` counts the NOTIFY, before the host can read them.
@@ -365,7 +366,7 @@ specification alone. The findings are listed in the following table.
        firings and the 16 FIFO entries take.
      - ``cluster:test=core_reset`` (RUN of 40 rows with ``FIRE`` = 16
        holds a NOTIFY uncounted for 3,000 cycles, then ``core_rst_n`` and
-       a checked run)
+       a checked run); from release 1.1 the watchdog reports it
    * - U8
      - ``FIRE``, LOAD, BARRIER completes with the tiles armed, so "write
        other registers after a barrier" allows writes during a run.
@@ -387,3 +388,152 @@ specification alone. The findings are listed in the following table.
      - low
      - Outlines derived again from the six-unit synthesis.
      - ``ci-floorplan`` check on the new placement
+
+6. Findings on the watchdog (release 1.1)
+=========================================
+
+The watchdog of release 1.1 changes the architecture, so it was reviewed in
+the same way from the requirements, the plan and the changed interface
+specification alone, with concrete cases: a limit write during a barrier,
+expiry in the cycle in which the token returns, each reset alone in
+mid-stall, a stall with the interrupt disabled and then enabled, and a
+report meeting reads, writes and a completion. The findings are listed in
+the following table.
+
+.. list-table:: Findings on the watchdog
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A BARRIER stalls with eight commands queued behind it. The host's
+       next ``CMD_HI`` write is held by the full queue with wait states
+       for ever, so the single AHB master can never read the report.
+     - high
+     - While ``IRQ_STATUS[1]`` is 1, a ``CMD_HI`` write to a full queue
+       completes with ERROR and pushes nothing, and a write already held
+       when the bit is set does so too.
+     - ``cluster:test=core_reset`` (queue filled behind the stall without
+       ``CHAIN_FIRST``, the held push ends with ERROR at the report)
+   * - W2
+     - A RUN after a 65,536-beat LOAD waits for the fill for 65,536
+       cycles, and a BARRIER after 65,535 elementwise firings at one per
+       four cycles waits 262,140 cycles. A limit chosen from network
+       pauses alone reports both although nothing is stalled.
+     - high
+     - The specification charges a LOAD's or STORE's transfer to the next
+       command that needs the unit, and a run's firings to the BARRIER,
+       and gives the rule for choosing ``LIMIT`` and the range that 20
+       bits cover.
+     - specification only. ``cluster:test=workload`` runs the longest legal
+       wait of the benches, a barrier of 8,192 firings
+   * - W3
+     - A reported BARRIER stays held and the host writes the same limit
+       again, or a higher one: "reported once" and "a new limit reports it
+       again" give different outcomes.
+     - medium
+     - Every limit that reaches the core, an equal one too, arms the held
+       command again: it is reported at once if its wait has reached the
+       limit, otherwise when it does.
+     - ``cluster:test=core_reset`` (overfill: a lower limit mid-stall is
+       reported at once, the same value again is reported again),
+       ``cluster:test=ahb_reset``
+   * - W4
+     - Three writes of ``WATCHDOG`` in three cycles: one handshake cannot
+       carry each value within the stated bound.
+     - medium
+     - A value may be replaced by a later write before it is sent. Only
+       the last value is sure to arrive, and whether a replaced one
+       reports a command is free.
+     - specification only
+   * - W5
+     - ``LIMIT`` = 1 with short CONFIG commands gives a report every two
+       core cycles, faster than the report handshake.
+     - medium
+     - Reports made while one is on its way are delivered together and
+       set the bit once.
+     - ``cluster:test=commands`` (``LIMIT`` = 1 against queued CONFIG
+       commands)
+   * - W6
+     - A report queued behind another when ``core_rst_n`` falls, or made
+       just before ``ahb_hresetn`` is released: the reset rows promised
+       bounds that a queued report cannot meet.
+     - medium
+     - The bounds are 16 ``ahb_hclk`` cycles before ``core_rst_n`` (4 with
+       nothing on its way) and 24 cycles after the release of
+       ``ahb_hresetn``.
+     - specification only. A ``core_rst_n`` in the window where a report
+       may be lost, and a late report after ``ahb_hresetn``, are not
+       tested
+   * - W7
+     - An AHB reset drops a PATTERN that waits for a blocked generator,
+       while the reset table said that the wait count goes on.
+     - medium
+     - A command that ``ahb_hresetn`` drops or withdraws ends, and the
+       count restarts with the next. A command that stays held keeps its
+       count.
+     - ``cluster:test=ahb_reset`` (a held BARRIER keeps its count and a new
+       limit reports it again). A dropped waiting command is not tested
+   * - W8
+     - A read or a write of 1 to ``IRQ_STATUS[1]`` spans an address phase
+       and at least one wait state, so "the same cycle" as a report was
+       undefined, and a report during the write's wait states could be
+       cleared unseen.
+     - medium
+     - A transfer's cycle is the one that ends where ``ahb_hreadyout``
+       returns to 1. A write of 1 clears the cause only if no report came
+       since its address phase.
+     - ``cluster:test=core_reset`` (writes of 1 to ``IRQ_STATUS[1]`` back to
+       back across a report). The same-cycle alignment is reached by phase,
+       not forced
+   * - W9
+     - A driver polling ``STATUS`` for ``QUEUE_FULL`` clears a
+       clear-on-read ``STATUS.STALL`` without looking at it.
+     - medium
+     - ``STATUS.STALL`` is a copy of ``IRQ_STATUS[1]``, which only a
+       write of 1 clears.
+     - ``cluster:test=core_reset`` (``STATUS`` read back to back across a
+       report, and polled during the stall)
+   * - W10
+     - The begin and end of a command are internal, so a test that sees
+       only the ports cannot tell whether a wait equal to ``LIMIT`` must
+       be reported.
+     - medium
+     - Begin and end are the dispatcher's events. A port-level test
+       allows 8 cycles either way.
+     - ``cluster:test=workload`` (``LIMIT`` 9 cycles above and below the
+       barrier's wait as measured from the ports)
+   * - W11
+     - A stream sent to a tile with ``USE_A`` = 0, or tiles of one stream
+       with different firing counts, complete their BARRIER while the
+       leftover rows fit in the FIFO, so no stall and no report follow.
+     - medium
+     - Section 6.3 states that these two orders stall only once the
+       leftover rows exceed the FIFO's free entries, and that the
+       watchdog reports the command that waits on the blocked unit.
+     - ``cluster:test=core_reset`` (each of the six orders made to stall,
+       reported, recovered by ``core_rst_n`` and followed by a checked run)
+   * - W12
+     - A ``WATCHDOG`` write during a long ``core_rst_n`` cannot reach the
+       core within the first crossing row's bound.
+     - low
+     - That row applies while ``STATUS.CORE_RESET`` is 0, and a second row
+       gives the bound after it falls.
+     - specification only
+   * - W13
+     - The plan's list of clock crossings leaves out the limit and the
+       stall report.
+     - low
+     - Both are added to the plan and to the sign-off configurations.
+     - ``cluster-eco`` sign-off, crossings
+   * - W14
+     - Wording: a PATTERN waits for ever only for a generator that never
+       becomes idle, writes to the new bits also differ from release 1.0,
+       and the same-cycle rule for ``IRQ_STATUS`` was given twice.
+     - low
+     - Reworded, and the sentence on PATTERN taken out.
+     - specification only

@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------------------
+# eco_checks.mk : the project's own checks on the watchdog ECO's layout
+# ------------------------------------------------------------------------------
+
+ECO_FINAL     = $(BUILD)/eco/cluster
+ECO_CHECKS    = $(CHECKS)/eco
+ECO_CHECK_ENV = CHECK_LAYOUT=cluster-eco CHECK_OUT=$(ECO_CHECKS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+ECO_CHECK_TARGETS = check-eco-flat-timing check-eco-chain-pins check-eco-floorplan check-eco-power-ratio
+
+.PHONY: $(ECO_CHECK_TARGETS)
+
+# Flat timing against the tile views at SS, TT and FF
+check-eco-flat-timing: $(ECO_FINAL)/final.def $(addprefix $(BUILD)/tile/views/cgra_tile_,ss.lib tt.lib ff.lib)
+	$(ECO_CHECK_ENV) $(PYTHON) scripts/check_flat_timing.py \
+	  --cluster-netlist $(ECO_FINAL)/final.v --cluster-spef $(ECO_FINAL)/final.spef
+
+check-eco-chain-pins: $(ECO_FINAL)/final.def $(BUILD)/tile/views/cgra_tile.lef
+	$(ECO_CHECK_ENV) $(PYTHON) scripts/check_chain_pins.py --def $(ECO_FINAL)/final.def
+
+# Release 1.0's floorplan report and chain record, which the ECO keeps
+check-eco-floorplan: $(ECO_FINAL)/final.def
+	$(ECO_CHECK_ENV) $(PYTHON) scripts/check_floorplan.py --level cluster --def $(ECO_FINAL)/final.def
+
+# The patched bench's idle and full-load runs, with the watchdog clocked
+check-eco-power-ratio: $(ECO_FINAL)/final.def $(BUILD)/tile/final.def
+	$(ECO_CHECK_ENV) CHECK_DESIGN=$(BUILD)/eco/cluster.json $(PYTHON) scripts/check_power_ratio.py \
+	  --cluster-netlist $(ECO_FINAL)/final.v --cluster-spef $(ECO_FINAL)/final.spef
