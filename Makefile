@@ -92,6 +92,24 @@ endef
 FORCE:
 
 # ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# One recipe for every netlist, so that a patched design is built exactly as
+# its level. Arguments: folder, top, RTL, black boxes, constraints, libraries
+define synthesize
+	@mkdir -p $(1)/logs
+	SYNTH_TOP=$(2) SYNTH_DIR=$(1)/synth SYNTH_NETLIST=$@ \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(6)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" \
+	SYNTH_RC_FILE=$(PLATFORM_DIR)/setRC.tcl SYNTH_RTL="$(3)" SYNTH_BLACKBOX="$(4)" \
+	SYNTH_SDC=$(5) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(1)/logs/0_synth.log 2>&1 || { tail -30 $(1)/logs/0_synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(1)/logs/0_synth.log || true
+endef
+
+# ==============================================================================
 # Stages of one level
 # ==============================================================================
 
@@ -107,15 +125,7 @@ $(BUILD)/$(1)/stamps/synth.sum: $($(1)_RTL) $(SYNTH_SCRIPT) $($(1)_SDC) $($(1)_L
 	$$(call stamp,,$(SYNTH_EFFORT) $(DONT_USE))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sum
-	@mkdir -p $(BUILD)/$(1)/logs
-	SYNTH_TOP=$($(1)_TOP) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_NETLIST=$$@ \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LIBS="$($(1)_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" \
-	SYNTH_RC_FILE=$(PLATFORM_DIR)/setRC.tcl SYNTH_RTL="$($(1)_RTL)" SYNTH_BLACKBOX="$($(1)_MACROS)" \
-	SYNTH_SDC=$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
-	$(SYNTH_RUN) > $(BUILD)/$(1)/logs/0_synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/0_synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^area|worst slack" $(BUILD)/$(1)/logs/0_synth.log || true
+	$$(call synthesize,$(BUILD)/$(1),$($(1)_TOP),$($(1)_RTL),$($(1)_MACROS),$($(1)_SDC),$($(1)_LIBS))
 
 # Floorplan
 $(BUILD)/$(1)/stamps/1_floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_SDC) $$($(1)_FLOW) \
@@ -333,3 +343,9 @@ ci: route $(BUILD)/tile/equiv.ok $(BUILD)/cluster/equiv.ok $(CI_TARGETS)
 
 clean-tile clean-cluster: clean-%:
 	rm -rf $(BUILD)/$*
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+include eco/eco.mk
