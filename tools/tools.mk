@@ -40,6 +40,13 @@ EQUIV          := eqcheck
 EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null | head -1)
 EQUIV_RUN       = $(EQUIV) --config
 
+# ==============================================================================
+# Cone miters of an ECO: ABC
+# ==============================================================================
+
+# Runs in the miter's folder, so the script is named by its full path
+CONE_PROVER     = yosys-abc -f $(abspath tools/cone_miter.abc)
+
 TOOL_VERSIONS   = $(SYNTH_VERSION) | $(PNR_VERSION) | $(SIM_VERSION) | $(EQUIV_VERSION)
 
 # ==============================================================================
