@@ -42,11 +42,11 @@ $(ECO_DIR)/cluster.json: $(ECO_DIR)/stamps/src.sum
 
 # The patched file list is known only once the patches are applied, so the
 # later steps run in a second make that reads it
-.PHONY: eco eco-src eco-synth eco-registers
+.PHONY: eco eco-src eco-synth eco-registers eco-layout eco-equiv eco-timing
 eco-src: $(ECO_DIR)/cluster.json
 
 eco: eco-src
-	$(MAKE) --no-print-directory eco-registers
+	$(MAKE) --no-print-directory eco-layout eco-equiv eco-timing
 
 ifneq ($(wildcard $(ECO_DIR)/cluster.json),)
 ECO_RTL := $(call design_files,$(ECO_DIR)/cluster.json)
@@ -80,3 +80,85 @@ $(ECO_DIR)/changes.tsv: $(BUILD)/cluster/synth.v $(ECO_DIR)/synth.v flow/eco_reg
 	  --out $@ --summary $(ECO_DIR)/changes.txt
 
 eco-registers: $(ECO_DIR)/changes.tsv
+
+# ==============================================================================
+# ECO stage on the routed cluster
+# ==============================================================================
+
+$(ECO_DIR)/cones.tcl: $(ECO_DIR)/changes.tsv flow/eco_cones.py flow/eco_netlist.py
+	python3 flow/eco_cones.py --old $(BUILD)/cluster/synth.v --new $(ECO_DIR)/synth.v --changes $< \
+	  --libs "$(ECO_CELL_LIBS)" --macro-lefs "$(ECO_MACRO_LEFS)" --out $@
+
+ECO_ENV = LEVEL=cluster BUILD_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+          TILE_VIEWS=$(TILE_VIEWS) ECO_START=$(BUILD)/cluster/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl
+
+$(ECO_DIR)/stamps/eco.sum: $(BUILD)/cluster/6_final.odb $(ECO_DIR)/cones.tcl $(ECO_SDC) $(cluster_FLOW) \
+    flow/eco_cluster.tcl FORCE
+	$(call stamp)
+
+$(ECO_LAYOUT)/final.odb: $(ECO_DIR)/stamps/eco.sum
+	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
+	$(ECO_ENV) $(PNR_RUN) flow/eco_cluster.tcl > $(ECO_LAYOUT)/logs/eco.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/logs/eco.log; exit 1; }
+	@cat $(ECO_LAYOUT)/reports/eco_final.txt
+
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.sdc: $(ECO_LAYOUT)/final.odb
+
+eco-layout: $(ECO_LAYOUT)/final.odb
+
+# ==============================================================================
+# Timing of the ECO layout
+# ==============================================================================
+
+# The sign-off timer, one corner a session, as the frozen flow reads its
+# routed stages, and the clock arrival at the new registers
+ECO_TIMING_ENV = LEVEL=cluster BUILD_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+                 TILE_VIEWS=$(TILE_VIEWS) STAGE=eco_final TIMING_LAYOUT=final
+
+define eco_corner
+	$(ECO_TIMING_ENV) TIMING_CORNER=$(1) $(TIMER_RUN) flow/timing.tcl > $(ECO_LAYOUT)/logs/eco_final_$(1).log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/logs/eco_final_$(1).log; exit 1; }
+endef
+
+$(ECO_LAYOUT)/reports/eco_timing.txt: $(ECO_LAYOUT)/final.odb flow/timing.tcl flow/eco_clock.tcl
+	$(call eco_corner,slow)
+	$(call eco_corner,fast)
+	$(ECO_TIMING_ENV) TIMING_CORNER=slow $(TIMER_RUN) flow/eco_clock.tcl > $(ECO_LAYOUT)/logs/eco_clock.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/logs/eco_clock.log; exit 1; }
+	cp $(ECO_LAYOUT)/reports/eco_final.txt $@
+
+eco-timing: $(ECO_LAYOUT)/reports/eco_timing.txt
+
+# ==============================================================================
+# Equivalence of the ECO netlist with the patched RTL
+# ==============================================================================
+
+$(ECO_LAYOUT)/equiv.ok: $(ECO_LAYOUT)/final.v $(ECO_RTL) $(ECO_DIR)/synth.v tools/equiv.yaml tools/eq_netlist.py tools/tools.mk
+	$(call equiv_check,$(ECO_DIR),$(cluster_TOP),$<,$(cluster_MACROS),$(ECO_RTL),$(cluster_CLOCKS),$(EQUIV_LIBS),$(cluster_RESETS))
+	touch $@
+
+eco-equiv: $(ECO_LAYOUT)/equiv.ok
+
+# ==============================================================================
+# GDS and picture
+# ==============================================================================
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py $(cluster_GDS)
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_LAYOUT)/final.def -rd out_file=$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(abspath $(cluster_LEFS))" \
+	  -rd gds_files="$(CELL_GDS) $(cluster_GDS)" > $(ECO_LAYOUT)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/7_gds.log; exit 1; }
+
+# The new cells are drawn in their own colour
+$(ECO_LAYOUT)/reports/cluster_eco.png: $(ECO_LAYOUT)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_LAYOUT)/final.def IMAGE_FILE=$@ IMAGE_HIGHLIGHT=$(ECO_LAYOUT)/added.txt \
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(cluster_LEFS)" \
+	  openroad -no_init -exit flow/image.tcl > $(ECO_LAYOUT)/logs/7_image.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/7_image.log; exit 1; }
+
+doc/cluster_eco_layout.png: $(ECO_LAYOUT)/reports/cluster_eco.png
+	cp $< $@
+
+.PHONY: eco-gds eco-picture
+eco-gds: $(ECO_LAYOUT)/final.gds
+eco-picture: $(ECO_LAYOUT)/reports/cluster_eco.png
