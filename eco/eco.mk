@@ -42,11 +42,11 @@ $(ECO_DIR)/cluster.json: $(ECO_DIR)/stamps/src.sum
 
 # The patched file list is known only once the patches are applied, so the
 # later steps run in a second make that reads it
-.PHONY: eco eco-src eco-synth eco-registers eco-layout eco-equiv eco-timing
+.PHONY: eco eco-src eco-synth eco-registers eco-layout eco-gds eco-equiv eco-timing eco-report
 eco-src: $(ECO_DIR)/cluster.json
 
 eco: eco-src
-	$(MAKE) --no-print-directory eco-layout eco-equiv eco-timing
+	$(MAKE) --no-print-directory eco-layout eco-gds eco-equiv eco-timing eco-report
 
 ifneq ($(wildcard $(ECO_DIR)/cluster.json),)
 ECO_RTL := $(call design_files,$(ECO_DIR)/cluster.json)
@@ -162,3 +162,31 @@ doc/cluster_eco_layout.png: $(ECO_LAYOUT)/reports/cluster_eco.png
 .PHONY: eco-gds eco-picture
 eco-gds: $(ECO_LAYOUT)/final.gds
 eco-picture: $(ECO_LAYOUT)/reports/cluster_eco.png
+
+# ==============================================================================
+# GDS and picture
+# ==============================================================================
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py $(cluster_GDS)
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_LAYOUT)/final.def -rd out_file=$@ -rd layer_map=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(abspath $(cluster_LEFS))" \
+	  -rd gds_files="$(CELL_GDS) $(cluster_GDS)" > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+
+$(ECO_LAYOUT)/reports/eco.png: $(ECO_LAYOUT)/final.odb flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_LAYOUT)/final.def IMAGE_ADDED=$(ECO_LAYOUT)/added.txt \
+	IMAGE_FILE=$@ IMAGE_DETAIL=$(ECO_LAYOUT)/reports/eco_detail.png \
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(cluster_LEFS)" \
+	  openroad -no_init -exit flow/eco_image.tcl > $(ECO_LAYOUT)/logs/image.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/image.log; exit 1; }
+
+eco-gds: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/reports/eco.png
+
+# ==============================================================================
+# Record
+# ==============================================================================
+
+$(ECO_DIR)/report.txt: $(ECO_LAYOUT)/reports/eco_timing.txt $(ECO_DIR)/changes.txt flow/eco_report.py
+	python3 flow/eco_report.py --eco $(ECO_DIR) --start $(BUILD)/cluster --out $@
+
+eco-report: $(ECO_DIR)/report.txt

@@ -547,6 +547,13 @@ foreach inst $added {
 }
 close $added_list
 
+# Cells that the ECO adds, for the picture
+set added_list [open $build_dir/added.txt w]
+foreach inst $added {
+  puts $added_list [$inst getName]
+}
+close $added_list
+
 # Cells of the start that the ECO takes out, for the frozen comparison
 set removed_list [open $build_dir/removed.txt w]
 foreach entry $removed {
