@@ -139,29 +139,6 @@ $(ECO_LAYOUT)/equiv.ok: $(ECO_LAYOUT)/final.v $(ECO_RTL) $(ECO_DIR)/synth.v tool
 
 eco-equiv: $(ECO_LAYOUT)/equiv.ok
 
-# ==============================================================================
-# GDS and picture
-# ==============================================================================
-
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py $(cluster_GDS)
-	klayout -zz -r flow/gds.py -rd def_file=$(ECO_LAYOUT)/final.def -rd out_file=$@ -rd layer_map=$(LAYER_MAP) \
-	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(abspath $(cluster_LEFS))" \
-	  -rd gds_files="$(CELL_GDS) $(cluster_GDS)" > $(ECO_LAYOUT)/logs/7_gds.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT)/logs/7_gds.log; exit 1; }
-
-# The new cells are drawn in their own colour
-$(ECO_LAYOUT)/reports/cluster_eco.png: $(ECO_LAYOUT)/final.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_LAYOUT)/final.def IMAGE_FILE=$@ IMAGE_HIGHLIGHT=$(ECO_LAYOUT)/added.txt \
-	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(cluster_LEFS)" \
-	  openroad -no_init -exit flow/image.tcl > $(ECO_LAYOUT)/logs/7_image.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT)/logs/7_image.log; exit 1; }
-
-doc/cluster_eco_layout.png: $(ECO_LAYOUT)/reports/cluster_eco.png
-	cp $< $@
-
-.PHONY: eco-gds eco-picture
-eco-gds: $(ECO_LAYOUT)/final.gds
-eco-picture: $(ECO_LAYOUT)/reports/cluster_eco.png
 
 # ==============================================================================
 # GDS and picture

@@ -540,13 +540,6 @@ foreach entry $eco_cells {
 }
 close $unscanned
 
-# Cells that the ECO adds, for the layout picture
-set added_list [open $build_dir/added.txt w]
-foreach inst $added {
-  puts $added_list [$inst getName]
-}
-close $added_list
-
 # Cells that the ECO adds, for the picture
 set added_list [open $build_dir/added.txt w]
 foreach inst $added {
