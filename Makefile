@@ -85,7 +85,7 @@ cluster_LEFS   = $(TILE_VIEWS)/cgra_tile.lef
 # reruns on a change of content and never on a date alone
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^) $(1); echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE ECO_FORCE,$^) $(1); echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -16,11 +16,18 @@ ECO_REMOVED  = $(wildcard eco/removed_registers.txt)
 ECO_SDC      = $(ECO_SRC)/constraints/cluster_func.sdc
 ECO_LAYOUT   = $(ECO_DIR)/cluster
 
+# Every .SECONDARY target counts as intermediate, and a missing intermediate
+# FORCE forces nothing once the prerequisites are older than the stamp; the
+# ECO's stamps are therefore forced by a phony target of their own, so that
+# another list of patches is seen
+.PHONY: ECO_FORCE
+ECO_FORCE:
+
 # ==============================================================================
 # Patched sources
 # ==============================================================================
 
-$(ECO_DIR)/stamps/src.sum: $(ECO_SOURCES) $(ECO_PATCHES) flow/eco_design.py FORCE
+$(ECO_DIR)/stamps/src.sum: $(ECO_SOURCES) $(ECO_PATCHES) flow/eco_design.py ECO_FORCE
 	$(call stamp,,$(ECO_PATCHES))
 
 # A patch that does not apply exactly, without fuzz, stops the build
@@ -56,7 +63,7 @@ endif
 # Synthesis of the patched cluster
 # ==============================================================================
 
-$(ECO_DIR)/stamps/synth.sum: $(ECO_RTL) $(SYNTH_SCRIPT) $(ECO_SDC) $(cluster_LIBS) FORCE
+$(ECO_DIR)/stamps/synth.sum: $(ECO_RTL) $(SYNTH_SCRIPT) $(ECO_SDC) $(cluster_LIBS) ECO_FORCE
 	$(call stamp,,$(SYNTH_EFFORT) $(DONT_USE))
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
@@ -93,7 +100,7 @@ ECO_ENV = LEVEL=cluster BUILD_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) PLATFORM_DIR
           TILE_VIEWS=$(TILE_VIEWS) ECO_START=$(BUILD)/cluster/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl
 
 $(ECO_DIR)/stamps/eco.sum: $(BUILD)/cluster/6_final.odb $(ECO_DIR)/cones.tcl $(ECO_SDC) $(cluster_FLOW) \
-    flow/eco_cluster.tcl FORCE
+    flow/eco_cluster.tcl ECO_FORCE
 	$(call stamp)
 
 $(ECO_LAYOUT)/final.odb: $(ECO_DIR)/stamps/eco.sum
