@@ -62,6 +62,8 @@ table.
      - both levels at five units, and their sign-off runs
    * - ``021-release.rst``
      - ``make signoff`` from clean clones, and release 1.0
+   * - ``022-watchdog-eco.rst``
+     - the watchdog of release 1.1 as an ECO of the routed cluster
 
 3. Sizing
 =========
