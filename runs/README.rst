@@ -64,6 +64,8 @@ table.
      - ``make signoff`` from clean clones, and release 1.0
    * - ``022-script-mends.rst``
      - shared layout loading and one pin branch, outputs unchanged
+   * - ``023-watchdog-eco.rst``
+     - the watchdog of release 1.1 as an ECO of the routed cluster
 
 3. Sizing
 =========
