@@ -11,7 +11,7 @@ FAULTS    = $(CHECKS)/faults
 # The scripts read the layout from the build folder that make uses
 export CHECK_BUILD = $(BUILD)
 
-CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan ci-chain-pins fault-chain-pins
+CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan ci-chain-pins fault-chain-pins ci-eco
 CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-chain-pins check-flat-timing check-targets \
                 check-power-ratio fault-chain-pins fault-flat-timing
 
@@ -21,10 +21,12 @@ CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-chain-pi
 # CI on every landing
 # ==============================================================================
 
-# Sources, bench, mutants and lock of both levels, the tile first
+# Sources, bench, mutants and lock of both levels, the tile first. The
+# cluster's mutants run on the watchdog ECO's patched design (ci-eco), which
+# holds all of release 1.0's locked RTL.
 ci-bench:
 	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out $(CHECKS)/tile_bench
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,mutants -j 4 --out $(CHECKS)/cluster_bench
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench -j 4 --out $(CHECKS)/cluster_bench
 
 # Slack, overflow and router DRC of each routed level, unless pending
 ci-route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb

@@ -26,3 +26,16 @@ check-eco-floorplan: $(ECO_FINAL)/final.def
 check-eco-power-ratio: $(ECO_FINAL)/final.def $(BUILD)/tile/final.def
 	$(ECO_CHECK_ENV) CHECK_DESIGN=$(BUILD)/eco/cluster.json $(PYTHON) scripts/check_power_ratio.py \
 	  --cluster-netlist $(ECO_FINAL)/final.v --cluster-spef $(ECO_FINAL)/final.spef
+
+# ==============================================================================
+# CI
+# ==============================================================================
+
+# The patched bench with its mutants, and the ECO through routing with its
+# proof
+ci-eco:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-layout eco-equiv
+	$(SIGNOFF) run signoff/cluster_eco.toml --only lock,design,bench,mutants -j 4 --out $(CHECKS)/cluster_eco_bench
+
+.PHONY: ci-eco
