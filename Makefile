@@ -317,19 +317,43 @@ views-commit: $(TILE_STAMPED)
 # Whole runs
 # ==============================================================================
 
-.PHONY: all signoff route ci clean-tile clean-cluster
+.PHONY: all signoff signoff-runs signoff-tile route ci clean-tile clean-cluster
 
 all: tile cluster views
 
 route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
 
-# Every level is signed off whole, the tile first, then the project's own checks
-signoff: all
-	$(SIGNOFF) run signoff/tile.toml --release --out $(BUILD)/signoff/tile
-	$(SIGNOFF) run signoff/cluster.toml --release --out $(BUILD)/signoff/cluster
-	$(MAKE) $(CHECK_TARGETS)
-
 ci: route $(BUILD)/tile/equiv.ok $(BUILD)/cluster/equiv.ok $(CI_TARGETS)
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Configurations signed off side by side after the tile's run has ended
+# without failing, because each judges the tile by that run's report. An
+# ECO variant joins the list with its own build as a further prerequisite.
+SIGNOFF_CONFIGS := cluster
+SIGNOFF_OPTIONS ?= --release
+
+# Jobs of a plain make signoff, and cores of one sign-off run. Three jobs
+# hold a run of 7 cores beside two checks of 4 threads on the 15 cores. In
+# memory, the cluster's run (18.6 GB at the peak of run 021), the power
+# check (two sessions of 5.0 GB) and a flat timing check (3.0 GB) take
+# about 32 of the 48 GB. A -j on the command line sets the jobs instead.
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_CORES ?= 7
+
+signoff: all
+	$(MAKE) $(if $(filter -j%,$(MAKEFLAGS)),,-j $(SIGNOFF_JOBS)) --output-sync=target --no-print-directory signoff-runs
+
+signoff-runs: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(CHECK_TARGETS)
+
+signoff-tile: all
+	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%: signoff-tile
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
 
 clean-tile clean-cluster: clean-%:
 	rm -rf $(BUILD)/$*

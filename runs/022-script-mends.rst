@@ -4,7 +4,8 @@ Run 022: shared layout loading and one pin branch, unchanged
 
 Run 022 built no layout. It reran the scripts changed by commits fb1341d
 and 56342da on the release 1.0 layouts and compared every output with the
-release build of run 021 (commit 394c066).
+release build of run 021 (commit 394c066). It also tried the parallel
+sign-off target on those layouts with short runs.
 
 1. Changes
 ==========
@@ -81,7 +82,70 @@ The pictures are a fair test of the pin code: the tile drawn with the pins
 reaching 3% of the die into the core, in place of 1.5%, differs from the
 release picture.
 
-3. Not run
+3. Sign-off target
+==================
+
+A plain ``make signoff`` at commit 394c066 ran the tile's sign-off run,
+the cluster's and the own checks one after another. The target now builds
+the layouts, then starts a second make with three jobs (or with the jobs
+of an explicit ``-j``) that runs the tile's sign-off run, then the
+cluster's, beside the own checks, with 7 cores a run. ``make -n signoff``
+shows the shape:
+
+.. code-block:: text
+
+   make -j 3 --output-sync=target --no-print-directory signoff-runs
+   signoff run signoff/tile.toml --release -j 7 --out build/signoff/tile
+   signoff run signoff/cluster.toml --release -j 7 --out build/signoff/cluster
+   PLATFORM_DIR=... python3 scripts/check_power_ratio.py
+   PLATFORM_DIR=... python3 scripts/check_flat_timing.py
+   ...
+
+Under ``make -j1``, ``-j4`` or ``-j`` the second make gets no ``-j 3`` and
+takes the jobs of the first. The recipe ran on the copied build with the
+sign-off runs limited to the lock and design checks and the quick checks
+alone, within four threads:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_OPTIONS="--only lock,design" SIGNOFF_CORES=2 SIGNOFF_JOBS=2 \
+        PNR_THREADS=4 SYNTH_THREADS=4 \
+        CHECK_TARGETS="check-floorplan check-chain-pins fault-chain-pins"
+
+It passed in 57 s, and ``make -j2 signoff`` with the same settings in
+52 s. A process list sampled every half second showed the checks running
+two at a time, a check beside the tile's run, and the cluster's run
+starting only after the tile's had ended:
+
+.. code-block:: text
+
+   12:35:40.7 scripts/check_chain_pins.py scripts/check_floorplan.py --level cluster
+   12:35:42.2 scripts/check_chain_pins.py signoff run signoff/tile.toml
+   12:35:48.5 signoff run signoff/tile.toml
+   12:35:58.3 signoff run signoff/cluster.toml
+
+The memory of the largest checks was measured with ``/usr/bin/time`` on
+the same build, as the peak of their largest process. The figures are
+given in the following table.
+
+.. list-table:: Peak memory beside the cluster's sign-off run
+   :header-rows: 1
+
+   * - Job
+     - Peak
+   * - cluster sign-off run (run 021, whole run)
+     - 18.6 GB
+   * - power check, one session of the idle run (9.6 minutes)
+     - 5.0 GB, two sessions at a time
+   * - flat timing check (12.9 minutes)
+     - 3.0 GB
+
+Three jobs therefore take about 32 GB. The idle session's report equalled
+the release build's byte for byte. When the ECO variant of the cluster
+joins the list, two runs of 18.6 GB and the power check come to about
+47 GB, so the jobs must then be judged again.
+
+4. Not run
 ==========
 
 The power check ran its three power sessions one after another
@@ -92,4 +156,6 @@ cluster's target check reads no clock arrivals, so ``clock_arrivals.tcl``
 ran on the tile alone. ``scripts/flat_timing.tcl`` keeps its own loading
 sequence, which chooses between the tile's Liberty and its netlist and
 reads the tiles' parasitics only for the flat view. It was not changed and
-not rerun.
+not rerun. No whole ``make signoff`` was made with the new target, so its
+time of about an hour is an estimate from the phases of run 021, and the
+sign-off runs at 7 cores were not timed.

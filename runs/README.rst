@@ -63,7 +63,8 @@ table.
    * - ``021-release.rst``
      - ``make signoff`` from clean clones, and release 1.0
    * - ``022-script-mends.rst``
-     - shared layout loading and one pin branch, outputs unchanged
+     - shared layout loading and one pin branch, outputs unchanged, and
+       the sign-off target's parallel runs
 
 3. Sizing
 =========

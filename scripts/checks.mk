@@ -12,8 +12,10 @@ FAULTS    = $(CHECKS)/faults
 export CHECK_BUILD = $(BUILD)
 
 CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan ci-chain-pins fault-chain-pins
-CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-chain-pins check-flat-timing check-targets \
-                check-power-ratio fault-chain-pins fault-flat-timing
+
+# The longest checks come first, so that a parallel make starts them early
+CHECK_TARGETS = check-power-ratio check-flat-timing fault-flat-timing check-floorplan check-four-state \
+                check-scan-shift check-chain-pins check-targets fault-chain-pins
 
 .PHONY: ci-bench ci-route ci-early ci-floorplan ci-chain-pins $(CHECK_TARGETS) fault-power-ratio
 
