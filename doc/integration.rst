@@ -270,6 +270,18 @@ reduction over the eight tiles is:
 The host learns of completion from ``DONE_COUNT``, or from ``irq`` once
 ``IRQ_ENABLE`` is set.
 
+From release 1.1 the watchdog of interface section 4.4 reports a command
+that the dispatcher has held longer than ``WATCHDOG.LIMIT`` core cycles.
+A driver sets ``LIMIT`` above the longest legal wait of its command stream
+(a transfer at the network's lowest rate, or a run's firings before its
+BARRIER), and sets ``IRQ_ENABLE[1]`` to take the report as an interrupt.
+On a report it reads ``STATUS`` and ``IRQ_STATUS``, asserts ``core_rst_n``
+for at least 16 core cycles, waits for ``STATUS.CORE_RESET`` to fall,
+clears ``IRQ_STATUS[1]`` and pushes its commands again. While
+``IRQ_STATUS[1]`` is set, a push to a full queue ends with ERROR rather
+than wait states. With ``LIMIT`` left at 0 the cluster behaves as release
+1.0. The watchdog adds no port, and the tile and its views are unchanged.
+
 3.6 Scan
 --------
 
@@ -403,7 +415,10 @@ The following items are open at hand-off.
    * - Release
      - Release 1.0 is commit 394c066. Both levels gave SIGNOFF PASS under
        ``--release`` in a clean build of it, and the committed views in
-       ``views/`` equal that build's (run 021).
+       ``views/`` equal that build's (run 021). The watchdog ECO of release
+       1.1 is built by ``make eco`` on release 1.0's routed cluster, and
+       its state is given in the README. Its new registers are not on the
+       scan chains.
    * - Boundary timing margin
      - The worst difference between the models and flat timing is
        5.6 ps at SS, on the setup of ``scan_en``, against a limit of

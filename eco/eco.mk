@@ -174,3 +174,7 @@ $(ECO_DIR)/report.txt: $(ECO_LAYOUT)/reports/eco_timing.txt $(ECO_DIR)/changes.t
 	python3 flow/eco_report.py --eco $(ECO_DIR) --start $(BUILD)/cluster --out $@
 
 eco-report: $(ECO_DIR)/report.txt
+
+# Picture for the documents
+doc/cluster_eco_layout.png: $(ECO_LAYOUT)/reports/eco.png
+	cp $< $@
