@@ -56,6 +56,20 @@ proc layout_net {reference} {
     }
     port {
       set net [[$block findBTerm $name] getNet]
+
+      # An input port meets logic only through its port buffer, so a new
+      # load joins the buffer's output
+      set loads [$net getITerms]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+          foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set net [$iterm getNet]
+            }
+          }
+        }
+      }
     }
   }
   if {$net eq "NULL"} {
