@@ -67,6 +67,8 @@ table.
        the sign-off target's parallel runs
    * - ``023-watchdog-eco.rst``
      - the watchdog of release 1.1 as an ECO of the routed cluster
+   * - ``024-eco-signoff.rst``
+     - the ECO's port-buffer fix and its sign-off, SIGNOFF PASS
 
 3. Sizing
 =========
