@@ -382,7 +382,8 @@ specification alone. The findings are listed in the following table.
      - Cell counts taken again from the RTL with the two-entry packing:
        27,142 cells at five units and 29,148 at six, so five units come
        nearest 320,000 placed cells and ``FU_COUNT`` is 5.
-     - plan section 9, sizing record in ``runs/``
+     - plan section 9, sizing record in ``runs/``. Recounted with release
+       1.0's constraints: 27,161 cells at five units and 29,180 at six
    * - U10
      - The plan's outline figures are those of four units.
      - low

@@ -31,7 +31,8 @@ needs a row of figures, which a run with ``--record`` writes.
 2. ECO layout again
 ===================
 
-``make eco`` was run again with the fix. The figures are given in the
+``make eco`` was run again with the fix, from the sources of commit
+96592b8. The figures are given in the
 following table, beside run 023's.
 
 .. list-table:: ECO layout, runs 023 and 024
