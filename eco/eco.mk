@@ -99,8 +99,12 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/changes.tsv flow/eco_cones.py flow/eco_netlist.
 ECO_ENV = LEVEL=cluster BUILD_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
           TILE_VIEWS=$(TILE_VIEWS) ECO_START=$(BUILD)/cluster/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl
 
-$(ECO_DIR)/stamps/eco.sum: $(BUILD)/cluster/6_final.odb $(ECO_DIR)/cones.tcl $(ECO_SDC) $(cluster_FLOW) \
-    flow/eco_cluster.tcl ECO_FORCE
+# The chain record is written by the cluster's flow on the way to its final
+# database
+$(BUILD)/cluster/scan_chains.tsv: $(BUILD)/cluster/6_final.odb ;
+
+$(ECO_DIR)/stamps/eco.sum: $(BUILD)/cluster/6_final.odb $(BUILD)/cluster/scan_chains.tsv $(ECO_DIR)/cones.tcl \
+    $(ECO_SDC) $(cluster_FLOW) flow/eco_cluster.tcl ECO_FORCE
 	$(call stamp)
 
 $(ECO_LAYOUT)/final.odb: $(ECO_DIR)/stamps/eco.sum

@@ -49,7 +49,7 @@ proc clock_pin_of {inst} {
 }
 
 set new_registers {}
-set stream [open $report_dir/eco_unscanned.txt]
+set stream [open $report_dir/eco_registers.tsv]
 foreach line [split [string trim [read $stream]] \n] {
   lappend new_registers [lindex [split $line \t] 0]
 }

@@ -83,10 +83,19 @@ foreach name $eco_nets {
   dict set touched [odb::dbNet_create $block $name] 1
 }
 
+# A new register is built as its plain flop's scan twin, as the start's
+# flops are, and joins a scan chain below
 set added {}
 set added_cells [dict create]
+set new_registers {}
 foreach entry $eco_cells {
   lassign $entry name master_name kind
+  if {$kind eq "register"} {
+    if {![dict exists $scan_twins $master_name]} {
+      error "new register $name is a $master_name, which has no scan twin"
+    }
+    set master_name [dict get $scan_twins $master_name]
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "no cell $master_name for $name"
@@ -94,6 +103,9 @@ foreach entry $eco_cells {
   set inst [odb::dbInst_create $block $master $name]
   lappend added $inst
   dict set added_cells $inst 1
+  if {$kind eq "register"} {
+    lappend new_registers $inst
+  }
   puts $eco_log "added\t$name\t$master_name\t$kind"
 }
 
@@ -362,7 +374,9 @@ proc clock_source {net} {
 }
 
 # Leaf nets: driven by a clock buffer, and clocking registers of the start
+# and nothing else
 set leaves [dict create]
+set branches [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master getType] ne "CORE" || ![dict exists $frozen_cells $inst]} {
@@ -373,7 +387,19 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$clock_pin getNet]
-  if {[dict exists $leaves $net]} {
+  if {[dict exists $leaves $net] || [dict exists $branches $net]} {
+    continue
+  }
+  # A net that also feeds a further clock buffer sits a level above the
+  # leaves, and its registers see an earlier edge than the leaves' do
+  set branch 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set branch 1
+    }
+  }
+  if {$branch} {
+    dict set branches $net 1
     continue
   }
   foreach pin [$net getITerms] {
@@ -420,6 +446,240 @@ foreach entry $eco_clocks {
 }
 
 # ==============================================================================
+# Scan chains
+# ==============================================================================
+
+# The new registers join release 1.0's chains, whose record the start's
+# build wrote. Those of one clock go in as one run, between two adjacent
+# flops of the cluster's own part of a chain of that clock, so that the tile
+# runs of chains 0 to 3 stay whole and no chain's ends change. The run is
+# ordered nearest neighbour first from its west end, and the link that it
+# replaces is the one that lengthens the chain least.
+
+# The clock port behind a clock pin's net, through buffers, inverters and
+# clock gates
+proc clock_root {net} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc cell_distance {a b} {
+  lassign [cell_centre $a] ax ay
+  lassign [cell_centre $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc scan_output_net {inst} {
+  global block touched
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  dict set touched $net 1
+  return $net
+}
+
+# The cell whose output reaches a scan input, through the buffers and
+# delay cells of hold repair
+proc scan_feeder {net} {
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Release 1.0's record: chain, position, instance, cell and clock by tab
+set start_record [file join [file dirname $::env(ECO_START)] scan_chains.tsv]
+set stream [open $start_record]
+set record_lines [split [string trim [read $stream]] \n]
+close $stream
+set record_header [lindex $record_lines 0]
+if {[lrange [split $record_header \t] 0 2] ne {chain position instance}} {
+  error "$start_record does not start with the columns chain, position, instance"
+}
+set chain_rows [dict create]
+set chain_clock [dict create]
+foreach line [lrange $record_lines 1 end] {
+  set words [split $line \t]
+  lassign $words chain position name
+  dict lappend chain_rows $chain [list $position {*}$words]
+  dict set chain_clock $chain [lindex $words 4]
+}
+dict for {chain rows} $chain_rows {
+  dict set chain_rows $chain [lmap row [lsort -integer -index 0 $rows] {lrange $row 1 end}]
+}
+
+# Groups of new registers by clock port
+set scan_groups [dict create]
+foreach inst $new_registers {
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    error "new register [$inst getName] has a clock that could not be traced to a port"
+  }
+  dict lappend scan_groups $root $inst
+}
+
+set scan_entry_nets {}
+set scan_links {}
+dict for {root group} $scan_groups {
+  # Nearest-neighbour run from the group's west end
+  set first [lindex [lsort -integer -index 1 [lmap inst $group {list $inst [lindex [cell_centre $inst] 0]}]] 0 0]
+  set run [list $first]
+  set left [lsearch -all -inline -not -exact $group $first]
+  while {[llength $left]} {
+    set best ""
+    set best_distance 1e30
+    foreach inst $left {
+      set distance [cell_distance [lindex $run end] $inst]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    lappend run $best
+    set left [lsearch -all -inline -not -exact $left $best]
+  }
+
+  # The link of this clock that the run lengthens least, in either direction
+  set best {}
+  set best_cost 1e30
+  dict for {chain rows} $chain_rows {
+    if {[dict get $chain_clock $chain] ne $root} {
+      continue
+    }
+    for {set index 0} {$index + 1 < [llength $rows]} {incr index} {
+      set from [$block findInst [lindex $rows $index 2]]
+      set to   [$block findInst [lindex $rows [expr {$index + 1}] 2]]
+      if {$from eq "NULL" || $to eq "NULL"
+          || ![string match SDF* [[$from getMaster] getName]] || ![string match SDF* [[$to getMaster] getName]]
+          || [scan_feeder [[$to findITerm SI] getNet]] ne $from} {
+        continue
+      }
+      set base [cell_distance $from $to]
+      foreach ordered [list $run [lreverse $run]] {
+        set cost [expr {[cell_distance $from [lindex $ordered 0]] + [cell_distance [lindex $ordered end] $to] - $base}]
+        if {$cost < $best_cost} {
+          set best [list $chain $index $from $to $ordered]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "no link of a $root chain in $start_record takes the new registers"
+  }
+  lassign $best chain index from to ordered
+
+  # from -> run -> to, the run taking the net that fed to.SI with any hold
+  # buffers on it
+  set net [[$to findITerm SI] getNet]
+  lappend scan_entry_nets $net
+  dict set touched $net 1
+  [$to findITerm SI] disconnect
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $net
+    set net [scan_output_net $inst]
+  }
+  [$to findITerm SI] connect $net
+
+  set rows [dict get $chain_rows $chain]
+  set inserted [lmap inst $ordered {list $chain 0 [$inst getName] [[$inst getMaster] getName] $root}]
+  dict set chain_rows $chain [linsert $rows [expr {$index + 1}] {*}$inserted]
+  foreach inst $ordered {
+    lappend scan_links [list [$inst getName] $chain]
+  }
+  puts [format "ECO: %d new %s registers in chain %s between %s and %s, %.1f um longer" \
+    [llength $ordered] $root $chain [$from getName] [$to getName] [ord::dbu_to_microns [expr {int($best_cost)}]]]
+}
+
+# Scan enable: each new register takes the enable net of the nearest scan
+# flop of the start, at most four to a net, as its leaves were sized for
+set enable_points {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells $inst] && [string match SDF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      lappend enable_points [list $inst $net]
+    }
+  }
+}
+set enable_loads [dict create]
+foreach inst $new_registers {
+  set best ""
+  set best_distance 1e30
+  foreach point $enable_points {
+    lassign $point other net
+    if {[dict exists $enable_loads $net] && [dict get $enable_loads $net] >= 4} {
+      continue
+    }
+    set distance [cell_distance $inst $other]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no scan enable net for [$inst getName]"
+  }
+  [$inst findITerm SE] connect $best
+  dict incr enable_loads $best
+  dict set touched $best 1
+}
+
+# The chains with the new registers, renumbered, in the start's format
+set chain_file [open $build_dir/scan_chains.tsv w]
+puts $chain_file $record_header
+foreach chain [lsort -integer [dict keys $chain_rows]] {
+  set position 0
+  foreach row [dict get $chain_rows $chain] {
+    puts $chain_file [join [lreplace $row 1 1 [incr position]] \t]
+  }
+}
+close $chain_file
+
+# ==============================================================================
 # Global route of the touched nets
 # ==============================================================================
 
@@ -456,6 +716,16 @@ set instances_before [llength [$block getInsts]]
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+
+# Setup on the new cells' paths: the new registers are scan flops, slower
+# from clock to output than the plain flops that synthesis timed
+repair_timing -setup -setup_margin $setup_margin
+
+# A chain's entry net is the start's, but the hold of the new scan link that
+# it feeds is the ECO's to repair, with a buffer before that pin alone
+foreach net $scan_entry_nets {
+  $net setDoNotTouch 0
+}
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -544,15 +814,13 @@ stage_report eco_final [list \
   "Fill out" $fill_removed]
 close $eco_log
 
-# New registers stay off the scan chains, which keep every flop of the start
-set unscanned [open $report_dir/eco_unscanned.txt w]
-foreach entry $eco_cells {
-  lassign $entry name master_name kind
-  if {$kind eq "register"} {
-    puts $unscanned "$name\t$master_name"
-  }
+# New registers and the chains that they joined
+set register_list [open $report_dir/eco_registers.tsv w]
+foreach link $scan_links {
+  lassign $link name chain
+  puts $register_list "$name\t[[[$block findInst $name] getMaster] getName]\t$chain"
 }
-close $unscanned
+close $register_list
 
 # Cells that the ECO adds, for the picture
 set added_list [open $build_dir/added.txt w]

@@ -59,8 +59,10 @@ lines.append("Layout")
 for name, label in (("Added", "cells added"), ("Removed", "cells removed"), ("Rerouted", "nets rerouted"),
                     ("Fill out", "fill cells taken out"), ("DRC", "DRC markers")):
     lines.append("  %-36s %s" % (label, layout_figures.get(name, "-")))
-unscanned = [line for line in open(os.path.join(reports, "eco_unscanned.txt")) if line.strip()]
-lines.append("  %-36s %d" % ("new registers, off the scan chains", len(unscanned)))
+registers = [line.split("\t") for line in open(os.path.join(reports, "eco_registers.tsv")) if line.strip()]
+for chain in sorted({words[2].strip() for words in registers}):
+    lines.append("  %-36s %d" % ("new registers in scan chain %s" % chain,
+                                 sum(words[2].strip() == chain for words in registers)))
 lines.append("")
 
 # ==============================================================================

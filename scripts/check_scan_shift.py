@@ -66,7 +66,7 @@ def main():
     parser.add_argument("--lengths", help="chain lengths in place of those traced, as 0=N,1=N,...")
     parser.add_argument("--minutes", type=float, default=40)
     options = parser.parse_args()
-    check = f"scan_shift {options.level}"
+    check = f"scan_shift {checklib.layout_name(options.level)}"
 
     def body():
         level = options.level

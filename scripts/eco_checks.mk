@@ -7,7 +7,7 @@ ECO_CHECKS    = $(CHECKS)/eco
 ECO_CHECK_ENV = CHECK_LAYOUT=cluster-eco CHECK_OUT=$(ECO_CHECKS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 ECO_CHECK_TARGETS = check-eco-power-ratio check-eco-flat-timing check-eco-floorplan check-eco-chain-pins \
-                    check-release-1.0
+                    check-eco-scan-shift check-release-1.0
 
 .PHONY: $(ECO_CHECK_TARGETS)
 
@@ -23,9 +23,17 @@ check-eco-flat-timing: eco $(addprefix $(BUILD)/tile/views/cgra_tile_,ss.lib tt.
 check-eco-chain-pins: eco $(BUILD)/tile/views/cgra_tile.lef
 	$(ECO_CHECK_ENV) $(PYTHON) scripts/check_chain_pins.py --def $(ECO_FINAL)/final.def
 
-# Release 1.0's floorplan report and chain record, which the ECO keeps
+# Release 1.0's floorplan report, which the ECO keeps, and the ECO's chain
+# record, which is release 1.0's with the new registers stitched in
 check-eco-floorplan: eco
-	$(ECO_CHECK_ENV) $(PYTHON) scripts/check_floorplan.py --level cluster --def $(ECO_FINAL)/final.def
+	$(ECO_CHECK_ENV) $(PYTHON) scripts/check_floorplan.py --level cluster --def $(ECO_FINAL)/final.def \
+	  --chain-record $(ECO_FINAL)/scan_chains.tsv
+
+# A pattern shifted through every chain of the ECO netlist, new registers
+# included
+check-eco-scan-shift: eco $(BUILD)/tile/final.def
+	$(ECO_CHECK_ENV) $(PYTHON) scripts/check_scan_shift.py --level cluster \
+	  --netlist $(ECO_FINAL)/final.v --def $(ECO_FINAL)/final.def
 
 # The patched bench's idle and full-load runs, with the watchdog clocked
 check-eco-power-ratio: eco $(BUILD)/tile/final.def
