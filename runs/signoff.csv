@@ -34,19 +34,19 @@ cluster-eco,bench_stream_beats_per_cycle,1
 cluster-eco,bench_unit_macs_per_cycle,40
 cluster-eco,bench_workload_end_ns,4502.3
 cluster-eco,bench_workload_start_ns,1889.9
-cluster-eco,cell_area_um2,8954
+cluster-eco,cell_area_um2,8963.45
 cluster-eco,core_area_um2,138371
 cluster-eco,die_area_um2,141733
-cluster-eco,excepted_endpoints,26196
+cluster-eco,excepted_endpoints,26492
 cluster-eco,exceptions,15
-cluster-eco,hold_slack_ns,0.00628
+cluster-eco,hold_slack_ns,0.00661
 cluster-eco,max_delays_ns,0.8333
 cluster-eco,period_ns,0.8333
-cluster-eco,power_mw,279.103
-cluster-eco,setup_slack_ns,0.020988
+cluster-eco,power_mw,279.116
+cluster-eco,setup_slack_ns,0.021305
 cluster-eco,synth_cells,32997
-cluster-eco,timed_endpoints,69255
-cluster-eco,wire_length_um,524781
+cluster-eco,timed_endpoints,69549
+cluster-eco,wire_length_um,525638
 tile,cell_area_um2,5834.33
 tile,core_area_um2,7591.08
 tile,die_area_um2,7790.36
