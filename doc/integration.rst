@@ -417,8 +417,9 @@ The following items are open at hand-off.
        ``--release`` in a clean build of it, and the committed views in
        ``views/`` equal that build's (run 021). The watchdog ECO of release
        1.1 is built by ``make eco`` on release 1.0's routed cluster, and
-       its state is given in the README. Its new registers are not on the
-       scan chains.
+       its state is given in the README. Its 98 new registers are scan
+       flops: 48 ``core_clk`` registers lengthen chain 3 to 20,304 flops
+       and 50 ``ahb_hclk`` registers lengthen chain 4 to 691 (run 025).
    * - Boundary timing margin
      - The worst difference between the models and flat timing is
        5.6 ps at SS, on the setup of ``scan_en``, against a limit of

@@ -69,6 +69,11 @@ table.
      - the watchdog of release 1.1 as an ECO of the routed cluster
    * - ``024-eco-signoff.rst``
      - the ECO's port-buffer fix and its sign-off, SIGNOFF PASS
+   * - ``025-eco-scan.rst``
+     - the ECO's new registers as scan flops in chains 3 and 4, true
+       clock leaves and setup repair of the new cells
+   * - ``026-release-1.1.rst``
+     - ``make signoff`` from a clean clone, and release 1.1
 
 3. Sizing
 =========
