@@ -88,6 +88,10 @@ $(ECO_DIR)/changes.tsv: $(BUILD)/cluster/synth.v $(ECO_DIR)/synth.v flow/eco_reg
 
 eco-registers: $(ECO_DIR)/changes.tsv
 
+# The summary is written with the table; under -j the record asks for it
+# before the table's rule has run
+$(ECO_DIR)/changes.txt: $(ECO_DIR)/changes.tsv ;
+
 # ==============================================================================
 # ECO stage on the routed cluster
 # ==============================================================================
