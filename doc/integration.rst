@@ -415,9 +415,11 @@ The following items are open at hand-off.
    * - Release
      - Release 1.0 is commit 394c066. Both levels gave SIGNOFF PASS under
        ``--release`` in a clean build of it, and the committed views in
-       ``views/`` equal that build's (run 021). The watchdog ECO of release
-       1.1 is built by ``make eco`` on release 1.0's routed cluster, and
-       its state is given in the README. Its 98 new registers are scan
+       ``views/`` equal that build's (run 021). Release 1.1 is commit
+       55b17e3: a clean-clone ``make signoff`` of it gave SIGNOFF PASS
+       under ``--release`` on the tile, on release 1.0's cluster and on the
+       watchdog ECO (run 026). The ECO is built by ``make eco`` on release
+       1.0's routed cluster, and its figures are given in the README. Its 98 new registers are scan
        flops: 48 ``core_clk`` registers lengthen chain 3 to 20,304 flops
        and 50 ``ahb_hclk`` registers lengthen chain 4 to 691 (run 025).
    * - Boundary timing margin

@@ -11,7 +11,10 @@ WNS at the slow and fast corners by the flow's own timer (from run 019, the
 routed stages are timed in sign-off's timer, one corner a session), the
 global route overflow, the router's DRC count, the standard-cell area and
 the cell count. ``uncommitted`` marks runs made on a working tree ahead of
-its commit. ``signoff.csv`` holds the main figures of the last recorded
+its commit. ``release-1.0.sha256`` and ``release-1.1-eco.sha256`` hold the
+checksums, written by ``sha256sum``, of release 1.0's final DEF, netlist
+and SPEF of both levels and of the watchdog ECO's, for ``sha256sum -c``
+against a later build. ``signoff.csv`` holds the main figures of the last recorded
 sign-off run of each level, which the sign-off command compares with later
 runs.
 

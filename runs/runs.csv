@@ -32,3 +32,6 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 023,2e44a17,cluster,eco_final,0.0194,0.0000,0.0062,-,0,8949.9,57226
 024,96592b8,cluster,eco_final,0.0193,0.0000,0.0066,-,0,8950.1,57227
 025,4d77209,cluster,eco_final,0.0193,0.0000,0.0069,-,0,8959.6,57258
+026,55b17e3,tile,6_final,0.0271,0.0000,0.0083,0,0,5834.3,34888
+026,55b17e3,cluster,6_final,0.0204,0.0000,0.0071,0,0,8878.7,56605
+026,55b17e3,cluster,eco_final,0.0193,0.0000,0.0069,-,0,8959.6,57258
