@@ -7,6 +7,7 @@
     "rtl/cgra_clock_gate.sv",
     "rtl/cgra_cmd_queue.sv",
     "rtl/cgra_completion.sv",
+    "rtl/cgra_watchdog.sv",
     "rtl/cgra_dispatch.sv",
     "rtl/cgra_drain.sv",
     "rtl/cgra_feeder.sv",

@@ -49,8 +49,32 @@ class ModelError(Exception):
     """A program that the model cannot give one defined outcome for."""
 
 
+# Misuse orders of the interface specification that stall a barrier
+ORDER_UNUSED_STREAM  = "stream sent to a tile whose USE_ bit is 0"
+ORDER_MISMATCH       = "tiles of one stream with different reuse or firing counts"
+ORDER_OPEN_CHAIN_END = "reduction tile 7 without CHAIN_LAST"
+ORDER_NO_CHAIN_FIRST = "chain whose first tile lacks CHAIN_FIRST"
+ORDER_PARTIAL_RUN    = "BARRIER after a partial run with no operands left"
+ORDER_OVERFILL       = "RUN sending more rows than the firings and FIFOs take"
+
+
 class Stall(ModelError):
     """A program that stalls the cluster until core_rst_n."""
+
+    def __init__(self, message, order=None):
+        super().__init__(message)
+        self.order = order
+
+
+def watchdog_reports(limit, wait):
+    """Whether the watchdog reports a command that waits `wait` cycles.
+
+    A wait of None is a command held until core_rst_n. A command is
+    reported once when its wait exceeds LIMIT, and LIMIT = 0 never reports.
+    """
+    if limit == 0:
+        return False
+    return wait is None or wait > limit
 
 
 def lane(word, index):
@@ -81,6 +105,7 @@ class Tile:
         self.fifo_a = deque()
         self.fifo_b = deque()
         self.remaining = 0
+        self.run_length = 0
         self.fired = 0
         self.history = []
         self.segment = 0
@@ -107,6 +132,7 @@ class Tile:
         if reg == REG_FIRE:
             if self.remaining == 0 and data & 0xFFFF:
                 self.remaining = data & 0xFFFF
+                self.run_length = self.remaining
                 self.fired = 0
                 self.history = []
                 self.segment = 0
@@ -144,9 +170,9 @@ class Tile:
             self.fire_once()
         self.resolve()
 
-    def starved_stall(self):
+    def starved_stall(self, order=ORDER_PARTIAL_RUN):
         return Stall(f"tile {self.index}: run stopped after {self.fired} firings with "
-                     f"{self.remaining} to go and its FIFOs empty")
+                     f"{self.remaining} to go and its FIFOs empty", order)
 
     @staticmethod
     def pop_count(count, reuse):
@@ -267,10 +293,11 @@ class Cluster:
         self.scratchpad = [[None] * 256 for _ in range(16)]
         self.staging = [[None] * 256 for _ in range(4)]
         self.done_count = 0
+        self.watchdog_limit = 0
         self.core_reset()
 
     def core_reset(self):
-        """Core reset: scratchpad and staging keep their contents."""
+        """Core reset: scratchpad and staging keep their contents, WATCHDOG its LIMIT."""
         self.tiles = [Tile(t, self.fu_count) for t in range(TILE_COUNT)]
         self.patterns = [(0, 0, 0, 0)] * 4
         self.pointers = [0, 128, 0, 128, 0, 128, 0, 128]
@@ -278,6 +305,11 @@ class Cluster:
         self.unsettled = False
         self.read_beats = deque()
         self.beats = []
+
+    def ahb_reset(self):
+        """AHB reset: the registers return to 0, the core side goes on."""
+        self.done_count = 0
+        self.watchdog_limit = 0
 
     def addresses(self, agu, base, modulus):
         stride_j, stride_i, count_j, count_i = self.patterns[agu]
@@ -361,15 +393,54 @@ class Cluster:
                 self.window_flags |= flags
             tile.results = []
 
-        # Stalls by misuse, then chains left waiting
-        for index, tile in enumerate(self.tiles):
-            if tile.starved():
-                raise tile.starved_stall()
-            if len(tile.fifo_a) > IN_FIFO_DEPTH or len(tile.fifo_b) > IN_FIFO_DEPTH:
-                raise Stall(f"tile {index}: RUN sends more rows than the armed firings and the FIFO take")
-            if tile.waiting:
-                raise ModelError(f"tile {index} waits for west partial sums")
+        stall = self.misuse()
+        if stall:
+            raise stall
         self.unsettled = False
+
+    def misuse(self):
+        """The stall that the tiles are left in after a barrier's firings, if any."""
+        last = self.tiles[-1]
+        if last.east:
+            return Stall(f"tile 7 sends {len(last.east)} totals east, whose credits never return",
+                         ORDER_OPEN_CHAIN_END)
+        for index, tile in enumerate(self.tiles):
+            if not tile.waiting:
+                continue
+            west = self.tiles[index - 1] if index else None
+            feeds = west is not None and west.regs[REG_MODE] & MODE_REDUCE and not west.regs[REG_MODE] & MODE_CHAIN_LAST
+            if not feeds:
+                return Stall(f"tile {index} waits for west partial sums that no tile sends",
+                             ORDER_NO_CHAIN_FIRST)
+            return Stall(f"tile {index} waits for more partial sums than tile {index - 1} sends",
+                         ORDER_MISMATCH)
+
+        for index, tile in enumerate(self.tiles):
+            mode = tile.regs[REG_MODE]
+            overfull = [(fifo, use) for fifo, use in ((tile.fifo_a, MODE_USE_A), (tile.fifo_b, MODE_USE_B))
+                        if len(fifo) > IN_FIFO_DEPTH]
+            if not overfull and not tile.starved():
+                continue
+            if any(not mode & use for _, use in overfull):
+                return Stall(f"tile {index}: a stream that the tile does not use fills its FIFO",
+                             ORDER_UNUSED_STREAM)
+            if self.mismatched():
+                return Stall(f"tile {index}: its stream feeds tiles with different reuse or firing counts",
+                             ORDER_MISMATCH)
+            if tile.starved():
+                return tile.starved_stall()
+            return Stall(f"tile {index}: RUN sends more rows than the armed firings and the FIFO take",
+                         ORDER_OVERFILL)
+        return None
+
+    def mismatched(self):
+        """Whether the tiles that use one stream differ in its reuse count or in their run length."""
+        for use, shift in ((MODE_USE_A, 0), (MODE_USE_B, 8)):
+            users = [tile for tile in self.tiles if tile.regs[REG_MODE] & use]
+            counts = {(tile.field(REG_REUSE, shift, 8), tile.run_length) for tile in users}
+            if len(counts) > 1:
+                return True
+        return False
 
     def store(self, base):
         rows = list(self.addresses(3, base, 1 << 10))

@@ -3,7 +3,9 @@
 // -----------------------------------------------------------------------------
 module cgra_ahb_slave
   import cgra_pkg::*;
-(
+#(
+  parameter int LIMIT_WIDTH = 20
+) (
   input  logic                    ahb_hclk,
   input  logic                    ahb_hresetn,
   input  logic                    ahb_hsel,
@@ -25,7 +27,10 @@ module cgra_ahb_slave
   input  logic                    queue_full,
   input  logic                    queue_empty,
   input  logic                    completion,
-  input  logic [RESULT_FLAGS-1:0] notify_flags
+  input  logic [RESULT_FLAGS-1:0] notify_flags,
+  output logic [LIMIT_WIDTH-1:0]  watchdog_limit,
+  output logic                    watchdog_write,
+  input  logic                    stall_report
 );
 
   localparam logic [11:0] OFFSET_CMD_LO       = 12'h000;
@@ -35,6 +40,7 @@ module cgra_ahb_slave
   localparam logic [11:0] OFFSET_IRQ_ENABLE   = 12'h010;
   localparam logic [11:0] OFFSET_IRQ_STATUS   = 12'h014;
   localparam logic [11:0] OFFSET_WINDOW_FLAGS = 12'h018;
+  localparam logic [11:0] OFFSET_WATCHDOG     = 12'h01C;
 
   logic [2:0]              reset_pipe;
   logic                    address_phase;
@@ -62,6 +68,9 @@ module cgra_ahb_slave
   logic [31:0]             done_count;
   logic [RESULT_FLAGS-1:0] window_flags;
   logic                    irq_q;
+  logic                    stall_irq_enable;
+  logic                    stall_irq_status;
+  logic                    stall_in_transfer;
 
   // ---------------------------------------------------------------------------
   // Internal reset
@@ -149,13 +158,15 @@ module cgra_ahb_slave
       OFFSET_DONE_COUNT,
       OFFSET_IRQ_ENABLE,
       OFFSET_IRQ_STATUS,
-      OFFSET_WINDOW_FLAGS: mapped = 1'b1;
+      OFFSET_WINDOW_FLAGS,
+      OFFSET_WATCHDOG:     mapped = 1'b1;
       default:             mapped = 1'b0;
     endcase
   end
 
   assign command_write = write_q & (offset_q == OFFSET_CMD_HI);
-  assign refuse        = !size_ok_q | !mapped | (command_write & core_in_reset);
+  assign refuse        = !size_ok_q | !mapped | (command_write & core_in_reset) |
+                         (command_write & queue_full & stall_irq_status);
   assign finish_error  = active & refuse;
   assign finish_okay   = active & !refuse & (!command_write | push_ready);
   assign write_now     = finish_okay & write_q;
@@ -169,15 +180,23 @@ module cgra_ahb_slave
 
   always_ff @(posedge ahb_hclk) begin
     if (!logic_rst_n) begin
-      command_low <= '0;
-      irq_enable  <= 1'b0;
+      command_low      <= '0;
+      irq_enable       <= 1'b0;
+      stall_irq_enable <= 1'b0;
+      watchdog_limit   <= '0;
     end else if (write_now) begin
       if (offset_q == OFFSET_CMD_LO)
         command_low <= hwdata_q;
-      if (offset_q == OFFSET_IRQ_ENABLE)
-        irq_enable <= hwdata_q[0];
+      if (offset_q == OFFSET_IRQ_ENABLE) begin
+        irq_enable       <= hwdata_q[0];
+        stall_irq_enable <= hwdata_q[1];
+      end
+      if (offset_q == OFFSET_WATCHDOG)
+        watchdog_limit <= hwdata_q[LIMIT_WIDTH-1:0];
     end
   end
+
+  assign watchdog_write = write_now & (offset_q == OFFSET_WATCHDOG);
 
   // A completion in the same cycle as a clear leaves the bit set
   always_ff @(posedge ahb_hclk) begin
@@ -187,6 +206,27 @@ module cgra_ahb_slave
       irq_status <= 1'b1;
     else if (write_now && offset_q == OFFSET_IRQ_STATUS && hwdata_q[0])
       irq_status <= 1'b0;
+  end
+
+  // A stall report that arrives after the address phase of a write that
+  // clears the stall cause leaves the cause set, since the host cannot
+  // have seen it
+  always_ff @(posedge ahb_hclk) begin
+    if (!logic_rst_n)
+      stall_in_transfer <= 1'b0;
+    else if (stall_report)
+      stall_in_transfer <= 1'b1;
+    else if (hreadyout_q && address_phase)
+      stall_in_transfer <= 1'b0;
+  end
+
+  always_ff @(posedge ahb_hclk) begin
+    if (!logic_rst_n)
+      stall_irq_status <= 1'b0;
+    else if (stall_report)
+      stall_irq_status <= 1'b1;
+    else if (write_now && offset_q == OFFSET_IRQ_STATUS && hwdata_q[1] && !stall_in_transfer)
+      stall_irq_status <= 1'b0;
   end
 
   always_ff @(posedge ahb_hclk) begin
@@ -209,7 +249,7 @@ module cgra_ahb_slave
     if (!logic_rst_n)
       irq_q <= 1'b0;
     else
-      irq_q <= irq_status & irq_enable;
+      irq_q <= (irq_status & irq_enable) | (stall_irq_status & stall_irq_enable);
   end
 
   assign irq = irq_q;
@@ -218,11 +258,12 @@ module cgra_ahb_slave
   always_comb begin
     case (offset_q)
       OFFSET_CMD_LO:       read_data = command_low;
-      OFFSET_STATUS:       read_data = {29'd0, queue_empty, queue_full, core_in_reset};
+      OFFSET_STATUS:       read_data = {28'd0, stall_irq_status, queue_empty, queue_full, core_in_reset};
       OFFSET_DONE_COUNT:   read_data = done_count;
-      OFFSET_IRQ_ENABLE:   read_data = {31'd0, irq_enable};
-      OFFSET_IRQ_STATUS:   read_data = {31'd0, irq_status};
+      OFFSET_IRQ_ENABLE:   read_data = {30'd0, stall_irq_enable, irq_enable};
+      OFFSET_IRQ_STATUS:   read_data = {30'd0, stall_irq_status, irq_status};
       OFFSET_WINDOW_FLAGS: read_data = {{(32 - RESULT_FLAGS){1'b0}}, window_flags};
+      OFFSET_WATCHDOG:     read_data = {{(32 - LIMIT_WIDTH){1'b0}}, watchdog_limit};
       default:             read_data = '0;
     endcase
   end

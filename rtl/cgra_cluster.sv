@@ -73,6 +73,11 @@ module cgra_cluster
   logic [RESULT_FLAGS-1:0]     window_flags;
   logic [RESULT_FLAGS-1:0]     notify_flags;
 
+  // Watchdog
+  logic [19:0]                 watchdog_limit;
+  logic                        watchdog_write;
+  logic                        stall_report;
+
   // Dispatch
   logic [3:0]                  set_pattern;
   logic [11:0]                 stride_j;
@@ -169,28 +174,31 @@ module cgra_cluster
   // ===========================================================================
 
   cgra_ahb_slave u_ahb_slave (
-    .ahb_hclk      (ahb_hclk),
-    .ahb_hresetn   (ahb_hresetn),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .irq           (irq),
-    .logic_rst_n   (ahb_rst_n),
-    .push          (push),
-    .push_command  (push_command),
-    .push_ready    (push_ready),
-    .core_in_reset (core_in_reset),
-    .queue_full    (queue_full),
-    .queue_empty   (queue_empty),
-    .completion    (completion),
-    .notify_flags  (notify_flags)
+    .ahb_hclk       (ahb_hclk),
+    .ahb_hresetn    (ahb_hresetn),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .irq            (irq),
+    .logic_rst_n    (ahb_rst_n),
+    .push           (push),
+    .push_command   (push_command),
+    .push_ready     (push_ready),
+    .core_in_reset  (core_in_reset),
+    .queue_full     (queue_full),
+    .queue_empty    (queue_empty),
+    .completion     (completion),
+    .notify_flags   (notify_flags),
+    .watchdog_limit (watchdog_limit),
+    .watchdog_write (watchdog_write),
+    .stall_report   (stall_report)
   );
 
   cgra_cmd_queue u_cmd_queue (
@@ -209,6 +217,19 @@ module cgra_cluster
     .command       (command),
     .command_pop   (command_pop),
     .core_closed   (queue_core_closed)
+  );
+
+  cgra_watchdog u_watchdog (
+    .core_clk      (core_clk),
+    .core_rst_n    (dispatch_rst_n),
+    .command_valid (command_valid),
+    .command_pop   (command_pop),
+    .ahb_hclk      (ahb_hclk),
+    .ahb_rst_n     (ahb_rst_n),
+    .limit         (watchdog_limit),
+    .limit_write   (watchdog_write),
+    .core_in_reset (core_in_reset),
+    .stall_report  (stall_report)
   );
 
   cgra_completion u_completion (

@@ -132,6 +132,8 @@ module cgra_cluster_tb;
   logic [31:0]  seq_rdata [COMMAND_LIMIT];
   bit           seq_resp  [COMMAND_LIMIT];
   int           seq_waits [COMMAND_LIMIT];
+  real          seq_taken_ns [COMMAND_LIMIT];
+  real          seq_address_ns [COMMAND_LIMIT];
 
   // AHB bus monitor
   bit           bus_previous_ready;
@@ -143,6 +145,20 @@ module cgra_cluster_tb;
   int           episode;
   bit           held_reset;
   bit           push_now;
+
+  // Watchdog
+  int unsigned  limit_value;
+  bit           wait_measured;
+  int           measured_wait;
+  int           irq_enable_saved;
+  real          rd_taken_ns;
+  real          wr_taken_ns [$];
+  bit           irq_watch;
+  bit           irq_seen;
+  int           irq_rises;
+  int           irq_falls;
+  real          irq_rise_ns;
+  real          irq_fall_ns;
 
   // ===========================================================================
   // Clocks and reporting
@@ -164,6 +180,25 @@ module cgra_cluster_tb;
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // The simulator rounds each half period to its precision, so the
+  // watchdog's bounds use the periods as they run
+  real          core_period_ns;
+  real          ahb_edge_ns;
+  real          core_edge_ns;
+  real          bus_period_ns;
+
+  always @(posedge core_clk) begin
+    if (core_edge_ns > 0.0)
+      core_period_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge ahb_hclk) begin
+    if (ahb_edge_ns > 0.0)
+      bus_period_ns = $realtime - ahb_edge_ns;
+    ahb_edge_ns = $realtime;
+  end
 
   function automatic void fail(string message);
     errors++;
@@ -225,6 +260,7 @@ module cgra_cluster_tb;
     end
     wr_received++;
     wr_cycles.push_back(cycle);
+    wr_taken_ns.push_back($realtime + core_period_ns / 2.0);
     if (net_wr_last === 1'b1)
       wr_last_cycles.push_back(cycle);
     if (wr_expect.size() == 0) begin
@@ -265,6 +301,7 @@ module cgra_cluster_tb;
       if (rd_accepted == 0)
         rd_first_cycle = cycle;
       rd_last_cycle = cycle;
+      rd_taken_ns = $realtime + core_period_ns / 2.0;
       rd_accepted++;
     end else begin
       rd_refused = net_rd_valid;
@@ -305,6 +342,31 @@ module cgra_cluster_tb;
       bus_error_first = 1'b0;
     end
   end
+
+  // irq comes from a register on ahb_hclk, so a change seen at a falling
+  // edge happened at the rising edge before it
+  always @(negedge ahb_hclk) begin
+    if (irq_watch) begin
+      if (irq === 1'b1 && !irq_seen) begin
+        if (irq_rises == 0)
+          irq_rise_ns = $realtime - bus_period_ns / 2.0;
+        irq_rises++;
+      end
+      if (irq !== 1'b1 && irq_seen) begin
+        if (irq_falls == 0)
+          irq_fall_ns = $realtime - bus_period_ns / 2.0;
+        irq_falls++;
+      end
+      irq_seen = irq === 1'b1;
+    end
+  end
+
+  function automatic void watch_irq();
+    irq_watch = 1'b1;
+    irq_seen = irq === 1'b1;
+    irq_rises = 0;
+    irq_falls = 0;
+  endfunction
 
   task automatic bus_idle();
     ahb_hsel = 1'b0;
@@ -374,12 +436,14 @@ module cgra_cluster_tb;
         seq_rdata[data_index] = ahb_hrdata;
         seq_resp[data_index] = ahb_hresp;
         seq_waits[data_index] = waits;
+        seq_taken_ns[data_index] = ahb_edge_ns;
       end
       waits = 0;
       data_index = -1;
       if (address_index < count) begin
         if (seq_sel[address_index] && seq_trans[address_index][1])
           data_index = address_index;
+        seq_address_ns[address_index] = ahb_edge_ns + bus_period_ns;
         address_index++;
       end
     end
@@ -616,13 +680,15 @@ module cgra_cluster_tb;
   endtask
 
   // A core reset in mid-traffic: the section's results so far were checked,
-  // the rest is abandoned
-  task automatic core_reset_episode(int notifies, int beats);
+  // the rest is abandoned. In a watched stall, IRQ_STATUS[1] and its copy
+  // STATUS.STALL hold what the stall left in them across the reset.
+  task automatic core_reset_episode(int notifies, int beats, bit watched = 1'b0, bit kept = 1'b0);
     logic [31:0] done_before;
     logic [31:0] status;
     logic [31:0] data;
     logic [31:0] done;
     bit resp;
+    bit irq_level;
     int length;
     int unsigned release_cycle;
     int unsigned target;
@@ -639,6 +705,12 @@ module cgra_cluster_tb;
     length = (episode % 2 == 0) ? 16 : 400;
     $display("core reset for %0d cycles, %0d beats received, %0d expected left",
              length, wr_received, wr_expect.size());
+    irq_level = kept & irq_enable_value[IRQ_STALL];
+    if (watched) begin
+      if (irq !== irq_level)
+        fail($sformatf("irq %b before core reset, expected %b", irq, irq_level));
+      watch_irq();
+    end
     release_cycle = cycle + length;
     start_core_reset();
     if (length > 100) begin
@@ -646,6 +718,8 @@ module cgra_cluster_tb;
       read_register(REG_STATUS, status);
       if (!status[STATUS_CORE_RESET])
         fail("STATUS.CORE_RESET is 0 during core reset");
+      if (watched && status[STATUS_STALL] !== kept)
+        fail($sformatf("STATUS.STALL %b during core reset, expected %b", status[STATUS_STALL], kept));
       push_command({4'h7, 60'h0}, resp);
       if (!resp)
         fail("CMD_HI push during core reset not given ERROR");
@@ -655,14 +729,31 @@ module cgra_cluster_tb;
       read_register(REG_DONE_COUNT, data);
       if (data < done_before || data > done_before + notifies)
         fail($sformatf("DONE_COUNT %0d during core reset, %0d before", data, done_before));
+      if (watched) begin
+        expect_register(REG_IRQ_STATUS, {30'h0, kept, 1'b0}, "IRQ_STATUS during core reset");
+        expect_register(REG_WATCHDOG, limit_value, "WATCHDOG during core reset");
+      end
     end
     while (cycle < release_cycle)
       @(negedge core_clk);
     done_expected = done_before + notifies;
     end_core_reset();
 
-    // First AHB cycle after the release: a push or a status read
-    if (episode % 2 == 0) begin
+    // First AHB cycle after the release: a push or a status read, or in a
+    // watched stall both, back to back
+    if (watched) begin
+      set_transfer(0, 1'b0, address(REG_STATUS), '0);
+      set_transfer(1, 1'b1, address(REG_CMD_HI), {4'h7, 28'h0});
+      ahb_run(2, 1'b1);
+      status = seq_rdata[0];
+      $display("STATUS %h in the first cycle after core reset, then a push: %s after %0d waits",
+               status, seq_resp[1] ? "ERROR" : "OKAY", seq_waits[1]);
+      if (seq_resp[0] || status[STATUS_QUEUE_FULL] || status[STATUS_STALL] !== kept)
+        fail($sformatf("STATUS read after core reset: response %b value %h, STALL expected %b",
+                       seq_resp[0], status, kept));
+      if (!seq_resp[1])
+        done_expected++;
+    end else if (episode % 2 == 0) begin
       set_transfer(0, 1'b1, address(REG_CMD_HI), {4'h7, 28'h0});
       ahb_run(1, 1'b1);
       resp = seq_resp[0];
@@ -687,16 +778,29 @@ module cgra_cluster_tb;
       fail($sformatf("DONE_COUNT %0d after core reset, at most %0d", done, done_expected));
     done_expected = done;
     episode++;
+
+    // The stall's report outlived the reset, and nothing reported it again
+    if (watched) begin
+      read_register(REG_IRQ_STATUS, data);
+      if (data[IRQ_STALL] !== kept)
+        fail($sformatf("IRQ_STATUS %h after core reset, bit 1 expected %b", data, kept));
+      if (irq_rises != 0 || irq_falls != 0 || irq !== irq_level)
+        fail($sformatf("irq changed across core reset: %0d rises, %0d falls, now %b", irq_rises, irq_falls, irq));
+      expect_register(REG_WATCHDOG, limit_value, "WATCHDOG after core reset");
+      expect_register(REG_STATUS, {28'h0, kept, 3'h4}, "STATUS after core reset");
+      write_register(REG_IRQ_STATUS, 32'h3);
+      write_register(REG_IRQ_ENABLE, irq_enable_saved);
+      irq_enable_value = irq_enable_saved;
+      irq_watch = 1'b0;
+    end
   endtask
 
-  // A barrier stalled by misuse holds the queue: over the whole window the
+  // A barrier stalled by misuse holds the queue: until the window ends the
   // NOTIFY behind it stays unread and uncounted, and no beat is written
-  task automatic stall_window(int length);
+  task automatic stall_window(int length, int unsigned start_cycle, logic [31:0] status_expected = '0);
     logic [31:0] done;
     logic [31:0] status;
-    int unsigned start_cycle;
 
-    start_cycle = cycle;
     do begin
       read_register(REG_DONE_COUNT, done);
       if (longint'(done) != done_expected) begin
@@ -707,11 +811,433 @@ module cgra_cluster_tb;
       wait_ahb(8);
     end while (cycle < start_cycle + length);
     read_register(REG_STATUS, status);
-    if (status !== 32'h0) begin
-      fail($sformatf("stall: STATUS %h after %0d cycles, expected 0 with the queue held", status, length));
+    if (status !== status_expected) begin
+      fail($sformatf("stall: STATUS %h after %0d cycles, expected %h with the queue held",
+                     status, length, status_expected));
       return;
     end
     $display("stall held for %0d cycles with DONE_COUNT %0d", cycle - start_cycle, done);
+  endtask
+
+  // ===========================================================================
+  // Watchdog
+  // ===========================================================================
+
+  // A report of a command that began at or after begin_ns, under a LIMIT
+  // that the core holds, comes at the edge LIMIT + 1 cycles after the
+  // beginning, reaches IRQ_STATUS[1] at most 4 ahb_hclk cycles later and irq
+  // one cycle after that
+  function automatic real report_earliest(real begin_ns, int unsigned limit);
+    return begin_ns + real'(limit + 1) * core_period_ns + bus_period_ns;
+  endfunction
+
+  function automatic real report_latest(real begin_ns, int unsigned limit);
+    return begin_ns + real'(limit + 1) * core_period_ns + 5.0 * bus_period_ns;
+  endfunction
+
+  task automatic wait_until_ns(real time_ns);
+    while ($realtime < time_ns)
+      ahb_step();
+  endtask
+
+  // A write takes effect at the edge at which ahb_hreadyout returns to 1
+  task automatic timed_write(logic [11:0] offset, logic [31:0] data, output real taken_ns);
+    set_transfer(0, 1'b1, address(offset), data);
+    ahb_run(1);
+    if (seq_resp[0])
+      fail($sformatf("ERROR response writing offset %h", offset));
+    taken_ns = seq_taken_ns[0];
+  endtask
+
+  task automatic write_limit(int unsigned value, output real taken_ns);
+    timed_write(REG_WATCHDOG, value, taken_ns);
+    limit_value = value;
+  endtask
+
+  // A LIMIT that arms a held command whose wait has passed it: it reaches
+  // the core at most 1 ahb_hclk and 4 core_clk cycles after it is taken,
+  // and the report follows at the next core edge
+  function automatic real rearm_latest(real taken_ns);
+    return taken_ns + bus_period_ns + 5.0 * core_period_ns + 5.0 * bus_period_ns;
+  endfunction
+
+  task automatic expect_rise(real low_ns, real high_ns, string what);
+    wait_until_ns(high_ns + bus_period_ns);
+    if (irq_rises == 0)
+      fail($sformatf("%s: irq not raised by %.1f ns", what, high_ns));
+    else if (irq_rise_ns < low_ns - 0.01 || irq_rise_ns > high_ns + 0.01)
+      fail($sformatf("%s: irq rose at %.1f ns, expected from %.1f to %.1f ns", what, irq_rise_ns, low_ns, high_ns));
+    else
+      $display("%s: irq rose at %.1f ns, %.1f ns after the earliest edge allowed and %.1f ns before the latest",
+               what, irq_rise_ns, irq_rise_ns - low_ns, high_ns - irq_rise_ns);
+  endtask
+
+  // irq is registered, so it rises one ahb_hclk cycle after the edge at
+  // which IRQ_ENABLE[1] is taken
+  task automatic enable_stall_irq();
+    real taken_ns;
+    timed_write(REG_IRQ_ENABLE, 32'h2, taken_ns);
+    irq_enable_value = 2;
+    ahb_step();
+    if (irq_rises != 1 || irq_rise_ns < taken_ns + bus_period_ns - 0.01 || irq_rise_ns > taken_ns + bus_period_ns + 0.01)
+      fail($sformatf("irq raised %0d times, at %.1f ns, by IRQ_ENABLE[1] taken at %.1f ns",
+                     irq_rises, irq_rise_ns, taken_ns));
+    else
+      $display("irq rose at %.1f ns, one cycle after IRQ_ENABLE[1] was taken", irq_rise_ns);
+  endtask
+
+  task automatic wait_markers(int count, int unsigned deadline);
+    while ((rd_accepted == 0 || wr_taken_ns.size() < count) && cycle < deadline)
+      @(negedge core_clk);
+    if (rd_accepted == 0 || wr_taken_ns.size() < count) begin
+      fail($sformatf("watchdog: held beat taken %0d times and %0d marker beats by the deadline",
+                     rd_accepted, wr_taken_ns.size()));
+      finish_bench();
+    end
+  endtask
+
+  // Back-to-back transfers across the edges at which a report can reach
+  // IRQ_STATUS[1], with the stall interrupt enabled, so that irq rises one
+  // cycle after the bit is set. Each STATUS read returns the bit as it stood
+  // before its cycle, so exactly the reads taken at or after that rise
+  // return STALL. Writes of 1 to IRQ_STATUS[1] clear only a report that came
+  // before their address phase, so the bit is set once and then cleared.
+  task automatic report_race(bit clear, real low_ns, real high_ns);
+    real start_ns;
+    real report_ns;
+    int count;
+    int wrong;
+    int same;
+    int clearing;
+    int tie;
+    bit expected;
+
+    start_ns = low_ns - 6.0 * bus_period_ns;
+    if ($realtime > start_ns) begin
+      fail($sformatf("watchdog: race starts at %.1f ns, after its first edge at %.1f ns", $realtime, start_ns));
+      return;
+    end
+    wait_until_ns(start_ns);
+    count = $rtoi((high_ns - $realtime) / (2.0 * bus_period_ns)) + 8;
+    if (count > COMMAND_LIMIT) begin
+      fail($sformatf("watchdog: race of %0d transfers", count));
+      return;
+    end
+    for (int index = 0; index < count; index++) begin
+      if (clear)
+        set_transfer(index, 1'b1, address(REG_IRQ_STATUS), 32'h2);
+      else
+        set_transfer(index, 1'b0, address(REG_STATUS), '0);
+    end
+    ahb_run(count);
+    if (irq_rises == 0) begin
+      fail("race: irq not raised");
+      return;
+    end
+    report_ns = irq_rise_ns - bus_period_ns;
+    if (seq_taken_ns[0] > report_ns || seq_address_ns[count - 1] < report_ns + bus_period_ns) begin
+      fail($sformatf("race: transfers from %.1f to %.1f ns do not straddle the report at %.1f ns",
+                     seq_address_ns[0], seq_taken_ns[count - 1], report_ns));
+      return;
+    end
+    if (clear) begin
+      // The bit falls when the first write addressed after the report takes
+      // effect. A write addressed at the report's own edge may clear it too.
+      clearing = -1;
+      tie = -1;
+      for (int index = count - 1; index >= 0; index--) begin
+        if (seq_address_ns[index] > report_ns + 0.01)
+          clearing = index;
+        else if (seq_address_ns[index] > report_ns - 0.01)
+          tie = index;
+      end
+      $display("%0d writes of 1 to IRQ_STATUS[1] back to back from %.1f ns: report at %.1f ns, irq %0d times from %.1f to %.1f ns",
+               count, start_ns, report_ns, irq_rises, irq_rise_ns, irq_fall_ns);
+      if (irq_rises != 1 || irq_falls != 1 || irq !== 1'b0 || clearing < 0)
+        fail($sformatf("report against writes of 1 to IRQ_STATUS[1]: irq raised %0d times and now %b", irq_rises, irq));
+      else if ((irq_fall_ns - seq_taken_ns[clearing] - bus_period_ns) ** 2 > 0.0001
+               && (tie < 0 || (irq_fall_ns - seq_taken_ns[tie] - bus_period_ns) ** 2 > 0.0001))
+        fail($sformatf("IRQ_STATUS[1] cleared at %.1f ns, the first write addressed after the report at %.1f ns takes effect at %.1f ns",
+                       irq_fall_ns - bus_period_ns, report_ns, seq_taken_ns[clearing]));
+      return;
+    end
+    wrong = 0;
+    same = 0;
+    for (int index = 0; index < count; index++) begin
+      expected = seq_taken_ns[index] > irq_rise_ns - 0.01;
+      if (seq_taken_ns[index] > report_ns - 0.01 && seq_taken_ns[index] < report_ns + 0.01)
+        same++;
+      if (seq_rdata[index][STATUS_STALL] !== expected) begin
+        wrong++;
+        fail($sformatf("STATUS read taken at %.1f ns returns STALL %b, irq rose at %.1f ns",
+                       seq_taken_ns[index], seq_rdata[index][STATUS_STALL], irq_rise_ns));
+      end
+    end
+    $display("%0d STATUS reads back to back from %.1f ns, report at %.1f ns, %0d read in its cycle, %0d out of step",
+             count, start_ns, report_ns, same, wrong);
+  endtask
+
+  // A stalled barrier under the watchdog. It began after the held beat was
+  // taken and no later than the marker beat, which the drain reads from
+  // staging only after its STORE has retired.
+  task automatic watchdog_stall(bit report, int options, int value, int window, int unsigned start_cycle);
+    logic [31:0] data;
+    real begin_low;
+    real begin_high;
+    real low;
+    real high;
+    real taken_ns;
+    int unsigned old_limit;
+
+    wait_markers(1, start_cycle + SECTION_TIMEOUT);
+    begin_low = rd_taken_ns;
+    begin_high = wr_taken_ns[0];
+    $display("stalled barrier began from %.1f to %.1f ns, LIMIT %0d", begin_low, begin_high, limit_value);
+    low = report_earliest(begin_low, limit_value);
+    high = report_latest(begin_high, limit_value);
+
+    // A new LIMIT in the stall: a higher one before the old could report,
+    // a lower one once the wait is well past it
+    if (options & WATCH_LIMIT_WRITE) begin
+      old_limit = limit_value;
+      if (old_limit != 0 && value > old_limit) begin
+        write_limit(value, taken_ns);
+        if (taken_ns + bus_period_ns + 4.0 * core_period_ns > begin_low + real'(old_limit) * core_period_ns)
+          fail($sformatf("watchdog: LIMIT %0d taken at %.1f ns, too late to replace %0d", value, taken_ns, old_limit));
+        low = report_earliest(begin_low, value);
+        high = report_latest(begin_high, value);
+        $display("LIMIT %0d replaced by %0d at %.1f ns", old_limit, value, taken_ns);
+      end else begin
+        wait_until_ns(begin_high + real'(value + 100) * core_period_ns);
+        if (irq_rises != 0)
+          fail($sformatf("stall reported under LIMIT %0d before the lower LIMIT %0d was written", old_limit, value));
+        write_limit(value, taken_ns);
+        low = taken_ns + bus_period_ns;
+        high = rearm_latest(taken_ns);
+        $display("LIMIT %0d taken at %.1f ns, after a wait of at least %0d cycles", value, taken_ns,
+                 $rtoi((taken_ns - begin_high) / core_period_ns));
+      end
+    end
+
+    // The queue filled behind the barrier before the report: the push held
+    // by it ends with ERROR when the report sets IRQ_STATUS[1]
+    if (options & WATCH_FULL_QUEUE)
+      full_queue_in_stall(low, high);
+
+    // The report
+    if (!report) begin
+      wait_until_ns(high + bus_period_ns);
+      if (irq_rises != 0 || irq !== 1'b0)
+        fail($sformatf("stall reported under LIMIT %0d, where the model expects no report", limit_value));
+    end else if (options & WATCH_LATE_ENABLE) begin
+      do
+        read_register(REG_IRQ_STATUS, data);
+      while (!data[IRQ_STALL] && $realtime < high + 3.0 * bus_period_ns);
+      if (!data[IRQ_STALL])
+        fail($sformatf("stall not in IRQ_STATUS by %.1f ns", high));
+      wait_ahb(20);
+      if (irq_rises != 0 || irq !== 1'b0)
+        fail("irq raised by a stall with IRQ_ENABLE[1] clear");
+      enable_stall_irq();
+    end else if (options & (WATCH_READ_RACE | WATCH_CLEAR_RACE)) begin
+      report_race((options & WATCH_CLEAR_RACE) != 0, low, high);
+      expect_rise(low, high, "stall report");
+    end else begin
+      expect_rise(low, high, "stall report");
+    end
+
+    // STATUS.STALL copies IRQ_STATUS[1], and reads leave both as they are
+    if (report && !(options & WATCH_CLEAR_RACE)) begin
+      expect_register(REG_STATUS, (options & WATCH_FULL_QUEUE) ? 32'hA : 32'h8, "STATUS with the stall reported");
+      expect_register(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS with the stall reported");
+      expect_register(REG_STATUS, (options & WATCH_FULL_QUEUE) ? 32'hA : 32'h8, "STATUS read again");
+    end
+
+    // Cleared unless kept for a reset
+    if (options & WATCH_AHB_RESET) begin
+      ahb_stall_reset(value);
+    end else if (report && !(options & (WATCH_KEEP | WATCH_CLEAR_RACE))) begin
+      write_register(REG_IRQ_STATUS, 32'h2);
+      expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after its clear");
+      expect_register(REG_STATUS, 32'h0, "STATUS after IRQ_STATUS[1] was cleared");
+    end
+
+    // The stalled barrier is reported once, however long it waits
+    watch_irq();
+    stall_window(window, start_cycle, (options & WATCH_FULL_QUEUE) ? 32'hA : (report && (options & WATCH_KEEP)) ? 32'h8 : 32'h0);
+    if (report && (options & WATCH_KEEP) && !(options & WATCH_AHB_RESET)) begin
+      if (irq_falls != 0 || irq !== irq_enable_value[IRQ_STALL])
+        fail($sformatf("irq %b at the end of the stall window, and fell %0d times, with the stall kept in IRQ_STATUS",
+                       irq, irq_falls));
+    end else begin
+      if (irq_rises != 0)
+        fail($sformatf("stall reported %0d more times after its first report", irq_rises));
+      expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS at the end of the stall window");
+    end
+
+    // Every LIMIT that reaches the core arms the held barrier again, even
+    // the same value written again
+    if (options & WATCH_REWRITE) begin
+      watch_irq();
+      write_limit(limit_value, taken_ns);
+      expect_rise(taken_ns + bus_period_ns, rearm_latest(taken_ns), "report after the same LIMIT was written again");
+      write_register(REG_IRQ_STATUS, 32'h2);
+      expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after its clear");
+    end
+
+    // The same LIMIT three times back to back: a value may reach the core
+    // while the one before it is on its way, and the reports that follow
+    // one another set the bit once, at most 16 ahb_hclk cycles for each
+    // crossing, with nothing delivered after them
+    if (options & WATCH_REPEAT) begin
+      watch_irq();
+      for (int index = 0; index < 3; index++)
+        set_transfer(index, 1'b1, address(REG_WATCHDOG), limit_value);
+      ahb_run(3);
+      low = seq_taken_ns[0] + bus_period_ns;
+      high = seq_taken_ns[2] + 33.0 * bus_period_ns + core_period_ns;
+      expect_rise(low, high, "report after three writes of LIMIT");
+      if (irq_rises != 1 || irq_falls != 0)
+        fail($sformatf("three writes of LIMIT raised irq %0d times and lowered it %0d times", irq_rises, irq_falls));
+      write_register(REG_IRQ_STATUS, 32'h2);
+      wait_ahb(30);
+      expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the reports of three writes were cleared");
+    end
+  endtask
+
+  // The host fills the queue behind the stalled barrier before the report.
+  // One more push is held with wait states until the report sets
+  // IRQ_STATUS[1], then ends with ERROR, and so does a push after it.
+  task automatic full_queue_in_stall(real low_ns, real high_ns);
+    logic [31:0] status;
+    bit resp;
+
+    for (int count = 1; count < CMD_DEPTH; count++)
+      push_checked({4'h0, 60'h0});
+    read_register(REG_STATUS, status);
+    if (status !== 32'h2)
+      fail($sformatf("STATUS %h with a NOTIFY and %0d NOPs behind the stalled barrier, expected 2",
+                     status, CMD_DEPTH - 1));
+    if ($realtime > low_ns - 4.0 * bus_period_ns)
+      fail($sformatf("watchdog: queue full at %.1f ns, too late for a push held until the report", $realtime));
+    push_command({4'h7, 60'h0}, resp);
+    $display("push to the full queue ended with %s at %.1f ns after %0d wait states, report due from %.1f to %.1f ns",
+             resp ? "ERROR" : "OKAY", seq_taken_ns[1], seq_waits[1], low_ns, high_ns);
+    if (!resp)
+      fail("push held by a full queue in a stall not ended with ERROR by the report");
+    else if (seq_taken_ns[1] < low_ns - bus_period_ns - 0.01 || seq_taken_ns[1] > high_ns + 2.0 * bus_period_ns)
+      fail($sformatf("push held by a full queue ended at %.1f ns, the report due from %.1f to %.1f ns",
+                     seq_taken_ns[1], low_ns, high_ns));
+    push_command({4'h7, 60'h0}, resp);
+    if (!resp)
+      fail("push to a full queue with IRQ_STATUS[1] set not given ERROR");
+  endtask
+
+  // AHB reset alone in the stall, with the report standing in IRQ_STATUS:
+  // the registers clear, the barrier stays held, and a LIMIT written after
+  // the reset reports it again
+  task automatic ahb_stall_reset(int value);
+    logic [31:0] data;
+    real taken_ns;
+
+    if (irq !== 1'b1)
+      fail("irq low before the AHB reset in the stall");
+    $display("AHB reset in the stall, LIMIT %0d after it", value);
+    ahb_reset_pulse(3);
+
+    // First cycle after the release: a STATUS read and a push back to back
+    set_transfer(0, 1'b0, address(REG_STATUS), '0);
+    set_transfer(1, 1'b1, address(REG_CMD_HI), {4'h7, 28'h0});
+    ahb_run(2, 1'b1);
+    $display("STATUS %h in the first cycle after the AHB reset after %0d waits, then a push: %s after %0d waits",
+             seq_rdata[0], seq_waits[0], seq_resp[1] ? "ERROR" : "OKAY", seq_waits[1]);
+    if (seq_resp[0] || (seq_rdata[0] !== 32'h4 && seq_rdata[0] !== 32'h5))
+      fail($sformatf("STATUS after the AHB reset in a stall: response %b value %h, expected 4 or 5",
+                     seq_resp[0], seq_rdata[0]));
+    if (seq_resp[1])
+      fail("push in the first cycle after the AHB reset given ERROR");
+    if (irq !== 1'b0)
+      fail("irq high after the AHB reset");
+
+    // The pushed NOTIFY waits behind the held barrier, and no report was on
+    // its way to come in late
+    wait_ahb(30);
+    expect_register(REG_WATCHDOG, 32'h0, "WATCHDOG after the AHB reset");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the AHB reset");
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the AHB reset");
+    expect_register(REG_STATUS, 32'h0, "STATUS after the AHB reset, a NOTIFY queued behind the barrier");
+    for (int poll = 0; poll < 20; poll++) begin
+      read_register(REG_DONE_COUNT, data);
+      if (data !== 32'h0)
+        fail($sformatf("DONE_COUNT %0d after the AHB reset with the barrier held", data));
+      wait_ahb(4);
+    end
+
+    // A LIMIT below the wait so far: reported again at once, irq held low
+    // until IRQ_ENABLE[1] is set
+    watch_irq();
+    write_limit(value, taken_ns);
+    do
+      read_register(REG_IRQ_STATUS, data);
+    while (!data[IRQ_STALL] && $realtime < rearm_latest(taken_ns) + 2.0 * bus_period_ns);
+    if (!data[IRQ_STALL])
+      fail($sformatf("held barrier not reported again under LIMIT %0d written after the AHB reset", value));
+    else
+      $display("held barrier reported again by %.1f ns after LIMIT %0d was taken", $realtime - taken_ns, value);
+    wait_ahb(10);
+    if (irq_rises != 0)
+      fail("irq raised with IRQ_ENABLE cleared by the AHB reset");
+    enable_stall_irq();
+    expect_register(REG_STATUS, 32'h8, "STATUS with the held barrier reported again");
+    write_register(REG_IRQ_STATUS, 32'h2);
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after its clear");
+    expect_register(REG_STATUS, 32'h0, "STATUS after IRQ_STATUS[1] was cleared");
+  endtask
+
+  // The flags that a legal section ends with, and the wait of a measured
+  // barrier: the cycles between the first beats of the one-row STOREs
+  // around it. The dispatcher's own begin and end lie within the allowance
+  // of that figure, and a LIMIT within the allowance may go either way.
+  task automatic watch_end(bit report, int options, int value);
+    logic [31:0] data;
+    int wait_cycles;
+
+    if (options & WATCH_MEASURE) begin
+      if (wr_cycles.size() < 2 || rd_accepted == 0) begin
+        fail("measured barrier: held beat or marker beats missing");
+        return;
+      end
+      wait_cycles = wr_cycles[1] - wr_cycles[0];
+      $display("barrier measured at %0d cycles between the marker beats, LIMIT %0d", wait_cycles, limit_value);
+      if (!wait_measured) begin
+        wait_measured = 1'b1;
+        measured_wait = wait_cycles;
+      end else if (limit_value + value >= wait_cycles && limit_value <= wait_cycles + value) begin
+        fail($sformatf("barrier measured at %0d cycles, %0d before: LIMIT %0d is within %0d cycles of it",
+                       wait_cycles, measured_wait, limit_value, value));
+      end
+      if (limit_value != 0 && report != (limit_value + value < wait_cycles))
+        fail($sformatf("the case expects %s under LIMIT %0d for a barrier measured at %0d cycles",
+                       report ? "a report" : "no report", limit_value, wait_cycles));
+      if (report)
+        expect_rise(report_earliest(rd_taken_ns, limit_value), report_latest(wr_taken_ns[0], limit_value),
+                    "report of the measured barrier");
+    end
+
+    read_register(REG_IRQ_STATUS, data);
+    if (data[IRQ_STALL] !== report)
+      fail($sformatf("IRQ_STATUS[1] %b at the end of the section, expected %b (LIMIT %0d)",
+                     data[IRQ_STALL], report, limit_value));
+    read_register(REG_STATUS, data);
+    if (data[STATUS_STALL] !== report)
+      fail($sformatf("STATUS.STALL %b at the end of the section, expected %b (LIMIT %0d)",
+                     data[STATUS_STALL], report, limit_value));
+    if (report) begin
+      if (irq_rises != 1)
+        fail($sformatf("irq raised %0d times in the section, expected once", irq_rises));
+      write_register(REG_IRQ_STATUS, 32'h2);
+      expect_register(REG_STATUS, 32'h4, "STATUS after IRQ_STATUS[1] was cleared");
+    end
   endtask
 
   // Released for the next rising edge, which also samples the first transfer
@@ -723,6 +1249,7 @@ module cgra_cluster_tb;
     wait_ahb(length - 1);
     done_expected = 0;
     irq_enable_value = 0;
+    limit_value = 0;
     ahb_step();
     ahb_hresetn = 1'b1;
     ahb_active = 1'b1;
@@ -855,6 +1382,7 @@ module cgra_cluster_tb;
     logic [127:0] payload;
     logic [63:0]  commands [$];
     int           marks [$];
+    logic [63:0]  mark_words [$];
     logic [128:0] beats [$];
     bit           section_end;
     int           section_flags;
@@ -863,6 +1391,14 @@ module cgra_cluster_tb;
     logic [4:0]   window_expected;
     int unsigned  deadline;
     int           expected_count;
+    bit           watch_defined;
+    bit           watch_report;
+    bit           watch_active;
+    int           watch_options;
+    int           watch_value;
+    int unsigned  limit;
+    int unsigned  pushed_cycle;
+    real          written;
 
     section_end = 1'b0;
     expected_count = 0;
@@ -876,10 +1412,12 @@ module cgra_cluster_tb;
         CLUSTER_CMD: begin
           commands.push_back(payload[63:0]);
           marks.push_back(0);
+          mark_words.push_back('0);
         end
         CLUSTER_MARK: begin
           commands.push_back('0);
           marks.push_back(payload[7:0]);
+          mark_words.push_back(payload[63:0]);
         end
         CLUSTER_LOAD:   beats.push_back({flags[0], payload});
         CLUSTER_EXPECT: begin
@@ -891,6 +1429,10 @@ module cgra_cluster_tb;
           notifies = payload[31:0];
           parameter_value = payload[63:32];
           window_expected = payload[68:64];
+          watch_defined = payload[72];
+          watch_report = payload[73];
+          watch_options = payload[95:80];
+          watch_value = payload[119:96];
           section_end = 1'b1;
         end
         default: begin
@@ -902,6 +1444,7 @@ module cgra_cluster_tb;
 
     wr_cycles.delete();
     wr_last_cycles.delete();
+    wr_taken_ns.delete();
     rd_accepted = 0;
     rd_mode = (section_flags & SECTION_SLOW_LOAD) ? 1 : (test_name == "backpressure") ? 2 : 0;
     wr_mode = (test_name == "backpressure") ? 2 : 0;
@@ -921,6 +1464,17 @@ module cgra_cluster_tb;
       $display("skid buffer took %0d beats before the LOAD", rd_accepted);
       if (rd_accepted > 2)
         fail($sformatf("%0d beats accepted with no LOAD active", rd_accepted));
+    end
+
+    // A watched section starts with IRQ_STATUS clear and the stall
+    // interrupt enabled, unless it is to be enabled after the report
+    watch_active = watch_report || watch_options != 0;
+    if (watch_active) begin
+      irq_enable_saved = irq_enable_value;
+      write_register(REG_IRQ_STATUS, 32'h3);
+      irq_enable_value = (watch_options & WATCH_LATE_ENABLE) ? 0 : 2;
+      write_register(REG_IRQ_ENABLE, irq_enable_value);
+      watch_irq();
     end
 
     // Commands in order, marks at their places
@@ -947,16 +1501,31 @@ module cgra_cluster_tb;
           push_now = 1'b1;
           held_reset = 1'b1;
         end
+        MARK_LIMIT: begin
+          limit = mark_words[i][63:32];
+          if (mark_words[i][15:8] == LIMIT_MEASURED) begin
+            if (!wait_measured)
+              fail("LIMIT relative to a barrier not yet measured");
+            limit = measured_wait + $signed(mark_words[i][63:32]);
+          end
+          write_limit(limit, written);
+        end
         default: fail($sformatf("unknown mark %0d", marks[i]));
       endcase
     end
     rd_hold = 1'b0;
+    pushed_cycle = cycle;
 
     // A core reset section with a window is a stall, held before the reset
     if (section_flags & SECTION_CORE_RESET) begin
-      if (parameter_value != 0)
-        stall_window(parameter_value);
-      core_reset_episode(notifies, expected_count);
+      if (parameter_value != 0 && watch_active)
+        watchdog_stall(watch_report, watch_options, watch_value, parameter_value, pushed_cycle);
+      else if (parameter_value != 0)
+        stall_window(parameter_value, pushed_cycle);
+      core_reset_episode(notifies, expected_count, watch_active,
+                         watch_report && (watch_options & WATCH_KEEP) != 0 && !(watch_options & WATCH_AHB_RESET));
+      if (watch_defined && !watch_active)
+        watch_end(1'b0, 0, 0);
       return;
     end
     done_expected += notifies;
@@ -981,6 +1550,14 @@ module cgra_cluster_tb;
     end
     if (section_flags & SECTION_IDLE)
       idle_window();
+
+    if (watch_defined)
+      watch_end(watch_report, watch_options, watch_value);
+    if (watch_active) begin
+      write_register(REG_IRQ_ENABLE, irq_enable_saved);
+      irq_enable_value = irq_enable_saved;
+      irq_watch = 1'b0;
+    end
   endtask
 
   // ===========================================================================
@@ -1008,6 +1585,7 @@ module cgra_cluster_tb;
     expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
     expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
     expect_register(REG_WINDOW_FLAGS, 32'h0, "WINDOW_FLAGS reset");
+    expect_register(REG_WATCHDOG, 32'h0, "WATCHDOG reset");
 
     // Read-write and read-only behaviour
     write_register(REG_CMD_LO, 32'hA5C3_5A3C);
@@ -1016,26 +1594,35 @@ module cgra_cluster_tb;
     expect_register(REG_STATUS, 32'h4, "STATUS after a write");
     write_register(REG_DONE_COUNT, 32'h1234_5678);
     expect_register(REG_DONE_COUNT, 32'h0, "DONE_COUNT after a write");
-    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFE);
+    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFC);
     expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE unused bits");
+    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFE);
+    expect_register(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE stall bit");
     write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    expect_register(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
+    expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE");
     write_register(REG_IRQ_ENABLE, 32'h0);
     write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a write of ones");
     write_register(REG_WINDOW_FLAGS, 32'hFFFF_FFFF);
     expect_register(REG_WINDOW_FLAGS, 32'h0, "WINDOW_FLAGS after a write");
+    write_register(REG_WATCHDOG, 32'hFFFF_FFFF);
+    expect_register(REG_WATCHDOG, 32'h000F_FFFF, "WATCHDOG after a write of ones");
+    write_register(REG_WATCHDOG, 32'hFFF5_A5A5);
+    expect_register(REG_WATCHDOG, 32'h0005_A5A5, "WATCHDOG");
+    write_register(REG_WATCHDOG, 32'h0);
+    expect_register(REG_WATCHDOG, 32'h0, "WATCHDOG after a write of 0");
 
     // Errors: unmapped offsets, sizes other than a word
-    expect_error(1'b0, 12'h01C, 3'd2, "read of offset 01C");
-    expect_error(1'b1, 12'h01C, 3'd2, "write of offset 01C");
     expect_error(1'b0, 12'h020, 3'd2, "read of offset 020");
+    expect_error(1'b1, 12'h020, 3'd2, "write of offset 020");
     expect_error(1'b0, 12'hFFC, 3'd2, "read of offset FFC");
     expect_error(1'b1, 12'h100, 3'd2, "write of offset 100");
     expect_error(1'b0, 12'h002, 3'd2, "read of offset 002");
     expect_error(1'b0, REG_STATUS, 3'd0, "byte read of STATUS");
     expect_error(1'b1, REG_CMD_LO, 3'd1, "halfword write of CMD_LO");
     expect_error(1'b1, REG_CMD_HI, 3'd3, "doubleword write of CMD_HI");
+    expect_error(1'b1, REG_WATCHDOG, 3'd1, "halfword write of WATCHDOG");
+    expect_register(REG_WATCHDOG, 32'h0, "WATCHDOG after a refused write");
     expect_register(REG_CMD_LO, 32'hA5C3_5A3C, "CMD_LO after a refused write");
     expect_register(REG_STATUS, 32'h4, "STATUS after a refused push");
 
@@ -1175,6 +1762,17 @@ module cgra_cluster_tb;
     push_now = 1'b0;
     stream_reported = 1'b0;
     beats_preloaded = 1'b0;
+    limit_value = 0;
+    wait_measured = 1'b0;
+    measured_wait = 0;
+    irq_enable_saved = 0;
+    rd_taken_ns = 0.0;
+    irq_watch = 1'b0;
+    irq_seen = 1'b0;
+    irq_rises = 0;
+    irq_falls = 0;
+    irq_rise_ns = 0.0;
+    irq_fall_ns = 0.0;
     rd_refused = 1'b0;
     bus_previous_ready = 1'b1;
     bus_error_first = 1'b0;

@@ -57,6 +57,23 @@ package cgra_tb_pkg;
   localparam int MARK_STALL_WRITES  = 3;
   localparam int MARK_GATE_WRITES   = 4;
   localparam int MARK_AHB_RESET     = 5;
+  localparam int MARK_LIMIT         = 6;
+
+  // LIMIT of a limit mark: its value, or an offset to the measured wait
+  localparam int LIMIT_ABSOLUTE     = 0;
+  localparam int LIMIT_MEASURED     = 1;
+
+  // Watchdog checks of a section
+  localparam int WATCH_MEASURE      = 'h01;
+  localparam int WATCH_KEEP         = 'h02;
+  localparam int WATCH_REWRITE      = 'h04;
+  localparam int WATCH_READ_RACE    = 'h08;
+  localparam int WATCH_CLEAR_RACE   = 'h10;
+  localparam int WATCH_LATE_ENABLE  = 'h20;
+  localparam int WATCH_LIMIT_WRITE  = 'h40;
+  localparam int WATCH_AHB_RESET    = 'h80;
+  localparam int WATCH_FULL_QUEUE   = 'h100;
+  localparam int WATCH_REPEAT       = 'h200;
 
   // Register offsets
   localparam logic [11:0] REG_CMD_LO       = 12'h000;
@@ -66,10 +83,19 @@ package cgra_tb_pkg;
   localparam logic [11:0] REG_IRQ_ENABLE   = 12'h010;
   localparam logic [11:0] REG_IRQ_STATUS   = 12'h014;
   localparam logic [11:0] REG_WINDOW_FLAGS = 12'h018;
+  localparam logic [11:0] REG_WATCHDOG     = 12'h01C;
 
   // Status bits
   localparam int STATUS_CORE_RESET  = 0;
   localparam int STATUS_QUEUE_FULL  = 1;
   localparam int STATUS_QUEUE_EMPTY = 2;
+  localparam int STATUS_STALL       = 3;
+
+  // Interrupt causes
+  localparam int IRQ_DONE           = 0;
+  localparam int IRQ_STALL          = 1;
+
+  // Width of LIMIT in WATCHDOG
+  localparam int LIMIT_BITS         = 20;
 
 endpackage
