@@ -108,7 +108,7 @@ ECO_ENV = LEVEL=cluster BUILD_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) PLATFORM_DIR
 $(BUILD)/cluster/scan_chains.tsv: $(BUILD)/cluster/6_final.odb ;
 
 $(ECO_DIR)/stamps/eco.sum: $(BUILD)/cluster/6_final.odb $(BUILD)/cluster/scan_chains.tsv $(ECO_DIR)/cones.tcl \
-    $(ECO_SDC) $(cluster_FLOW) flow/eco_cluster.tcl ECO_FORCE
+    $(ECO_SDC) $(cluster_FLOW) flow/eco_cluster.tcl flow/net_walk.tcl ECO_FORCE
 	$(call stamp)
 
 $(ECO_LAYOUT)/final.odb: $(ECO_DIR)/stamps/eco.sum

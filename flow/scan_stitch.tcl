@@ -7,49 +7,17 @@
 # clock's chains in bands of rising y, and each band is walked in columns
 # along the chain's direction, up one column and down the next.
 
+source flow/net_walk.tcl
+
 # ==============================================================================
 # Flops by clock
 # ==============================================================================
 
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set ports [$net getBTerms]
-    if {[llength $ports]} {
-      return [[lindex $ports 0] getName]
-    }
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match BUF* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc location {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
+# The clock port behind each flop, through clock gates and buffers
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    dict lappend flops_by_clock [clock_source [$inst findITerm CLK]] $inst
+    dict lappend flops_by_clock [source_port [[$inst findITerm CLK] getNet] {clock_gates buffers}] $inst
   }
 }
 dict for {clock flops} $flops_by_clock {
@@ -69,7 +37,7 @@ proc band_order {flops direction} {
   set xs {}
   set ys {}
   foreach flop $flops {
-    lassign [location $flop] x y
+    lassign [inst_centre $flop] x y
     lappend xs $x
     lappend ys $y
   }
@@ -93,17 +61,6 @@ proc band_order {flops direction} {
 # ==============================================================================
 # Stitching
 # ==============================================================================
-
-proc output_net {inst pin} {
-  global block
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
-    $iterm connect $net
-  }
-  return $net
-}
 
 # An end is a port or an instance pin; a port keeps its bterm and takes the
 # chain's last net, and its old driver (a tie cell) is removed
@@ -158,7 +115,7 @@ foreach clock [dict keys $flops_by_clock] {
   if {![llength $chains]} {
     error "scan flops on $clock, which no chain of scan_plan takes"
   }
-  set by_y [lsort -real -index 0 [lmap flop [dict get $flops_by_clock $clock] {list [lindex [location $flop] 1] $flop}]]
+  set by_y [lsort -real -index 0 [lmap flop [dict get $flops_by_clock $clock] {list [lindex [inst_centre $flop] 1] $flop}]]
   set per_chain [expr {double([llength $by_y]) / [llength $chains]}]
   set band 0
   foreach chain_index $chains {
@@ -194,7 +151,7 @@ foreach chain $scan_plan {
   if {$lockup} {
     set tail [lindex $order end]
     set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain_index"]
-    lassign [location $tail] x y
+    lassign [inst_centre $tail] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     [$latch findITerm D] connect $net
