@@ -17,6 +17,12 @@ PNR_THREADS   ?= 8
 SYNTH_THREADS ?= 4
 SIGNOFF       ?= signoff
 
+# Both levels are laid out at the 1.333 GHz grade's core period, and the
+# same layouts are signed off at both grades. The constraints read the
+# period from CORE_PERIOD_PS.
+LAYOUT_PERIOD_PS ?= 750
+export CORE_PERIOD_PS = $(LAYOUT_PERIOD_PS)
+
 .DEFAULT_GOAL := all
 
 LEVELS        := tile cluster
@@ -78,6 +84,17 @@ cluster_VIEWS  = $(TILE_VIEWS)/cgra_tile.lef $(TILE_VIEWS)/cgra_tile_ss.lib \
 cluster_GDS    = $(BUILD)/tile/final.gds
 cluster_LEFS   = $(TILE_VIEWS)/cgra_tile.lef
 
+# Design descriptions of the 1.333 GHz grade, made at build time from those
+# of the 1.2 GHz grade in designs/
+GRADE_PERIOD_NS = 0.75
+GRADE_DESIGNS   = $(BUILD)/designs/tile_1333.json $(BUILD)/designs/cluster_1333.json
+
+$(BUILD)/designs/%_1333.json: designs/%.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py --design $< --period-ns $(GRADE_PERIOD_NS) --out $@
+
+designs: $(GRADE_DESIGNS)
+
 # ==============================================================================
 # Content stamps
 # ==============================================================================
@@ -86,7 +103,7 @@ cluster_LEFS   = $(TILE_VIEWS)/cgra_tile.lef
 # reruns on a change of content and never on a date alone
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE ECO_FORCE,$^) $(1); echo '$(TOOL_VERSIONS) $(2)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE ECO_FORCE,$^) $(1); echo '$(TOOL_VERSIONS) period $(LAYOUT_PERIOD_PS) $(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -131,6 +148,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sum
 # Floorplan
 $(BUILD)/$(1)/stamps/1_floorplan.sum: $(BUILD)/$(1)/synth.v $($(1)_SDC) $$($(1)_FLOW) \
     flow/floorplan.tcl flow/scan_swap.tcl flow/$(1)_outline.tcl flow/$(1)_grid.tcl flow/$(1)_pins.tcl \
+    $(wildcard flow/$(1)_pins.tsv) \
     $(wildcard flow/$(1)_macros.tcl flow/$(1)_clock.tcl flow/$(1)_regions.tcl) $($(1)_VIEWS) FORCE
 	$$(call stamp)
 
@@ -139,14 +157,14 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/1_floorplan.sum
 
 # Placement
 $(BUILD)/$(1)/stamps/2_place.sum: $(BUILD)/$(1)/1_floorplan.odb $($(1)_SDC) $$($(1)_FLOW) \
-    flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$(1)_place.tcl) FORCE
+    flow/place.tcl flow/scan_stitch.tcl flow/net_walk.tcl $(wildcard flow/$(1)_place.tcl) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/2_place.sum
 	$$(call run_stage,$(1),2_place,place)
 
 # Clock tree
-$(BUILD)/$(1)/stamps/3_cts.sum: $(BUILD)/$(1)/2_place.odb $($(1)_SDC) $$($(1)_FLOW) flow/cts.tcl $(wildcard flow/$(1)_tree.tcl) FORCE
+$(BUILD)/$(1)/stamps/3_cts.sum: $(BUILD)/$(1)/2_place.odb $($(1)_SDC) $$($(1)_FLOW) flow/cts.tcl flow/scan_order.tcl flow/net_walk.tcl $(wildcard flow/$(1)_tree.tcl) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/stamps/3_cts.sum
@@ -328,46 +346,47 @@ views-commit: $(TILE_STAMPED)
 # Whole runs
 # ==============================================================================
 
-.PHONY: all signoff signoff-runs signoff-tile route ci clean-tile clean-cluster
+.PHONY: all signoff signoff-runs route ci designs clean-tile clean-cluster
 
-all: tile cluster views
+all: tile cluster views designs
 
 route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
 
-ci: route $(BUILD)/tile/equiv.ok $(BUILD)/cluster/equiv.ok $(CI_TARGETS)
+ci: designs route $(BUILD)/tile/equiv.ok $(BUILD)/cluster/equiv.ok $(CI_TARGETS)
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
-# Configurations signed off after the tile's run has ended without
-# failing, because each judges the tile by that run's report. The watchdog
-# ECO waits for its own build and for the cluster's run, so that two
-# cluster-sized runs never share the memory.
-SIGNOFF_CONFIGS := cluster cluster_eco
+# Each grade's cluster is signed off after the tile's run of that grade has
+# ended without failing, because it judges the tile by that run's report.
+# The two cluster runs take turns, so that two cluster-sized runs never share
+# the memory.
+TILE_CONFIGS    := tile tile_1333
+CLUSTER_CONFIGS := cluster cluster_1333
 SIGNOFF_OPTIONS ?= --release
 
 # Jobs of a plain make signoff, and cores of one sign-off run. Three jobs
 # hold a run of 7 cores beside two checks of 4 threads on the 15 cores. In
-# memory, the cluster's run (18.6 GB at the peak of run 021), the power
-# check (two sessions of 5.0 GB) and a flat timing check (3.0 GB) take
-# about 32 of the 48 GB. A -j on the command line sets the jobs instead.
+# memory, a cluster run (18.6 GB at the peak of run 021), the power check
+# (two sessions of 5.0 GB) and a flat timing check (3.0 GB) take about 32 of
+# the 48 GB. A -j on the command line sets the jobs instead.
 SIGNOFF_JOBS  ?= 3
 SIGNOFF_CORES ?= 7
 
 signoff: all
 	$(MAKE) $(if $(filter -j%,$(MAKEFLAGS)),,-j $(SIGNOFF_JOBS)) --output-sync=target --no-print-directory signoff-runs
 
-signoff-runs: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(CHECK_TARGETS) $(ECO_CHECK_TARGETS)
+signoff-runs: $(addprefix signoff-,$(TILE_CONFIGS) $(CLUSTER_CONFIGS)) $(CHECK_TARGETS)
 
-signoff-cluster_eco: eco signoff-cluster
-
-signoff-tile: all
-	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tile
-
-.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
-$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%: signoff-tile
+.PHONY: $(addprefix signoff-,$(TILE_CONFIGS) $(CLUSTER_CONFIGS))
+$(addprefix signoff-,$(TILE_CONFIGS)): signoff-%: all
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+
+signoff-cluster: signoff-tile
+signoff-cluster_1333: signoff-tile_1333 signoff-cluster
+$(addprefix signoff-,$(CLUSTER_CONFIGS)):
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(@:signoff-%=%)
 
 clean-tile clean-cluster: clean-%:
 	rm -rf $(BUILD)/$*

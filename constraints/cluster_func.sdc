@@ -3,10 +3,23 @@
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
+# Grade
+# ==============================================================================
+
+# Each speed grade names its core period in ps: 750 for the 1.333 GHz grade,
+# 833.3 for the 1.2 GHz grade. The build and each sign-off configuration set
+# it in CORE_PERIOD_PS, and every bound below that names one core period
+# follows it.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set: give the grade's core period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
+# ==============================================================================
 # Clocks
 # ==============================================================================
 
-create_clock -name core_clk -period 833.3 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ahb_hclk -period 2500  [get_ports ahb_hclk]
 set_clock_uncertainty -setup 25 [get_clocks {core_clk ahb_hclk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk ahb_hclk}]
@@ -52,8 +65,8 @@ set_output_delay {*}$core_reference -max 420 $network_outputs
 set_output_delay {*}$core_reference -min 0   $network_outputs
 
 # Scan chains 0 to 3 run on core_clk. Their pins sit on the west edge, up
-# to 200 um from tile 0's scan_in, and tile 0 keeps 228 ps of the period
-# behind that pin, so the outside gets only 100 ps.
+# to 200 um from tile 0's scan_in, and tile 0 keeps half the period less
+# 235 ps behind that pin (140 ps at 750 ps), so the outside gets only 100 ps.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay  {*}$core_reference -max 100 $core_scan_inputs
@@ -86,8 +99,8 @@ set_output_delay {*}$ahb_reference -min 0    $ahb_outputs
 # The clocks are asynchronous. Every crossing passes a two-flop synchronizer
 # or is a command queue word qualified by one, so each path between the
 # clocks is bounded by one core period instead of being timed edge to edge.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 
 # The synchronizers take any phase, so hold between the clocks is not checked
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
@@ -103,7 +116,7 @@ set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # not held to the port-register skew of the clock tree; shift mode holds it
 # at 1.
 set_input_delay 0 -clock core_clk [get_ports scan_en]
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # ==============================================================================
@@ -113,5 +126,5 @@ set_false_path -hold -from [get_ports scan_en]
 # core_rst_n is asynchronous and reaches only the reset synchronizer, so it
 # is bounded by one core period and has no hold check.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -3,6 +3,19 @@
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
+# Grade
+# ==============================================================================
+
+# Each speed grade names its core period in ps: 750 for the 1.333 GHz grade,
+# 833.3 for the 1.2 GHz grade. The build and each sign-off configuration set
+# it in CORE_PERIOD_PS, and every bound below that names one core period
+# follows it.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set: give the grade's core period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
+# ==============================================================================
 # Clocks
 # ==============================================================================
 
@@ -78,8 +91,8 @@ set_output_delay {*}$ahb_reference -min 0    $ahb_outputs
 
 # No chain mixes clocks, and the functional crossings keep their bound of
 # one core period from the functional mode.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 
 # The synchronizers take any phase, so hold between the clocks is not checked
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
@@ -92,5 +105,5 @@ set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # core_rst_n is asynchronous and reaches only the reset synchronizer, so it
 # is bounded by one core period and has no hold check.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

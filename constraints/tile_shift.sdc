@@ -53,13 +53,17 @@ set west_east_inputs [get_ports {west_psum_valid west_psum_data[*] west_psum_fla
                                  west_cfg_valid west_cfg_data[*]
                                  west_token_valid west_token_tag[*]
                                  east_psum_credit}]
+set chain_outputs [get_ports {east_psum_valid east_psum_data[*] east_psum_flags[*]
+                              east_cfg_valid east_cfg_data[*]
+                              east_token_valid east_token_tag[*]
+                              west_psum_credit}]
 set south_inputs [get_ports {core_rst_n
                              feed_a_valid feed_a_data[*] feed_b_valid feed_b_data[*]
                              result_credit}]
 
 # Inputs
 set_input_delay  {*}$core_reference -max 2000 $west_east_inputs
-set_input_delay  {*}$core_reference -min -60  $west_east_inputs
+set_input_delay  {*}$core_reference -min -35  $west_east_inputs
 set_input_delay  {*}$core_reference -max 2000 $south_inputs
 set_input_delay  {*}$core_reference -min 0    $south_inputs
 
@@ -76,3 +80,4 @@ set_input_delay  {*}$core_reference -min 4900 [get_ports {scan_in[*]}]
 # Outputs
 set_output_delay {*}$core_reference -max 2000 [all_outputs]
 set_output_delay {*}$core_reference -min 0    [all_outputs]
+set_output_delay {*}$core_reference -min -25  $chain_outputs

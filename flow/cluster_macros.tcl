@@ -75,7 +75,10 @@ foreach bank [instances_of fakeram_256x128] {
 
 # Cells kept off a strip along each bank's pin edge leave the pins' wires
 # their low layers; crowded there, they climbed to M6 over the bank and
-# overflowed it by a track
+# overflowed it by a track. A strip as wide as the halo still left one
+# track over on the bank beside the network write pins, whose output
+# registers crowd its pin edge, so the strip is twice that.
+set pin_strip [expr {2 * $macro_halo}]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
@@ -83,9 +86,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] left bottom right top
   if {[$inst getOrient] eq "MY"} {
-    set strip [list $right $bottom [expr {$right + $macro_halo}] $top]
+    set strip [list $right $bottom [expr {$right + $pin_strip}] $top]
   } else {
-    set strip [list [expr {$left - $macro_halo}] $bottom $left $top]
+    set strip [list [expr {$left - $pin_strip}] $bottom $left $top]
   }
   create_blockage -region $strip -soft
 }

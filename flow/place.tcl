@@ -10,6 +10,11 @@ source flow/load.tcl
 # First placement
 # ==============================================================================
 
+# Pin-dense cells keep a site clear on each side
+foreach {master sites} $placement_padding {
+  set_placement_padding -masters [get_lib_cells $master] -left $sites -right $sites
+}
+
 # Wire length only: it gives the flop locations for stitching
 global_placement -density $place_density -overflow 0.3
 

@@ -16,14 +16,6 @@ set core_aspect       4.0
 set tap_distance      25
 set row_min_width     0
 
-# Chain pins sit on both long edges at one height, in a band around the
-# reduction unit, whose height the regions give; feed, result, clock and
-# reset pins on the south edge
-set chain_pin_layers  {M4 M6}
-set chain_pin_step    0.384
-set south_pin_layer   M5
-set south_pin_tracks  2
-
 # Supply straps: M1 and M2 follow the rails, M5 and M6 form the mesh, and
 # the M6 straps are the block's supply pins. Most of the drop lies along the
 # rails between M5 straps: at 52 mW an M5 pitch of 5.4 um gave 1.09% and
@@ -36,6 +28,10 @@ set strap_m6_pitch    5.4
 # ==============================================================================
 
 set place_density     0.76
+
+# The full adders of the multipliers have eight pins in five sites; packed
+# side by side in a unit they overflowed M2 by a track at global route
+set placement_padding {FAx1_ASAP7_75t_* 1}
 
 # ==============================================================================
 # Clock tree

@@ -92,7 +92,4 @@ for {set unit 0} {$unit < $unit_count} {incr unit 2} {
   }
   set row_bottom $row_top
 }
-# The chain pins face the reduction unit
-set chain_band_centre [expr {($row_bottom + $core_top) / 2 / ($core_top + $core_bottom)}]
-puts $region_report [format "chain band centre %.3f of the height" $chain_band_centre]
 close $region_report

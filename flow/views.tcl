@@ -34,14 +34,14 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view_file
 # Static inputs
 # ==============================================================================
 
-# scan_en is bounded by one period with clock latency ignored, but the model's
-# setup arc credits the block's own clock insertion (about 200 ps at SS), so
-# a top would read it that much too early. The arc is raised to the block's
-# real delay to its farthest scan flop plus that flop's setup.
+# scan_en is bounded by the constraints' scan_en_bound with clock latency
+# ignored, but the model's setup arc credits the block's own clock insertion
+# (about 200 ps at SS), so a top would read it that much too early. The arc
+# is raised to the block's real delay to its farthest scan flop plus that
+# flop's setup.
 proc static_input_delay {port edge} {
   set path [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay max] 0]
-  set period [get_property [get_clocks core_clk] period]
-  return [expr {[get_property $path arrival] + $period - [get_property $path required]}]
+  return [expr {[get_property $path arrival] + $::scan_en_bound - [get_property $path required]}]
 }
 
 proc raise_setup_arcs {text port offsets} {

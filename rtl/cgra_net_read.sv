@@ -48,8 +48,10 @@ module cgra_net_read
       port_valid <= port_valid_next;
   end
 
+  // The data registers load on ready alone: port_valid marks a beat, and
+  // net_rd_valid arrives too late at the port to steer 129 enables
   always_ff @(posedge clk) begin
-    if (port_valid_next) begin
+    if (ready_q) begin
       port_data <= net_rd_data;
       port_last <= net_rd_last;
     end

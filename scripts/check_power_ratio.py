@@ -168,6 +168,7 @@ def main():
         os.environ.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
         design = checklib.design("cluster")
         bench = design["bench"]
+        period = f"+period_ns={design['clocks'][0]['period_ns']}"
         for run, plusarg in runs.items():
             if plusarg not in bench["plusargs"]:
                 raise checklib.CannotRun(f"the cluster bench has no {plusarg} run for the {run} load")
@@ -195,7 +196,7 @@ def main():
         for plusarg in dict.fromkeys(runs.values()):
             test = plusarg.split("=", 1)[1]
             code, text = simulate(f"{test}_rtl", [*rtl, *(checklib.ROOT / name for name in models), *bench_files, no_window],
-                                  [plusarg], folder, bench["top"], options.minutes)
+                                  [plusarg, period], folder, bench["top"], options.minutes)
             # Four-state runs end with exit 1 on assertions that fail on
             # unknown state before reset, so the bench's own verdict decides
             start_ns, end_ns, steady_end = window_of(text, test, plusarg)
@@ -203,7 +204,7 @@ def main():
             dump = folder / f"{test}.vcd"
             dump.unlink(missing_ok=True)
             code, text = simulate(f"{test}_netlist", [*gates, *bench_files, window],
-                                  [plusarg, f"+window_from_ns={start_ns}", f"+window_to_ns={end_ns}",
+                                  [plusarg, period, f"+window_from_ns={start_ns}", f"+window_to_ns={end_ns}",
                                    f"+dump_file={dump}"], folder, bench["top"], options.minutes)
             if "power_window:" not in text or not dump.is_file():
                 raise checklib.CannotRun(f"the {plusarg} run on the netlist dumped no window (exit {code}); see {folder}")

@@ -11,24 +11,37 @@ FAULTS    = $(CHECKS)/faults
 # The scripts read the layout from the build folder that make uses
 export CHECK_BUILD = $(BUILD)
 
-CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan ci-chain-pins fault-chain-pins ci-eco
+CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan ci-chain-pins fault-chain-pins ci-hold-cells fault-hold-cells
 
 # The longest checks come first, so that a parallel make starts them early
-CHECK_TARGETS = check-power-ratio check-flat-timing fault-flat-timing check-floorplan check-four-state \
-                check-scan-shift check-chain-pins check-targets fault-chain-pins
+CHECK_TARGETS = check-power-ratio check-power-ratio-1200 check-flat-timing check-flat-timing-1200 \
+                fault-flat-timing check-floorplan check-four-state check-scan-shift check-chain-pins \
+                check-targets check-hold-cells fault-chain-pins fault-hold-cells
 
-.PHONY: ci-bench ci-route ci-early ci-floorplan ci-chain-pins $(CHECK_TARGETS) fault-power-ratio
+# Each grade's checks read its period, design description and a folder of
+# their own; the layouts are the same
+GRADE_1333 = CORE_PERIOD_PS=750 CHECK_DESIGN=build/designs/cluster_1333.json CHECK_OUT=$(CHECKS)/grade_1333
+GRADE_1200 = CORE_PERIOD_PS=833.3 CHECK_DESIGN=designs/cluster.json CHECK_OUT=$(CHECKS)/grade_1200
+
+# Scan-path hold cells of release 1.1's final netlists (4,411 of the tile's
+# 5,312 hold cells and 3,723 of the top's 7,484, as this check counts them),
+# less 70%
+HOLD_SCAN_TILE    = 1323
+HOLD_SCAN_CLUSTER = 1116
+
+.PHONY: ci-bench ci-route ci-early ci-floorplan ci-chain-pins ci-hold-cells $(CHECK_TARGETS) fault-power-ratio
 
 # ==============================================================================
 # CI on every landing
 # ==============================================================================
 
-# Sources, bench, mutants and lock of both levels, the tile first. The
-# cluster's mutants run on the watchdog ECO's patched design (ci-eco), which
-# holds all of release 1.0's locked RTL.
-ci-bench:
+# Sources, bench, mutants and lock of both levels, the tile first, and the
+# benches again at the 1.333 GHz grade's period
+ci-bench: designs
 	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out $(CHECKS)/tile_bench
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench -j 4 --out $(CHECKS)/cluster_bench
+	$(SIGNOFF) run signoff/tile_1333.toml --only design,bench -j 4 --out $(CHECKS)/tile_1333_bench
+	$(SIGNOFF) run signoff/cluster.toml --only design,bench,mutants -j 4 --out $(CHECKS)/cluster_bench
+	$(SIGNOFF) run signoff/cluster_1333.toml --only design,bench -j 4 --out $(CHECKS)/cluster_1333_bench
 
 # Slack, overflow and router DRC of each routed level, unless pending
 ci-route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
@@ -68,14 +81,29 @@ check-chain-pins: $(BUILD)/cluster/final.def $(BUILD)/tile/views/cgra_tile.lef
 	$(PYTHON) scripts/check_chain_pins.py
 
 check-flat-timing: $(BUILD)/cluster/final.def $(addprefix $(BUILD)/tile/views/cgra_tile_,ss.lib tt.lib ff.lib)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_flat_timing.py
+	$(GRADE_1333) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_flat_timing.py
+
+check-flat-timing-1200: $(BUILD)/cluster/final.def $(addprefix $(BUILD)/tile/views/cgra_tile_,ss.lib tt.lib ff.lib)
+	$(GRADE_1200) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_flat_timing.py
 
 check-targets: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --level tile
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --level cluster
 
-check-power-ratio: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_power_ratio.py
+check-power-ratio: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def designs
+	$(GRADE_1333) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_power_ratio.py
+
+check-power-ratio-1200: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
+	$(GRADE_1200) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_power_ratio.py
+
+# Scan-path hold cells of each level, routed in CI and final beside sign-off
+check-hold-cells: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
+	$(PYTHON) scripts/check_hold_cells.py --level tile --max-scan $(HOLD_SCAN_TILE)
+	$(PYTHON) scripts/check_hold_cells.py --level cluster --max-scan $(HOLD_SCAN_CLUSTER)
+
+ci-hold-cells: $(BUILD)/tile/5_route.v $(BUILD)/cluster/5_route.v
+	$(PYTHON) scripts/check_hold_cells.py --level tile --netlist $(BUILD)/tile/5_route.v --max-scan $(HOLD_SCAN_TILE)
+	$(PYTHON) scripts/check_hold_cells.py --level cluster --netlist $(BUILD)/cluster/5_route.v --max-scan $(HOLD_SCAN_CLUSTER)
 
 # ==============================================================================
 # Bad inputs
@@ -110,3 +138,10 @@ fault-power-ratio: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
 	CHECK_OUT=$(FAULTS)/power PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_power_ratio.py \
 	  --idle-run +test=workload > $(FAULTS)/power_ratio.log 2>&1; test $$? -eq 1
 	grep -E "^FAIL power_ratio cluster: at TT" $(FAULTS)/power_ratio.log
+
+# The tile's routed netlist held to a tenth of its scan-path hold cells
+fault-hold-cells: $(BUILD)/tile/5_route.v
+	mkdir -p $(FAULTS)
+	$(PYTHON) scripts/check_hold_cells.py --level tile --netlist $(BUILD)/tile/5_route.v \
+	  --max-scan $$(($(HOLD_SCAN_TILE) / 100)) > $(FAULTS)/hold_cells.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL hold_cells tile: [0-9]+ hold cells of [0-9]+ instances \(scan [0-9]+," $(FAULTS)/hold_cells.log

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_checks.mk : the project's own checks on the watchdog ECO's layout
+# eco_checks.mk : the project's own checks on a functional ECO's layout
 # ------------------------------------------------------------------------------
 
 ECO_FINAL     = $(BUILD)/eco/cluster
@@ -7,13 +7,9 @@ ECO_CHECKS    = $(CHECKS)/eco
 ECO_CHECK_ENV = CHECK_LAYOUT=cluster-eco CHECK_OUT=$(ECO_CHECKS) PLATFORM_DIR=$(PLATFORM_DIR)
 
 ECO_CHECK_TARGETS = check-eco-power-ratio check-eco-flat-timing check-eco-floorplan check-eco-chain-pins \
-                    check-eco-scan-shift check-release-1.0
+                    check-eco-scan-shift
 
 .PHONY: $(ECO_CHECK_TARGETS)
-
-# Release 1.0 rebuilt from its RTL and scripts, byte for byte
-check-release-1.0: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
-	sha256sum -c runs/release-1.0.sha256
 
 # Flat timing against the tile views at SS, TT and FF
 check-eco-flat-timing: eco $(addprefix $(BUILD)/tile/views/cgra_tile_,ss.lib tt.lib ff.lib)
@@ -35,20 +31,7 @@ check-eco-scan-shift: eco $(BUILD)/tile/final.def
 	$(ECO_CHECK_ENV) $(PYTHON) scripts/check_scan_shift.py --level cluster \
 	  --netlist $(ECO_FINAL)/final.v --def $(ECO_FINAL)/final.def
 
-# The patched bench's idle and full-load runs, with the watchdog clocked
+# The patched bench's idle and full-load runs on the ECO netlist
 check-eco-power-ratio: eco $(BUILD)/tile/final.def
 	$(ECO_CHECK_ENV) CHECK_DESIGN=$(BUILD)/eco/cluster.json $(PYTHON) scripts/check_power_ratio.py \
 	  --cluster-netlist $(ECO_FINAL)/final.v --cluster-spef $(ECO_FINAL)/final.spef
-
-# ==============================================================================
-# CI
-# ==============================================================================
-
-# The patched bench with its mutants, and the ECO through routing with its
-# proof
-ci-eco:
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory eco-layout eco-equiv
-	$(SIGNOFF) run signoff/cluster_eco.toml --only lock,design,bench,mutants -j 4 --out $(CHECKS)/cluster_eco_bench
-
-.PHONY: ci-eco

@@ -3,18 +3,6 @@
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
-# Modes
-# ==============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/cluster_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cluster_shift.sdc"]
-
-# ==============================================================================
 # Port budgets
 # ==============================================================================
 
@@ -67,12 +55,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-[[macro]]
-name = "cgra_tile"
-lef  = "build/tile/views/cgra_tile.lef"
-gds  = "build/tile/views/cgra_tile.gds"
-lib  = { slow = "build/tile/views/cgra_tile_ss.lib", typical = "build/tile/views/cgra_tile_tt.lib", fast = "build/tile/views/cgra_tile_ff.lib" }
-
 # ==============================================================================
 # Clock-domain crossings
 # ==============================================================================
@@ -108,6 +90,17 @@ reason = "command words, loaded into the core side only when the synchronized wr
 scheme = "qualified"
 from   = ["u_completion.notify_flags*"]
 reason = "window flags, held from the start of a NOTIFY until its acknowledge returns and loaded into the AHB side only with the synchronized completion"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_watchdog.limit_request*", "u_watchdog.limit_acknowledge*",
+          "u_watchdog.stall_request*", "u_watchdog.stall_acknowledge*"]
+reason = "watchdog limit and stall report handshakes, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_watchdog.limit_hold*"]
+reason = "watchdog limit, held still from the request until the acknowledge returns and loaded into the core only when the synchronized request rises"
 
 # ==============================================================================
 # Structure

@@ -1,14 +1,9 @@
 # ------------------------------------------------------------------------------
-# tile.toml : sign-off configuration of the hard tile
+# tile.toml : sign-off of the hard tile at 1.2 GHz
 # ------------------------------------------------------------------------------
 
-include = "signoff/tile.limits.toml"
+include = ["signoff/tile.limits.toml", "signoff/tile_common.toml"]
 design  = "designs/tile.json"
-
-[files]
-synth = "build/tile/synth.v"
-def   = "build/tile/final.def"
-gds   = "build/tile/final.gds"
 
 # ==============================================================================
 # Modes
@@ -17,37 +12,38 @@ gds   = "build/tile/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/tile_func.sdc"]
+vars = { CORE_PERIOD_PS = "833.3" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tile_shift.sdc"]
+vars = { CORE_PERIOD_PS = "833.3" }
 
 # ==============================================================================
 # Port budgets
 # ==============================================================================
 
-# The tile's own budgets, derived in its functional constraints: 500 ps
-# outside each south port, 560 ps outside the west and east outputs and
-# 400 ps outside the west and east inputs, which carry hold delay, -60 ps of
-# hold margin on those inputs, and the half-period scan path behind each
-# chain's lockup latch, which also holds scan_in until 350 ps after the
-# rising edge.
+# The tile's own budgets at a 833.3 ps period, as derived in its functional
+# constraints: 110 ps between two tiles and 210 ps inside the sender on a
+# chain path, 308 ps inside the tile on a south path, hold delay for 35 ps
+# on the chain inputs, and the half-period scan path behind each chain's
+# lockup latch.
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.29]
+output_ns = [0.0, 0.262]
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.35, 0.58]
+input_ns  = [0.357, 0.642]
 
 [[timing.port]]
 name      = ["west_*", "east_*"]
 modes     = ["func"]
-input_ns  = [-0.06, 0.40]
-output_ns = [0.0, 0.56]
+input_ns  = [-0.035, 0.32]
+output_ns = [-0.025, 0.598]
 
 # scan_en is a static input in the functional mode, bounded by one period
 [[timing.port]]
@@ -82,45 +78,3 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
-
-# ==============================================================================
-# Scan
-# ==============================================================================
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "each chain ends in a lockup latch open on the low phase, so the next tile's first flop gets half a period of hold"
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_en"]
-reason = "scan enable changes only between test patterns with the clock quiet, and is held at 1 in shift mode"
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
-
-# ==============================================================================
-# Power
-# ==============================================================================
-
-# The rate run keeps the tile firing every cycle
-[power]
-workload = "test=rate"
-
-# ==============================================================================
-# Committed views
-# ==============================================================================
-
-# The abstract and timing models in views/ against those of this build, both
-# headed by make views with the commit of the sources they come from
-[[rebuilt]]
-committed = "views/cgra_tile.lef"
-built     = "build/tile/handoff/cgra_tile.lef"
-
-[[rebuilt]]
-committed = "views/cgra_tile_*.lib"
-built     = "build/tile/handoff/cgra_tile_*.lib"
