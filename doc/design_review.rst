@@ -538,3 +538,238 @@ the following table.
      - low
      - Reworded, and the sentence on PATTERN taken out.
      - specification only
+
+7. Findings on the 1.333 GHz grade
+==================================
+
+The speed grade of 1.333 GHz (the plan, section 10) changes the timing
+architecture, so it was reviewed in the same way from the requirements, the
+plan and the interface specification alone. The cases worked were a
+tile-crossing chain path at SS with OCV, a chain input's hold at FF, the
+network read port, a feeder stage at the far end of the row, a scan link
+across clock leaves and across tiles, and the crossings between
+``ahb_hclk`` and ``core_clk`` under a bound of one core period. The plan's
+figures on Vt mix, idle power, clock trees, IR drop and scan order were
+recomputed. The findings are listed in the following table.
+
+.. list-table:: Findings on the 1.333 GHz grade
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read port loads its 128 data registers and its last register on
+       the registered ready alone, and the plan rests the change on
+       ``port_valid`` marking every beat. That holds only while no beat
+       waits in those registers, which held their word until the next beat
+       in release 1.1. Beat A is taken at edge k with ``net_rd_ready`` at 1,
+       the fill's write of A waits in cycle k + 1 because an operand read
+       takes its bank (interface specification, section 5.3), and
+       ``net_rd_valid`` is 0 in cycle k + 1. Edge k + 1 then loads the bus's
+       idle value over A while ``port_valid`` still marks it. The plan
+       states neither that a beat always leaves these registers at the next
+       edge nor that every reader qualifies data and last with
+       ``port_valid``. The valid path itself fits, about 180 ps of 305 ps
+       (estimate).
+     - medium
+     - The plan states that the data and last registers are a plain stage
+       whose beat moves into the two-entry skid buffer at the next edge
+       whenever ``port_valid`` is 1, that the skid buffer's registered free
+       count sets ``net_rd_ready``, and that the fill reads data and last
+       only with a valid.
+     - ``cluster`` bench at 0.75 ns with a LOAD beside a RUN on the same
+       banks and ``net_rd_valid`` low in the cycle after each beat, and
+       ``cluster:test=stream`` at 0.75 ns (1.000 beats per cycle)
+   * - G2
+     - Each tile checks its port paths from the mean clock arrival with its
+       own clock path derated. The chain output's 25 ps at FF and the chain
+       input's clock term of 26 ps therefore already carry 5% of the clock
+       path inside the two tiles (about 307 ps a side at SS). The -35 ps
+       minimum input delay (25 ps, less 40 ps of skew and 20 ps of OCV on
+       the unshared path at FF) and the 35 ps of OCV in the 110 ps between
+       the tiles count that path again. About 17 ps of the 74 ps of hold
+       delay on every chain input is counted twice, which costs about 47 ps
+       of setup at SS. At SS about 31 ps of the 35 ps in the 110 ps are
+       counted twice as well. No path fails, because the worst chain input
+       meets setup by about 100 ps.
+     - low
+     - The 110 ps and the minimum input delay count only the OCV of the
+       clock path above the tile clock pins (about 43 ps a side at SS, 4 ps
+       in all). The minimum input delay is then about -18 ps and the hold
+       delay about 57 ps. Otherwise the plan names the 17 ps of hold and
+       31 ps of setup as margin.
+     - flat timing check at SS and FF at 750 ps, flat slack of the chain
+       paths against the two tiles' port slacks
+   * - G3
+     - The scan ports are timed at the core period, and they leave 60 ps
+       between the tiles at both grades (``scan_in`` 585 ps at 750 ps, less
+       the latch's 375 ps and 150 ps). The chain paths across the same
+       channel take 95 ps for the 40 ps of neighbour skew, 35 ps of OCV and
+       20 ps of wire. The 60 ps are the terms of the minimum delay (40 ps of
+       skew and 20 ps of OCV at FF) applied to the maximum. With both tiles
+       at their budgets a tile-to-tile scan path is 375 + 150 + 95 + 140 +
+       25 = 785 ps at 750 ps, 35 ps over, and 867.7 ps at 833.3 ps.
+       Counting only the OCV above the tile pins (G2), the crossing still
+       needs 40 + 21 + 4 = 65 ps.
+     - medium
+     - The scan crossing takes the chain's 110 ps out of the latch's
+       150 ps, which the latch beside its port buffer (the plan, section
+       10.8) does not need. ``scan_out`` becomes 250 ps at 750 ps and
+       292 ps at 833.3 ps, and ``scan_in`` stays 585 ps and 627 ps. If the
+       latch needs its 150 ps, ``func`` holds ``scan_en`` at 0 by case
+       analysis, as in functional use, and the scan ports are timed in
+       ``shift`` alone, where the latch leaves 5 ns.
+     - flat timing check at SS at 750 ps and 833.3 ps (tile-to-tile scan
+       paths), ``tile_1333`` sign-off, port budgets
+   * - G4
+     - The stitching of the plan's section 10.8 puts each chain's last flop
+       beside its latch, but places neither the ``scan_in`` pins nor a
+       chain's first flop, while ``scan_in`` to the first flop has 140 ps
+       at 750 ps. With the leaves taken in bands of rising y, chain 0 lies
+       in the southern quarter of the 176 um tile. A ``scan_in`` pin among
+       the chain pins of the reduction band (y 148 to 176 um) is then 100 to
+       130 um from the first flop, about 90 to 120 ps of wire at the 0.9 ps
+       per um of the token's 670 um route (section 4.2), before the port
+       buffer, setup and clock term.
+     - medium
+     - Each chain's walk begins at the leaf nearest its ``scan_in`` pin, and
+       the plan places the ``scan_in`` and ``scan_out`` pins at the heights
+       of their chains' bands. The case does not arise if ``func`` holds
+       ``scan_en`` at 0 (G3).
+     - ``tile_1333`` sign-off (``scan_in`` paths), placement check of the
+       floorplan and scan targets
+   * - G5
+     - The clock term of the ``net_wr_ready`` path is given as 13 ps of
+       offset and 41 ps of 5% OCV on about 410 ps of insertion, and section
+       10.6 repeats 41 ps. 5% of 410 ps is 20.5 ps. An input port has no
+       launch clock path inside the cluster, and the same section counts 5%
+       once at FF (30 ps). The slack at the 37.5 ps port skew bound is about
+       +5 ps if the constraints also derate a launch term of the input
+       delay, which the plan does not state, and about +25 ps if they do
+       not.
+     - low
+     - The plan states how the OCV enters the port budgets, on the capture
+       clock alone or also on a launch term with its reason, and gives the
+       clock term and the slack at the bound from it.
+     - ``cluster_1333`` sign-off, port budgets (clock term of the
+       ``net_wr_ready`` path)
+   * - G6
+     - The interface specification gives ``core_clk`` as 1.2 GHz only, and
+       the range of ``LIMIT`` as 1,048,575 cycles (874 us), which is 786 us
+       at 750 ps. A host that sets ``LIMIT`` for a legal wait of 800 us from
+       the specification's clock writes 960,000, which expires after 720 us
+       at 1.333 GHz and reports a stall that is not one. While the report
+       stands, a ``CMD_HI`` write to a full queue ends with ERROR and pushes
+       nothing.
+     - medium
+     - The specification's clock table gives both grades, and section 4.4
+       gives the range in cycles with both times (874 us at 1.2 GHz, 786 us
+       at 1.333 GHz). Every other bound of the specification is in cycles
+       and holds at both.
+     - specification only
+   * - G7
+     - The plan gives no resolution time or MTBF for its two-flop
+       synchronizers. The bound of one core period limits the path to the
+       first flop, but a core-side first flop resolves in one core period
+       less clock-to-output, setup and 25 ps of uncertainty, which the grade
+       shortens by 83.3 ps. Every core-side MTBF falls by e^(83.3 ps / tau),
+       a factor of 64 at a tau of 20 ps, at SS and 100 C.
+     - low
+     - The plan derives the MTBF at SS and 100 C for both grades from the
+       kit's synchronizer flop and the toggle rates of the queue pointers
+       and handshakes, and uses a third flop where it falls short.
+     - derivation in the plan, no run
+   * - G8
+     - The leakage model 0.544 x (1 + 9.1 s) mW gives 0.84 mW at the
+       release's 5.9%, not the 0.87 mW summed. 0.544 mW is the base that
+       fits the tile's 6.6%. Fitted to the cluster's 5.9% the base is
+       0.566 mW, and the rows at 10%, 20% and 32% read 1.08, 1.60 and
+       2.21 mW. The ratios stay 11.3%, 11.6% and 12.0%, and the conclusion
+       stands.
+     - low
+     - Base fitted to the cluster's share, or one model per level.
+     - power check at 750 ps (measured ratio)
+   * - G9
+     - The table of scan links counts 2,852 + 5,766 = 8,618 links stitched
+       by location and 8,199 + 474 = 8,673 ordered by leaf. Reordering keeps
+       the flops and the chains, so both columns hold the same number of
+       links, and one of them misses 55.
+     - low
+     - Both columns counted again from the two netlists, with the links to
+       and from the lockup latches counted alike.
+     - hold-cell count on the final netlist
+
+The cases that hold are listed in the following table with their figures.
+Figures on release 1.1's layout at 750 ps are estimates.
+
+.. list-table:: Cases that hold at 1.333 GHz
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Figures
+     - Covered by
+   * - Tile-crossing chain path at SS with OCV
+     - 210 + 110 + 405 + 25 = 750 ps. The 110 ps hold 40 ps of neighbour
+       skew (13 ps measured), 35 ps of OCV on 2 x 350 ps, 21 ps of wire
+       with the late derate and 14 ps to spare. The worst chain input of
+       the first layout meets setup by about 100 ps of 405 ps.
+     - flat timing check at SS at 750 ps, ``tile_1333`` sign-off
+   * - Chain input hold at FF
+     - The sender holds 25 ps after its mean arrival and the receiver
+       assumes -35 ps, so a chain input needs 35 + 26 + 8 + 5 = 74 ps of
+       data delay. A port buffer with three delay cells gives about 93 ps
+       at FF and takes about 250 ps of the 405 ps at SS. The overlap of G2
+       is margin, not a shortfall.
+     - flat timing check at FF, ``tile_1333`` sign-off, hold at FF
+   * - ``net_wr_ready`` to the drain's output register
+     - 275.8 ps of 305 ps at SS (+29.2 ps) without the 93.7 ps of hold
+       cells, about +5 ps at the 37.5 ps port skew bound. At FF the path
+       needs about 44 ps and keeps about 41 ps of slack from the port and
+       13 ps from the slot data without delay cells.
+     - ``cluster_1333`` sign-off, port budgets and hold at FF
+   * - Feeder stage at the far end of the row
+     - Six edges from the address register to the FIFO entry, within the
+       bound of 6 cycles. The stage across the width to the east slice
+       keeps +91 ps, the load enable of the feeder's port registers +35 ps,
+       the feeder's port register to tile 7's south pin +323 ps of the
+       cluster's 750 - 25 - 308 = 417 ps, and the credit flag back across
+       the width +316 ps.
+     - ``cluster_1333`` sign-off, ``cluster`` bench at 0.75 ns (feeder
+       assertion)
+   * - Scan link across two clock leaves, hold at FF
+     - A link from Q to SI has about 25 ps of clock-to-output and wire at
+       FF against 8 ps of uncertainty, about 5 ps of hold time and a few ps
+       of OCV on the leaf drivers, so it takes about 10 ps of capture
+       lateness without a hold cell. Hold does not depend on the period and
+       both modes use the same tree, so the figure is the same in ``shift``
+       at 10 ns and in ``func`` at 750 ps. The tile's 37 ps of skew calls
+       for up to about 27 ps of delay on the worst link. Ordered by leaf,
+       474 links cross leaves and 230 carry a hold cell, against at most
+       1,323. The lockup latch gives the next tile's first flop 375 - 60 =
+       315 ps of hold margin at 750 ps and 4,940 ps in ``shift``.
+     - scan shift check at 100 MHz, ``tile_1333`` sign-off, hold at FF in
+       both modes, hold-cell count
+   * - Crossings between ``ahb_hclk`` and ``core_clk``
+     - Data qualified by a two-flop synchronizer is taken at least one
+       destination period after the first flop captures the qualifier, so
+       a data path of at most 750 ps keeps at least 750 ps on the core side
+       and 2.5 ns on the AHB side. The Gray pointer from the core changes at
+       most once per 750 ps, and the bound keeps its bit-to-bit skew within
+       one source period, as 833.3 ps did at 1.2 GHz. The watchdog's
+       latencies are in cycles, and a faster core only shortens them.
+     - ``cluster_1333`` sign-off, crossings
+   * - Vt mix, clock trees, power and IR drop
+     - SLVT 7.7% of the tile (2,727 of 35,223) against 32%. Tree margins
+       73, 23, 170, 107 and 24.5 ps. Full load 0.87 + 135.31 x 10/9 =
+       151.2 mW, idle 16.97 mW, 11.2%. IR drop 0.17% x 10/9 = 0.19% of
+       0.6% and 0.86% x 10/9 = 0.96% of 1.4%, an upper bound because the
+       SRAMs' 92 mW do not scale. Release 1.1 had 8 x 4,411 + 3,723 =
+       39,011 scan hold cells, 11.6% of 335,806 cells, and 70% fewer leaves
+       at most 1,323 in the tile and 1,116 in the top.
+     - power check at 750 ps, IR drop in sign-off, clock tree figures in
+       the run record

@@ -340,8 +340,11 @@ small ``K`` (section 6.9). The host must therefore set ``LIMIT`` above the
 longest legal wait of its command stream: the rest of the longest LOAD or
 STORE at the lowest rate that the network allows, or the longest run that
 a BARRIER follows, whichever is longer. The 20-bit ``LIMIT`` covers waits up
-to 1,048,575 cycles (874 us). A stream with longer legal waits must keep the
-watchdog off, or split its transfers and runs.
+to 1,048,575 cycles. It counts ``core_clk`` cycles, so the time that it
+stands for follows the core clock of the part's speed grade (1,048,575
+cycles are 874 us at 1.2 GHz and 786 us at 1.333 GHz), and software must
+set it from the core clock of the part. A stream with longer legal waits
+must keep the watchdog off, or split its transfers and runs.
 
 A command that has waited ``LIMIT`` cycles and has not ended in that cycle
 is reported as a stall at the next rising edge of ``core_clk``. It is
