@@ -115,8 +115,9 @@ set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # is a static input bounded by one core period, so its 11,000 scan flops are
 # not held to the port-register skew of the clock tree; shift mode holds it
 # at 1.
+set scan_en_bound $core_period
 set_input_delay 0 -clock core_clk [get_ports scan_en]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # ==============================================================================
