@@ -68,9 +68,9 @@ proc scan_inputs {net} {
 }
 
 # The pin that takes a chain's last bit: walking back from the end through
-# buffers and the lockup latch, the first input whose driver is a scan flop
+# buffers and the lockup latch, as long as each serves the chain alone, the
+# input whose driver is a scan flop or a cell that also drives other loads
 proc chain_end_pin {end} {
-  global block
   set net [point_net $end]
   set last_input ""
   while {$net ne "NULL"} {
@@ -79,7 +79,8 @@ proc chain_end_pin {end} {
       break
     }
     set inst [$driver getInst]
-    if {[is_scan_flop $inst]} {
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {[is_scan_flop $inst] || ($last_input ne "" && $loads > 1)} {
       return $last_input
     }
     set input [expr {[passes_through $inst] ? [$inst findITerm A] : [$inst findITerm D]}]
@@ -89,7 +90,7 @@ proc chain_end_pin {end} {
     set last_input $input
     set net [$input getNet]
   }
-  error "chain end $end is not driven by a scan flop"
+  error "chain end $end is not driven through its own cells by a scan flop"
 }
 
 set chains {}
