@@ -1,62 +1,75 @@
 name,figure,value
-cluster,bench_full_load_end_cycle,5472
-cluster,bench_full_load_end_ns,4559.8
-cluster,bench_full_load_start_cycle,2460
-cluster,bench_full_load_start_ns,2049.9
-cluster,bench_idle_end_ns,2823.9
-cluster,bench_idle_start_ns,822.3
+cluster,bench_full_load_end_cycle,5502
+cluster,bench_full_load_end_ns,4584.8
+cluster,bench_full_load_start_cycle,2490
+cluster,bench_full_load_start_ns,2074.9
+cluster,bench_idle_end_ns,2848.9
+cluster,bench_idle_start_ns,847.3
 cluster,bench_macs_per_cycle,40
 cluster,bench_stream_beats_per_cycle,1
 cluster,bench_unit_macs_per_cycle,40
-cluster,bench_workload_end_ns,4502.3
-cluster,bench_workload_start_ns,1889.9
-cluster,cell_area_um2,8882.56
+cluster,bench_workload_end_ns,4527.3
+cluster,bench_workload_start_ns,1914.9
+cluster,cell_area_um2,8712.79
 cluster,core_area_um2,138371
 cluster,die_area_um2,141733
-cluster,excepted_endpoints,26100
+cluster,excepted_endpoints,26492
 cluster,exceptions,15
-cluster,hold_slack_ns,0.006979
+cluster,hold_slack_ns,0.008664
 cluster,max_delays_ns,0.8333
 cluster,period_ns,0.8333
-cluster,power_mw,278.939
-cluster,setup_slack_ns,0.020536
-cluster,synth_cells,32652
-cluster,timed_endpoints,69059
-cluster,wire_length_um,519647
-cluster-eco,bench_full_load_end_cycle,5472
-cluster-eco,bench_full_load_end_ns,4559.8
-cluster-eco,bench_full_load_start_cycle,2460
-cluster-eco,bench_full_load_start_ns,2049.9
-cluster-eco,bench_idle_end_ns,2823.9
-cluster-eco,bench_idle_start_ns,822.3
-cluster-eco,bench_macs_per_cycle,40
-cluster-eco,bench_stream_beats_per_cycle,1
-cluster-eco,bench_unit_macs_per_cycle,40
-cluster-eco,bench_workload_end_ns,4502.3
-cluster-eco,bench_workload_start_ns,1889.9
-cluster-eco,cell_area_um2,8963.45
-cluster-eco,core_area_um2,138371
-cluster-eco,die_area_um2,141733
-cluster-eco,excepted_endpoints,26492
-cluster-eco,exceptions,15
-cluster-eco,hold_slack_ns,0.00661
-cluster-eco,max_delays_ns,0.8333
-cluster-eco,period_ns,0.8333
-cluster-eco,power_mw,279.116
-cluster-eco,setup_slack_ns,0.021305
-cluster-eco,synth_cells,32997
-cluster-eco,timed_endpoints,69549
-cluster-eco,wire_length_um,525638
-tile,cell_area_um2,5834.33
+cluster,power_mw,280.646
+cluster,setup_slack_ns,0.11594
+cluster,synth_cells,33050
+cluster,timed_endpoints,69549
+cluster,wire_length_um,532691
+cluster_1333,bench_full_load_end_cycle,5555
+cluster_1333,bench_full_load_end_ns,4166.2
+cluster_1333,bench_full_load_start_cycle,2543
+cluster_1333,bench_full_load_start_ns,1907.2
+cluster_1333,bench_idle_end_ns,2640.8
+cluster_1333,bench_idle_start_ns,840.8
+cluster_1333,bench_macs_per_cycle,40
+cluster_1333,bench_stream_beats_per_cycle,1
+cluster_1333,bench_unit_macs_per_cycle,40
+cluster_1333,bench_workload_end_ns,4107.8
+cluster_1333,bench_workload_start_ns,1756.5
+cluster_1333,cell_area_um2,8712.79
+cluster_1333,core_area_um2,138371
+cluster_1333,die_area_um2,141733
+cluster_1333,excepted_endpoints,26492
+cluster_1333,exceptions,15
+cluster_1333,hold_slack_ns,0.008664
+cluster_1333,max_delays_ns,0.75
+cluster_1333,period_ns,0.75
+cluster_1333,power_mw,301.344
+cluster_1333,setup_slack_ns,0.03264
+cluster_1333,synth_cells,33050
+cluster_1333,timed_endpoints,69549
+cluster_1333,wire_length_um,532691
+tile,cell_area_um2,5609.16
 tile,core_area_um2,7591.08
 tile,die_area_um2,7790.36
 tile,excepted_endpoints,17594
 tile,exceptions,3
-tile,hold_slack_ns,0.007882
-tile,max_delays_ns,0.8333
+tile,hold_slack_ns,0.007145
+tile,max_delays_ns,0.613
 tile,period_ns,0.8333
-tile,power_mw,13.1282
-tile,setup_slack_ns,0.027664
-tile,synth_cells,27161
+tile,power_mw,13.1301
+tile,setup_slack_ns,0.040675
+tile,synth_cells,27199
 tile,timed_endpoints,44307
-tile,wire_length_um,189036
+tile,wire_length_um,201469
+tile_1333,cell_area_um2,5609.16
+tile_1333,core_area_um2,7591.08
+tile_1333,die_area_um2,7790.36
+tile_1333,excepted_endpoints,17594
+tile_1333,exceptions,3
+tile_1333,hold_slack_ns,0.007145
+tile_1333,max_delays_ns,0.53
+tile_1333,period_ns,0.75
+tile_1333,power_mw,14.5921
+tile_1333,setup_slack_ns,0.022005
+tile_1333,synth_cells,27199
+tile_1333,timed_endpoints,44307
+tile_1333,wire_length_um,201469
