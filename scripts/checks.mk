@@ -55,9 +55,12 @@ ci-early: $(BUILD)/tile/placed.def $(BUILD)/cluster/placed.def \
 	$(SIGNOFF) run signoff/tile.toml --early $(BUILD)/tile/placed.def -j 4 --out $(CHECKS)/tile_early
 	$(SIGNOFF) run signoff/cluster.toml --early $(BUILD)/cluster/placed.def -j 4 --out $(CHECKS)/cluster_early
 
-ci-floorplan: $(BUILD)/tile/placed.def $(BUILD)/cluster/placed.def
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level tile
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level cluster
+# The chains are stitched again after the clock tree, so the floorplan and
+# its chain record are judged on the routed layout, in CI, and on the final
+# one beside sign-off
+ci-floorplan: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level tile --def $(BUILD)/tile/5_route.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level cluster --def $(BUILD)/cluster/5_route.def
 
 # The tiles are fixed from the floorplan on, so the placed cluster serves
 ci-chain-pins: $(BUILD)/cluster/placed.def $(BUILD)/tile/views/cgra_tile.lef
@@ -67,7 +70,9 @@ ci-chain-pins: $(BUILD)/cluster/placed.def $(BUILD)/tile/views/cgra_tile.lef
 # Checks beside a whole sign-off run
 # ==============================================================================
 
-check-floorplan: ci-floorplan
+check-floorplan: $(BUILD)/tile/final.def $(BUILD)/cluster/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level tile --def $(BUILD)/tile/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level cluster --def $(BUILD)/cluster/final.def
 
 check-four-state:
 	$(PYTHON) scripts/check_four_state.py --level tile
