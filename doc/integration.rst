@@ -2,13 +2,17 @@
 Guadalope-CGRA cluster: integration notes
 =========================================
 
-The cluster is delivered as a hard block of ASAP7 at a 1.2 GHz core clock.
-It holds eight instances of one hard tile (``cgra_tile``) in a row along its
+The cluster is delivered as a hard block of ASAP7 in two speed grades, with
+a core clock of 1.2 GHz (833.3 ps) or 1.333 GHz (750 ps). Both grades are
+signed off on the same layouts, which are laid out at 750 ps. The cluster
+holds eight instances of one hard tile (``cgra_tile``) in a row along its
 north edge, 16 scratchpad and 4 staging SRAMs to the south, and its own
-logic between them. The tile is also delivered on its own for reuse in other
-products. The figures come from the layout of run 020 at ``FU_COUNT`` = 5,
-which the release build of run 021 rebuilt unchanged at release 1.0, and
-each table names the check or report that gave them.
+logic between them, the barrier watchdog among it. The tile is also
+delivered on its own for reuse in other products. From release 2.0 the
+watchdog is part of the RTL. The figures come from the layout of run 027 at
+``FU_COUNT`` = 5, built from commit 1c55b6a with the views of commit
+73239d1. Each table names the check or report that gave its figures, and
+gives both grades where they differ.
 
 1. Hand-off views
 =================
@@ -47,10 +51,24 @@ committed files equal a fresh build.
 
 Each timing model is written in a session of its own corner, from
 constraints without driving cells. The models' clock-to-output therefore
-differs by corner, and the flat timing check confirms it (median 371 ps at
-SS, 273 ps at TT and 216 ps at FF over 532 arcs, run 021). The constraint views name the
-register that each port delay counts from, so they read without the
-procedures of the sign-off command that the source constraints use.
+differs by corner, as the flat timing check requires. Over the 532
+rising-edge arcs of the views of commit 73239d1, its median is 387 ps at
+SS, 283 ps at TT and 223 ps at FF. The models and the abstract do not
+depend on the period, so they serve both grades, and the cluster is signed
+off against the same files at each grade.
+
+The constraint views are written at the layout's period of 750 ps, because
+the constraints read the core period from ``CORE_PERIOD_PS`` and the
+Makefile sets it to 750 for the build. They name the register that each
+port delay counts from, so they read without the procedures of the sign-off
+command that the source constraints use. No view file is built for the
+1.2 GHz grade. Its constraints are the source constraints
+(``constraints/tile_func.sdc``, ``cluster_func.sdc`` and the two shift-mode
+files) read with ``CORE_PERIOD_PS`` = 833.3, as the grade's sign-off
+configurations (``signoff/tile.toml``, ``signoff/cluster.toml``) read them
+in each mode, and they need the sign-off command's procedures. The shift
+mode depends on the grade only through the cluster's bound of one core
+period on paths between its clocks.
 
 2. Tile
 =======
@@ -58,15 +76,17 @@ procedures of the sign-off command that the source constraints use.
 2.1 Outline and pins
 --------------------
 
-The tile is 44.118 x 176.580 um (run 020) and uses M1 to M6. Chain pins lie
-on the west and east edges on M4 and M6, each west pin at the same offset
-and on the same layer as its east twin. Feed, result, clock, reset and scan
-enable pins lie on the south edge on M5. The supply pins are M6 straps whose
-ends reach both side edges.
+The tile is 44.118 x 176.580 um, the outline of release 1.1, and uses M1
+to M6. Chain pins lie on the west and east edges on M4 and M6, each west pin
+at the same offset and on the same layer as its east twin. Feed, result,
+clock, reset and scan enable pins lie on the south edge on M5. The supply
+pins are M6 straps whose ends reach both side edges.
 
-The pins are given in the following table (run 020). Offsets count from
-the tile's lower-left corner, along the edge that the pin sits on.
-``make pin-map`` writes the table from the abstract.
+The pins are given in the following table. The layout of run 027 keeps
+the pins and pin order of release 1.1, so its abstract differs from release
+1.1's in the header only. Offsets count from the tile's lower-left corner,
+along the edge that the pin sits on. ``make pin-map`` writes the table from
+the abstract.
 
 .. include:: tile_pins.rst
 
@@ -75,11 +95,11 @@ the tile's lower-left corner, along the edge that the pin sits on.
 
 ``core_clk`` enters on the south edge near the middle. The tile's own tree
 has its insertion delay inside the timing models, so a top balances its
-registers to the tile's registers, not to the clock pin. The insertion
-delay and its spread are given in the following table (run 020, flat
-timing of the cluster with extracted parasitics, ``make check-flat-timing``).
-The tile's own timing (``make check-targets``) gives the same latest
-arrival and spread at SS and FF.
+registers to the tile's registers, not to the clock pin. The tree is the
+same at both grades. The insertion delay and its spread over the 8,685
+registers are given in the following table (run 027, the tile's own
+timing with extracted parasitics, ``make check-targets``). The range at TT
+is given by the flat timing check of the release run.
 
 .. list-table:: Tile clock insertion, pin to registers
    :header-rows: 1
@@ -89,58 +109,54 @@ arrival and spread at SS and FF.
      - Spread in one tile (ps)
      - Limit (ps)
    * - SS
-     - 270 to 308
-     - 37
-     - 380, spread 60
-   * - TT
-     - 200 to 229
-     - 29
+     - 273 to 305
+     - 33
      - 380, spread 60
    * - FF
-     - 158 to 185
-     - 26
+     - 159 to 182
+     - 23
      - 380, spread 60
 
-Every tile port is registered inside the tile. The tile is closed against
-budgets outside its ports: 400 ps before the chain inputs and 560 ps after
-the chain outputs, and 500 ps outside each south port. Every output is
-held to a 160 ps transition at its pin. The timing models match
-flat timing within 10 ps on every tile-crossing path, checked for setup and
-hold at each corner on 8,170 slacks of the eight tiles. The check leaves
-clock reconvergence credit out of both views, because a tile-crossing path
-has the same common clock point in both. The worst differences are given
-in the following table (run 020, ``make check-flat-timing``).
+The port delays count from the mean clock arrival, which the sign-off
+command's clock check puts at 265 ps at SS, 198 ps at TT and 160 ps at FF.
+Every port register is clocked within 15.8 ps of it, against a limit of 5%
+of the period (41.7 ps at 1.2 GHz and 37.5 ps at 1.333 GHz).
 
-.. list-table:: Tile models against flat timing
+Every tile port is registered inside the tile. A chain path keeps 110 ps
+between the two tiles and 210 ps inside the sender, and a south port keeps
+308 ps inside the tile. The derivation is in the plan, section 10.1, and in
+the comments of the functional constraints. The tile is closed against the
+port delays of the following table, which the functional constraints
+derive from the period.
+
+.. list-table:: Tile port delays in functional mode, from the mean clock arrival
    :header-rows: 1
 
-   * - Corner
-     - Chain pins (ps)
-     - South pins (ps)
-     - Reset and scan enable (ps)
-     - Worst path
-   * - SS
-     - 1.0
-     - 4.4
-     - 5.6
-     - setup of ``scan_en`` into tile 0
-   * - TT
-     - 0.6
-     - 4.3
-     - 4.1
-     - setup of ``result_credit`` into tile 2
-   * - FF
-     - 0.5
-     - 3.5
-     - 2.9
-     - setup of ``result_credit`` into tile 2
+   * - Ports
+     - Delay, max and min
+     - 1.2 GHz (ps)
+     - 1.333 GHz (ps)
+   * - chain inputs (``west_*``, ``east_psum_credit``)
+     - input
+     - 320, -35
+     - 320, -35
+   * - chain outputs (``east_*``, ``west_psum_credit``)
+     - output
+     - 598, -25
+     - 515, -25
+   * - south ports and ``core_rst_n``
+     - input and output
+     - 500, 0
+     - 417, 0
 
-On ``result_credit`` the top's driver arrives 5.7 ps later at SS with the
-model than in flat timing, because the model's pin capacitance is larger
-than the load that the driver sees through the tile's wiring. On
-``scan_en`` the model's setup constraint is 5.6 ps looser than the flat
-path to the units' scan-enable pins, so the model is the optimistic view
-there. Flat timing still leaves 65.6 ps of slack on that path.
+The scan ports have budgets of their own (section 2.4). Every output is
+held to a 160 ps transition at its pin. The timing models must match flat
+timing within 10 ps on every tile-crossing path, for setup and hold at each
+corner. The check leaves clock reconvergence credit out of both views,
+because a tile-crossing path has the same common clock point in both. The
+worst differences at each grade are given by the flat timing check of the
+release run (``make check-flat-timing`` at 1.333 GHz and
+``make check-flat-timing-1200`` at 1.2 GHz).
 
 2.3 Reset
 ---------
@@ -157,13 +173,46 @@ from a ``core_clk`` register in the same way.
 --------
 
 The tile has four scan chains from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge. Each ends in a lockup latch
-(``scan_lockup_i``, transparent while the clock is low), so the next tile's
-first register gets half a period of hold. The flops have only an inverting
-output, and a chain may invert. The chains hold 2,171, 2,172, 2,171 and
-2,171 flops (run 020, from the floorplan check), each followed by its
-latch. In shift mode ``scan_in`` is constrained to change 4.9 to 5.2 ns
-after the rising edge, as the neighbour's latch gives it.
+``scan_out[i]`` on the east edge. They are stitched again after the clock
+tree (``flow/scan_order.tcl``), in order of clock leaf. Each chain keeps its
+length and its band of y, its flops are grouped by the leaf that clocks
+them, and neighbouring leaves swap places where that saves wire or hold
+delay. Each chain ends in a lockup latch (``scan_lockup_i``, transparent
+while the clock is low), so the next tile's first register gets half a
+period of hold. The latch stands beside its ``scan_out`` port buffer, so
+the half period behind it goes to the wire from the last flop. The flops
+have only an inverting output, and a chain may invert. The chains hold
+2,171, 2,172, 2,171 and 2,171 flops, each followed by its latch (run 027,
+from the scan shift simulation).
+
+In functional mode ``scan_out`` launches half a period late, from the
+latch, which gets 130 ps to its pin. The receiving tile keeps half the
+period less 250 ps from ``scan_in`` to the first flop of each chain, which
+is 166 ps at 1.2 GHz and 125 ps at 1.333 GHz. The scan budgets count from
+the mean clock arrival, as given in the following table.
+
+.. list-table:: Tile scan budgets in functional mode
+   :header-rows: 1
+
+   * - Port
+     - Delay, max and min
+     - 1.2 GHz (ps)
+     - 1.333 GHz (ps)
+   * - ``scan_out``
+     - output
+     - 262, 0
+     - 220, 0
+   * - ``scan_in``
+     - input
+     - 642, 357
+     - 600, 315
+
+``scan_en`` changes only between patterns, so in functional mode it is a
+static input, bounded from its pin by the period less the 220 ps that the
+cluster keeps to bring it along the row (613 ps at 1.2 GHz and 530 ps at
+1.333 GHz). Shift mode is the same at both grades. There ``scan_in`` is
+constrained to change 4.9 to 5.2 ns after the rising edge, as the
+neighbour's latch gives it.
 
 3. Cluster
 ==========
@@ -181,7 +230,7 @@ tile's abstract.
    :widths: 40 60
 
    * - Rule
-     - Value (run 020)
+     - Value (run 027)
    * - Channel between neighbours
      - at most 10 um, plain (9.98 um)
    * - Chain pins
@@ -205,43 +254,50 @@ tile's abstract.
 3.2 Placement in the chip
 -------------------------
 
-The cluster is 498.04 x 284.58 um (run 020), 7:4, on M1 to M7. The network
-read and write streams, ``core_clk``, ``core_rst_n`` and ``scan_en`` leave
-on the south edge, between x 223 and 252 um. AHB-Lite, ``irq``,
-``scan_in`` and ``scan_out`` are on the west edge, spread over the core's
-height. The supply pins are on M7, so the chip's grid joins them from M8.
+The cluster is 498.04 x 284.58 um, 7:4, on M1 to M7, the outline of
+releases 1.0 and 1.1. The network read and write streams, ``core_clk``,
+``core_rst_n`` and ``scan_en`` leave on the south edge, between x 225 and
+252 um (run 027). AHB-Lite, ``irq``, ``scan_in`` and ``scan_out`` are on the
+west edge, spread over the core's height. The supply pins are on M7, so the
+chip's grid joins them from M8.
 
 3.3 Clocks and timing
 ---------------------
 
-``core_clk`` (1.2 GHz) and ``ahb_hclk`` (400 MHz) are asynchronous. The
-port budgets count from the mean clock arrival at the cluster's port
-registers: 420 ps for the network streams and 1.0 ns for AHB-Lite and
-``irq``. The chip's tree is expected to balance to the leaves. The cluster's
-insertion delay from its ``core_clk`` pin is given in the following table
-(run 020, ``make check-flat-timing``).
+``core_clk`` (1.2 GHz or 1.333 GHz by grade) and ``ahb_hclk`` (400 MHz)
+are asynchronous. The port budgets are the same at both grades and count
+from the mean clock arrival at the cluster's port registers, 420 ps for the
+network streams and 1.0 ns for AHB-Lite and ``irq``. Every port register is
+clocked within 14.6 ps of that mean, against 5% of the period (41.7 ps at
+1.2 GHz and 37.5 ps at 1.333 GHz). The chip's tree is expected to balance
+to the leaves. The clock arrival at the cluster's own registers is given in
+the following table (run 027, the sign-off command's clock check, the same
+at both grades).
 
-.. list-table:: Cluster clock insertion
+.. list-table:: Cluster clock arrival at its own registers
    :header-rows: 1
 
    * - Corner
-     - To the latest register (ps)
-     - Tile clock pins (ps)
-     - Between tile clock pins (ps)
+     - ``core_clk``, 11,604 registers (ps)
+     - ``core_clk`` mean (ps)
+     - ``ahb_hclk``, 691 registers (ps)
    * - SS
-     - 480
-     - 159 to 172
-     - 13
+     - 395 to 425
+     - 410
+     - 103 to 105
    * - TT
-     - 360
-     - 118 to 131
-     - 13
+     - 291 to 315
+     - 303
+     - 76 to 77
    * - FF
-     - 292
-     - 95 to 107
-     - 12
+     - 231 to 253
+     - 243
+     - 60 to 62
 
-The limits are 650 ps from the cluster's pin and 120 ps between tiles.
+The limits are 650 ps from the cluster's pin to every register, the tiles'
+included, and 120 ps between tiles. The arrival at the tile clock pins, the
+spread between them and the latest tile register are given by the flat
+timing check of the release run.
 
 3.4 Resets
 ----------
@@ -270,17 +326,20 @@ reduction over the eight tiles is:
 The host learns of completion from ``DONE_COUNT``, or from ``irq`` once
 ``IRQ_ENABLE`` is set.
 
-From release 1.1 the watchdog of interface section 4.4 reports a command
-that the dispatcher has held longer than ``WATCHDOG.LIMIT`` core cycles.
-A driver sets ``LIMIT`` above the longest legal wait of its command stream
-(a transfer at the network's lowest rate, or a run's firings before its
-BARRIER), and sets ``IRQ_ENABLE[1]`` to take the report as an interrupt.
+The watchdog of interface section 4.4 reports a command that the
+dispatcher has held longer than ``WATCHDOG.LIMIT`` core cycles. Release 1.1
+delivered it as an ECO of release 1.0's routed cluster, and from release
+2.0 it is part of the RTL. A driver sets ``LIMIT`` above the longest legal
+wait of its command stream (a transfer at the network's lowest rate, or a
+run's firings before its BARRIER), counted in ``core_clk`` cycles of the
+part's grade, and sets ``IRQ_ENABLE[1]`` to take the report as an
+interrupt.
 On a report it reads ``STATUS`` and ``IRQ_STATUS``, asserts ``core_rst_n``
 for at least 16 core cycles, waits for ``STATUS.CORE_RESET`` to fall,
 clears ``IRQ_STATUS[1]`` and pushes its commands again. While
 ``IRQ_STATUS[1]`` is set, a push to a full queue ends with ERROR rather
 than wait states. With ``LIMIT`` left at 0 the cluster behaves as release
-1.0. The watchdog adds no port, and the tile and its views are unchanged.
+1.0. The watchdog adds no port and does not touch the tile.
 
 3.6 Scan
 --------
@@ -289,8 +348,8 @@ Scan shift runs at 100 MHz with ``scan_en`` held at 1 and both clocks
 running. Chains 0 to 3 run from ``scan_in[i]`` through chain ``i`` of tiles
 0 to 7 in row order, then through the cluster's own ``core_clk`` flops, to
 ``scan_out[i]``. Chain 4 holds the ``ahb_hclk`` flops. No chain mixes
-clocks. The lengths are given in the following table (run 020, from the
-floorplan check and the scan shift simulation, which shifted a pattern
+clocks. The lengths are given in the following table (run 027, from the
+chain record and the scan shift simulation, which shifted a pattern
 through every chain of the routed netlist with no wrong sample).
 
 .. list-table:: Cluster scan chains
@@ -303,38 +362,39 @@ through every chain of the routed netlist with no wrong sample).
      - Flops in all, latches aside
    * - 0
      - ``core_clk``
-     - 2,889
+     - 2,901
      - 8 x 2,172
-     - 20,257
+     - 20,269
    * - 1
      - ``core_clk``
-     - 2,888
+     - 2,900
      - 8 x 2,173
-     - 20,264
+     - 20,276
    * - 2
      - ``core_clk``
-     - 2,889
+     - 2,901
      - 8 x 2,172
-     - 20,257
+     - 20,269
    * - 3
      - ``core_clk``
-     - 2,888
+     - 2,900
      - 8 x 2,172
-     - 20,256
+     - 20,268
    * - 4
      - ``ahb_hclk``
-     - 641
+     - 691
      - none
-     - 641
+     - 691
 
 4. Power
 ========
 
 Both levels have ``VDD`` and ``VSS`` only. The static IR-drop limit of 2% of
 the supply is shared between the levels, because their drops add. The shares
-and the worst drops measured on run 020 by the sign-off command's IR-drop
-check, at the power of each level's workload run, are given in the
-following table.
+and the worst drops measured on the layout of run 027 by the sign-off
+command's IR-drop check, at the power of each level's workload run at each
+grade, are given in the following table. ``VSS`` is the worse rail at both
+levels.
 
 .. list-table:: IR-drop shares
    :header-rows: 1
@@ -342,55 +402,57 @@ following table.
    * - Level
      - Supply pins
      - Share
-     - Measured
+     - 1.2 GHz
+     - 1.333 GHz
    * - Tile
      - M6 strap ends on both side edges
      - 0.6%
+     - 0.15%
      - 0.17%
    * - Cluster, fed at its M7 pins
      - M7
      - 1.4%
-     - 0.86% (sign-off, worse rail)
+     - 0.59%
+     - 0.66%
    * - Chip grid to the cluster's pins
      - 
      - the rest of the chip's budget
      - 
+     - 
 
 The SRAMs are counted at 4 mW for each 256 x 64 bank and 7 mW for each
-256 x 128 bank. Idle standard-cell power is at most 15% of full load, with
-the SRAMs left out. The power ratio check (``make check-power-ratio``)
-measures it at TT on the routed netlists with extracted parasitics, over
-the first microsecond of each run's steady window in the cluster
-testbench. The SRAMs' 67.14 mW, the same in every run, are left out. The
-figures of run 020 are given in the following table.
+256 x 128 bank. The sign-off command's power check at TT, on the tile's
+``rate`` run and the cluster's ``workload`` run, gives the power of the
+following table. The cluster counts each tile at the power of the tile's
+own run, and its SRAM share is an estimate.
 
-.. list-table:: Standard-cell power, run 020
+.. list-table:: Power on the workload runs at TT, run 027
    :header-rows: 1
 
-   * - Run
-     - Window (ns)
-     - Power (mW)
-     - Idle against it
-   * - ``idle``
-     - 822.3 to 1,822.3
-     - 15.36
-     - 
-   * - ``full_load``, every unit firing each cycle
-     - 2,049.9 to 3,049.9
-     - 136.18
-     - 11.3%
-   * - ``workload``, the reduction workload
-     - 1,889.9 to 2,889.9
-     - 112.32
-     - 13.7%
+   * - Level
+     - 1.2 GHz (mW)
+     - 1.333 GHz (mW)
+   * - Tile
+     - 13.13
+     - 14.59
+   * - Cluster, tiles and SRAMs included
+     - 280.6
+     - 301.3
+
+Idle standard-cell power is at most 15% of full load, with the SRAMs left
+out. The power ratio check measures it at TT on the routed netlists with
+extracted parasitics, over the first microsecond of each run's steady
+window in the cluster testbench, with the SRAMs' power left out. It runs at
+each grade (``make check-power-ratio`` at 1.333 GHz and
+``make check-power-ratio-1200`` at 1.2 GHz), and the idle, full-load and
+workload figures of the layout of run 027 are given by that check in the
+release run.
 
 In the idle run every tile's root gate is closed. What stays clocked is the
 free-running branch of each tile (292 flops at its ports and on the
-FIFOs' write side), 1,888 flops of the cluster's own ``core_clk`` logic
-(the 28 synchronizer flops of the crossings among them), the 641
-``ahb_hclk`` flops and the clock pins of all 20 SRAMs. The clock
-network takes 50% of idle power and the clocked flops 46%. The tiles
-take 9.01 mW of it and the top's clock tree and glue 3.29 mW.
+FIFOs' write side), the cluster's own ungated ``core_clk`` logic (the
+synchronizers of the crossings and the watchdog's core side among it), the
+691 ``ahb_hclk`` flops and the clock pins of all 20 SRAMs.
 
 5. SRAM views
 =============
@@ -413,18 +475,25 @@ The following items are open at hand-off.
    * - Item
      - State
    * - Release
-     - Release 1.0 is commit 394c066. Both levels gave SIGNOFF PASS under
-       ``--release`` in a clean build of it, and the committed views in
-       ``views/`` equal that build's (run 021). Release 1.1 is commit
-       55b17e3: a clean-clone ``make signoff`` of it gave SIGNOFF PASS
-       under ``--release`` on the tile, on release 1.0's cluster and on the
-       watchdog ECO (run 026). The ECO is built by ``make eco`` on release
-       1.0's routed cluster, and its figures are given in the README. Its 98 new registers are scan
-       flops: 48 ``core_clk`` registers lengthen chain 3 to 20,304 flops
-       and 50 ``ahb_hclk`` registers lengthen chain 4 to 691 (run 025).
+     - Release 2.0 is the layout of run 027 (commit 1c55b6a, views of
+       commit 73239d1), one layout for both grades. Its verdicts are those
+       of its release run, a ``make signoff`` in a clean clone with
+       ``--release`` on the tile and the cluster at each grade (README,
+       section 5). The sign-off runs of run 027, which gave these notes'
+       figures, were not under ``--release``. The tile's runs passed at
+       both grades. The cluster's left coverage, mutants and DRC to the release
+       run, and the 1.2 GHz cluster's power and IR-drop checks, which
+       stopped because the tile's report did not yet exist, were run again
+       on their own. Release 1.1 (commit 55b17e3, run 026) delivered the
+       watchdog as an ECO of release 1.0's routed cluster, and release 1.0
+       is commit 394c066 (run 021).
    * - Boundary timing margin
-     - The worst difference between the models and flat timing is
-       5.6 ps at SS, on the setup of ``scan_en``, against a limit of
-       10 ps.
+     - The worst difference between the models and flat timing, against a
+       limit of 10 ps, is given at each grade by the flat timing check of
+       the release run.
    * - SRAM timing
      - Typical-only views, so SRAM paths are estimates at SS and FF.
+   * - Synchronizer MTBF
+     - Not derived, because the kit gives no metastability data. Each
+       core-side stage has about 83 ps less time to resolve at 1.333 GHz
+       than at 1.2 GHz (the plan, section 10.9).

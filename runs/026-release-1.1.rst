@@ -3,14 +3,15 @@ Run 026: release 1.1 from a clean clone
 ==========================================
 
 Run 026 is a plain ``make signoff`` (no ``-j``, no thread settings) in a
-clean clone of commit 55b17e3 at ``/work/rel11``, beside the locked limits.
+clean clone of commit 55b17e3, beside the locked limits.
 The home folder was new and empty, and ``build/`` was a link to an empty
 folder. The run took 127 minutes 25 seconds (``time``, real) and ended with
 exit 0. It built both levels from RTL, the views and the watchdog ECO. The
 sign-off command then judged the tile, release 1.0's cluster and the ECO
 under ``--release``, beside every own check. The parallel sign-off target
 ran three jobs at a time. CI ran niced beside it from 18:46 to 19:12
-(section 4), so the time is an upper bound for the machine alone.
+(section 4). The time holds for this machine (15 cores, 48 GB) with CI
+beside it; no run was timed on the machine alone.
 
 1. First try
 ============

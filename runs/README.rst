@@ -77,6 +77,11 @@ table.
        clock leaves and setup repair of the new cells
    * - ``026-release-1.1.rst``
      - ``make signoff`` from a clean clone, and release 1.1
+   * - ``027-grade-1333-layout.rst``
+     - both levels laid out at 750 ps with the watchdog in the RTL, scan
+       chains ordered from the clock tree, signed off at both grades
+   * - ``028-release-2.0.rst``
+     - ``make signoff`` from a clean clone at both grades, and release 2.0
 
 3. Sizing
 =========

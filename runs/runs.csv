@@ -35,3 +35,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 026,55b17e3,tile,6_final,0.0271,0.0000,0.0083,0,0,5834.3,34888
 026,55b17e3,cluster,6_final,0.0204,0.0000,0.0071,0,0,8878.7,56605
 026,55b17e3,cluster,eco_final,0.0193,0.0000,0.0069,-,0,8959.6,57258
+027,1c55b6a,tile,6_final,0.0188,0.0000,0.0073,0,0,5609.1,31236
+027,1c55b6a,cluster,6_final,0.0348,0.0000,0.0089,0,0,8708.9,52909
