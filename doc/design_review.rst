@@ -773,3 +773,46 @@ Figures on release 1.1's layout at 750 ps are estimates.
        at most 1,323 in the tile and 1,116 in the top.
      - power check at 750 ps, IR drop in sign-off, clock tree figures in
        the run record
+
+The findings were answered as given in the following table. The runs named
+are the sign-off runs of run 027 and the release run of run 028.
+
+.. list-table:: Resolution of the 1.333 GHz findings
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - ID
+     - Resolution
+     - Seen in
+   * - G1
+     - The plan (section 10.2) states that the read port's data registers
+       are a plain stage whose beat always leaves at the next edge, to the
+       fill or the skid buffer, and that every reader qualifies data and
+       last with a valid. The RTL was read against each statement.
+     - the cluster benches at 0.8333 and 0.75 ns, with equivalence of the
+       routed cluster to its RTL
+   * - G2
+     - Kept: the doubly counted OCV is named as margin in the plan
+       (section 10.1).
+     - flat timing check at both grades
+   * - G3
+     - The scan budgets changed: 130 ps for the latch, 95 ps for the
+       channel and half the period less 250 ps for the receiver. The tile's
+       constraints and both tile configurations give them.
+     - ``tile`` and ``tile_1333`` sign-off, flat timing check
+   * - G4
+     - The first flop of each chain lies in the chain's own band, near the
+       west end; at 750 ps the tile's ``scan_in`` paths kept +49 to +63 ps
+       of a 140 ps budget before the change of G3 (flow's estimate, run 027).
+     - ``tile_1333`` sign-off
+   * - G5, G8, G9
+     - Arithmetic and tables of the plan corrected.
+     - the plan, section 10
+   * - G6
+     - The interface specification (section 4.4) states that the limit
+       counts core cycles, so software sets it from the part's core clock.
+     - the specification
+   * - G7
+     - Open: no MTBF is derived, because the kit gives no metastability
+       data (plan, section 10.9).
+     - README, open items
