@@ -346,7 +346,7 @@ views-commit: $(TILE_STAMPED)
 # Whole runs
 # ==============================================================================
 
-.PHONY: all signoff signoff-runs route ci designs clean-tile clean-cluster
+.PHONY: all signoff route ci designs clean-tile clean-cluster
 
 all: tile cluster views designs
 
@@ -358,34 +358,40 @@ ci: designs route $(BUILD)/tile/equiv.ok $(BUILD)/cluster/equiv.ok $(CI_TARGETS)
 # Sign-off
 # ==============================================================================
 
-# Each grade's cluster is signed off after the tile's run of that grade has
-# ended without failing, because it judges the tile by that run's report.
-# The two cluster runs take turns, so that two cluster-sized runs never share
-# the memory.
+# The sign-off runs and the own checks go in two phases, so that no check
+# holds a job slot that a cluster's run waits for (in run 028 the checks took
+# all three slots for an hour after the tiles' runs). The first phase runs
+# the tiles' runs beside the power and flat timing checks of both grades;
+# the second runs the two clusters' runs side by side, each judging the tile
+# by the first phase's report of its grade, beside the lighter checks. In
+# memory, a cluster run takes 18.6 GB at its peak (run 021), a power check
+# two sessions of 5.0 GB and a flat timing check 3.0 GB, so neither phase
+# needs more than about 40 of the 48 GB.
 TILE_CONFIGS    := tile tile_1333
 CLUSTER_CONFIGS := cluster cluster_1333
 SIGNOFF_OPTIONS ?= --release
+HEAVY_CHECKS    := check-power-ratio check-power-ratio-1200 check-flat-timing check-flat-timing-1200 \
+                   fault-flat-timing
+PHASE_ONE        = $(addprefix signoff-,$(TILE_CONFIGS)) $(filter $(HEAVY_CHECKS),$(CHECK_TARGETS))
+PHASE_TWO        = $(addprefix signoff-,$(CLUSTER_CONFIGS)) $(filter-out $(HEAVY_CHECKS),$(CHECK_TARGETS))
 
-# Jobs of a plain make signoff, and cores of one sign-off run. Three jobs
-# hold a run of 7 cores beside two checks of 4 threads on the 15 cores. In
-# memory, a cluster run (18.6 GB at the peak of run 021), the power check
-# (two sessions of 5.0 GB) and a flat timing check (3.0 GB) take about 32 of
-# the 48 GB. A -j on the command line sets the jobs instead.
-SIGNOFF_JOBS  ?= 3
+# Jobs of a plain make signoff, and cores of one sign-off run. A -j on the
+# command line sets the jobs instead.
+SIGNOFF_JOBS  ?= 4
 SIGNOFF_CORES ?= 7
+SIGNOFF_MAKE   = $(MAKE) $(if $(filter -j%,$(MAKEFLAGS)),,-j $(SIGNOFF_JOBS)) --output-sync=target --no-print-directory
 
 signoff: all
-	$(MAKE) $(if $(filter -j%,$(MAKEFLAGS)),,-j $(SIGNOFF_JOBS)) --output-sync=target --no-print-directory signoff-runs
-
-signoff-runs: $(addprefix signoff-,$(TILE_CONFIGS) $(CLUSTER_CONFIGS)) $(CHECK_TARGETS)
+	$(SIGNOFF_MAKE) $(PHASE_ONE)
+	$(SIGNOFF_MAKE) $(PHASE_TWO)
 
 .PHONY: $(addprefix signoff-,$(TILE_CONFIGS) $(CLUSTER_CONFIGS))
 $(addprefix signoff-,$(TILE_CONFIGS)): signoff-%: all
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
 
-signoff-cluster: signoff-tile
-signoff-cluster_1333: signoff-tile_1333 signoff-cluster
-$(addprefix signoff-,$(CLUSTER_CONFIGS)):
+# A cluster's run reads the report of the tile's run of its grade, which
+# must have ended first
+$(addprefix signoff-,$(CLUSTER_CONFIGS)): all
 	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(@:signoff-%=%)
 
 clean-tile clean-cluster: clean-%:
