@@ -113,3 +113,52 @@ against the bar of 70% (at most 1,323 and 1,116). The data hold cells of
 the top rose by 646. The core chains of the top hold 2,900 or 2,901 flops
 each and chain 4 holds 691, so the spread of the core chains is one flop
 (47 in release 1.1's ECO layout).
+
+3. Sign-off of the layouts
+==========================
+
+The four configurations were run with ``--record`` on this build. The
+tiles' runs were whole; the clusters' left out the DRC deck, the mutants,
+coverage and the level check, which the release run was to give. The
+verdicts were the following:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS tile_1333: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PARTIAL cluster_1333 (not signed off): 25 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF FAIL cluster (not signed off): 23 passed; failed: power, ir
+
+The cluster's power and IR drop could not run, because the tile's run of
+its grade had not yet written its report. Run again with ``--only power,ir``
+once it had, both passed, and the figures were recorded. The main figures
+are given in the following table.
+
+.. list-table:: Sign-off figures of run 027
+   :header-rows: 1
+
+   * - Figure
+     - Tile, 1.2 / 1.333 GHz
+     - Cluster, 1.2 / 1.333 GHz
+   * - Setup slack at SS
+     - +40.7 / +22.0 ps
+     - +115.9 / +32.6 ps
+   * - Hold slack at FF
+     - +7.1 ps
+     - +8.7 ps
+   * - Power on the workload
+     - 13.1 / 14.6 mW
+     - 280.6 / 301.3 mW
+   * - Static IR drop
+     - 0.15% / 0.17%
+     - 0.59% / 0.66%
+   * - Clock latency, skew, port skew at SS
+     - 265, 35.5, 15.8 ps
+     - 410, 30.4, 14.6 ps
+
+The project's own checks on this build passed: floorplan on the final
+layouts (19 and 23 items), chain pins, scan shift through every chain of
+both netlists, four-state runs, targets (SLVT 7.5% in the tile, 5.1% in
+the top and 7.1% with the tiles; tile insertion 305 ps and skew 33 ps at
+SS), hold cells, and the bad inputs of chain pins and hold cells failed as
+they must. Equivalence of both routed levels with their RTL holds.
