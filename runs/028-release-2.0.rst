@@ -110,6 +110,24 @@ The tile's scan-path hold cells fell by 89.6% and the top's by 87.0%. The
 top's data hold cells rose by 646, and its static IR drop fell from 0.86%
 to 0.59%; neither change was analysed further.
 
+The 1.333 GHz cluster was also judged by hand, with the command line of
+the sign-off target, on run 027's build of the same layout (byte for byte),
+from 05:27, beside the release run: ``signoff run signoff/cluster_1333.toml
+--release -j 5 --out build/signoff/cluster_1333_release``. It is not part
+of a plain ``make signoff`` and records no release.
+
+.. code-block:: text
+
+   PASS lock, size, structure, design, crossings, equiv, bench, rtl, placement,
+        coverage, grid, gatesim, power, lvs, parasitics, electrical, slack,
+        corners, macros, exceptions, clocks, constrained, sdc, ir
+        (24 groups, no item failed, by 06:24)
+   not ended at the stop: drc (44 of 290 windows written), mutants, routing,
+        levels, goals, record
+
+The DRC deck, the mutants and the level check of both clusters under
+``--release`` therefore remain to be seen in a release run.
+
 3. Own checks
 =============
 
