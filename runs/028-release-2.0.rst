@@ -159,7 +159,9 @@ niced beside the release run, passed (exit 0) in 58 minutes 34 seconds.
 It ran the benches of both levels at both periods, the tile's and the
 cluster's mutants, both levels through routing, equivalence, the early
 sign-off, the floorplan, chain-pin and hold-cell checks and their bad
-inputs.
+inputs. A second run from a clean clone of commit 048e3e1, with the
+two-phase sign-off target, on the machine alone, passed (exit 0) in 42
+minutes 2 seconds.
 
 5. Not checked
 ==============
