@@ -21,8 +21,9 @@ PNR_VERSION    := $(shell laypnr -version 2>/dev/null | head -1)
 PNR_RUN         = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # Hooks that the flow's stages source at fixed points
-export HOOK_BEFORE_CTS := tools/hooks/before_cts.tcl
-PNR_HOOKS      := $(HOOK_BEFORE_CTS)
+export HOOK_BEFORE_CTS    := tools/hooks/before_cts.tcl
+export HOOK_BEFORE_REPAIR := tools/hooks/before_repair.tcl
+PNR_HOOKS      := $(HOOK_BEFORE_CTS) $(HOOK_BEFORE_REPAIR)
 
 # ==============================================================================
 # Simulation: Poppy
