@@ -178,7 +178,8 @@ $(BUILD)/$(1)/4_grt.odb: $(BUILD)/$(1)/stamps/4_grt.sum
 	$$(call run_stage,$(1),4_grt,grt)
 
 # Detailed route
-$(BUILD)/$(1)/stamps/5_route.sum: $(BUILD)/$(1)/4_grt.odb $($(1)_SDC) $$($(1)_FLOW) flow/route.tcl flow/timing.tcl FORCE
+$(BUILD)/$(1)/stamps/5_route.sum: $(BUILD)/$(1)/4_grt.odb $($(1)_SDC) $$($(1)_FLOW) flow/route.tcl flow/timing.tcl \
+    flow/port_slack.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route.sum
@@ -187,7 +188,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/stamps/5_route.sum
 
 # ECO, fill and final views
 $(BUILD)/$(1)/stamps/6_final.sum: $(BUILD)/$(1)/5_route.odb $($(1)_SDC) $$($(1)_FLOW) \
-    flow/final.tcl flow/eco.tcl flow/timing.tcl FORCE
+    flow/final.tcl flow/eco.tcl flow/timing.tcl flow/port_slack.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final.sum
@@ -196,6 +197,17 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/6_final.sum
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.sdc $(BUILD)/$(1)/final.spef: \
     $(BUILD)/$(1)/6_final.odb
+
+# The layout tool's own reading of the final port paths, as its repairs saw
+# them, against sign-off's timer on the same layout: within 7 ps either way,
+# which leaves room for the two timers' delay calculation of a cell (6.0 ps
+# on an AO32x1 at FF) and none for a budget read apart (9 to 39 ps before)
+$(BUILD)/$(1)/reports/6_final_port_gap.txt: $(BUILD)/$(1)/6_final.odb flow/port_timing.tcl flow/port_slack.tcl \
+    scripts/port_gap.py $$($(1)_FLOW)
+	$$(call run_stage,$(1),6_final_outputs,port_timing)
+	$(PYTHON) scripts/port_gap.py --report $$@ --tolerance 7 \
+	  --layout-max $(BUILD)/$(1)/reports/6_final_layout_max.tsv --timer-max $(BUILD)/$(1)/reports/6_final_timer_max.tsv \
+	  --layout-min $(BUILD)/$(1)/reports/6_final_layout_min.tsv --timer-min $(BUILD)/$(1)/reports/6_final_timer_min.tsv
 
 # GDS merge and picture
 # The stamps name the final database too: make does not always see the DEF,
@@ -228,7 +240,7 @@ $(BUILD)/$(1)/equiv.ok: $(BUILD)/$(1)/5_route.v $($(1)_RTL) tools/equiv.yaml too
 
 .PHONY: $(1) $(1)-synth $(1)-equiv $(addprefix $(1)-,$(STAGES))
 $(1)-equiv: $(BUILD)/$(1)/equiv.ok
-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/$(1).png
+$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/$(1).png $(BUILD)/$(1)/reports/6_final_port_gap.txt
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(foreach stage,$(STAGES),$(eval $(1)-$(stage): $(BUILD)/$(1)/$(stage).odb))
 endef
@@ -238,7 +250,7 @@ define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	$($(1)_ENV) $(PNR_RUN) flow/$(3).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -E "^(WNS|TNS|Hold WNS|Overflow|Cells|Area)" $(BUILD)/$(1)/reports/$(2).txt || true
+	@grep -sE "^(WNS|TNS|Hold WNS|Overflow|Cells|Area)" $(BUILD)/$(1)/reports/$(2).txt || true
 endef
 
 # A routed stage's slack as sign-off reads it: the sign-off timer on the

@@ -77,8 +77,13 @@ foreach bank [instances_of fakeram_256x128] {
 # their low layers; crowded there, they climbed to M6 over the bank and
 # overflowed it by a track. A strip as wide as the halo still left one
 # track over on the bank beside the network write pins, whose output
-# registers crowd its pin edge, so the strip is twice that.
+# registers crowd its pin edge, so the strip is twice that. The strips are
+# hard: a soft one stops global placement only, and the layouts built before
+# held over 2,200 repair, hold and clock buffers in them.
 set pin_strip [expr {2 * $macro_halo}]
+# The rows end a halo from the bank, where the row-end cells stand; the hard
+# strip begins two of their widths further out, so it holds none of them
+set strip_start [expr {$macro_halo + 2 * [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_cell] getWidth]]}]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
@@ -86,9 +91,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] left bottom right top
   if {[$inst getOrient] eq "MY"} {
-    set strip [list $right $bottom [expr {$right + $pin_strip}] $top]
+    set strip [list [expr {$right + $strip_start}] $bottom [expr {$right + $pin_strip}] $top]
   } else {
-    set strip [list [expr {$left - $pin_strip}] $bottom $left $top]
+    set strip [list [expr {$left - $pin_strip}] $bottom [expr {$left - $strip_start}] $top]
   }
-  create_blockage -region $strip -soft
+  create_blockage -region $strip
 }

@@ -197,6 +197,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+run_hook before_repair
 report_clock_latency > $report_dir/3_cts_latency.txt
 report_clock_skew    > $report_dir/3_cts_skew.txt
 

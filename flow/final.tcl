@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final_routed.spef
 read_spef  $build_dir/6_final_routed.spef
+run_hook before_repair
 stage_report 6_final_routed
 
 # ==============================================================================

@@ -22,3 +22,9 @@ write_spef $build_dir/5_route.spef
 read_spef  $build_dir/5_route.spef
 stage_report 5_route [list "DRC" $violations]
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $build_dir/5_route.v
+
+# A route with violations goes no further, so that an edge that global
+# routing left a track over is known to be cleared
+if {$violations > 0} {
+  error "detailed route ends with $violations violations"
+}

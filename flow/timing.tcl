@@ -3,9 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # This runs in the timer that sign-off uses, from the stage's DEF and SPEF,
-# with one corner loaded. The layout tool times an output's budget from the
-# reference register's early clock arrival, sign-off from its late one, which
-# made the flow read every output port about 38 ps tighter than sign-off.
+# with one corner loaded. It also writes each port's worst slack, which
+# the final stage compares with the layout tool's own reading of the same
+# port paths (scripts/port_gap.py).
 
 set level      $::env(LEVEL)
 set build_dir  $::env(BUILD_DIR)
@@ -49,6 +49,11 @@ if {$corner eq "slow"} {
   dict set figures "WNS" [format "%.4f ns" [expr {$setup_worst / 1000.0}]]
   dict set figures "TNS" [format "%.4f ns" [expr {[total_negative_slack -max] / 1000.0}]]
 }
+
+# Each port's worst slack, for the comparison with the layout tool
+source flow/port_slack.tcl
+write_port_slack $report_dir/${stage}_timer_[dict get {slow max fast min} $corner].tsv \
+  [dict get {slow max fast min} $corner]
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $report_dir/${stage}_${corner}_setup.txt

@@ -16,7 +16,7 @@ CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan ci-chain-pins fault-chai
 # The longest checks come first, so that a parallel make starts them early
 CHECK_TARGETS = check-power-ratio check-power-ratio-1200 check-flat-timing check-flat-timing-1200 \
                 fault-flat-timing check-floorplan check-four-state check-scan-shift check-chain-pins \
-                check-targets check-hold-cells fault-chain-pins fault-hold-cells
+                check-targets check-hold-cells fault-chain-pins fault-hold-cells fault-port-gap
 
 # Each grade's checks read its period, design description and a folder of
 # their own; the layouts are the same
@@ -150,3 +150,16 @@ fault-hold-cells: $(BUILD)/tile/5_route.v
 	$(PYTHON) scripts/check_hold_cells.py --level tile --netlist $(BUILD)/tile/5_route.v \
 	  --max-scan $$(($(HOLD_SCAN_TILE) / 100)) > $(FAULTS)/hold_cells.log 2>&1; test $$? -eq 1
 	grep -E "^FAIL hold_cells tile: [0-9]+ hold cells of [0-9]+ instances \(scan [0-9]+," $(FAULTS)/hold_cells.log
+
+# One output port of the tile read 20 ps tighter by the layout tool than the
+# final stage found it (its gap is about +1.5 ps, so about -18.5 ps planted)
+fault-port-gap: $(BUILD)/tile/reports/6_final_port_gap.txt
+	mkdir -p $(FAULTS)/port_gap
+	awk -F'\t' '$$1 == "east_cfg_data[0]" {$$2 = sprintf("%.2f", $$2 - 20)} {print $$1 "\t" $$2}' \
+	  $(BUILD)/tile/reports/6_final_layout_max.tsv > $(FAULTS)/port_gap/layout_max.tsv
+	$(PYTHON) scripts/port_gap.py --report $(FAULTS)/port_gap/report.txt --tolerance 7 \
+	  --layout-max $(FAULTS)/port_gap/layout_max.tsv --timer-max $(BUILD)/tile/reports/6_final_timer_max.tsv \
+	  --layout-min $(BUILD)/tile/reports/6_final_layout_min.tsv --timer-min $(BUILD)/tile/reports/6_final_timer_min.tsv \
+	  > $(FAULTS)/port_gap.log 2>&1; test $$? -eq 1
+	grep -E "^setup slow: east_cfg_data\[0\] differs by -(1[5-9]|2[0-5])\.[0-9] ps$$" $(FAULTS)/port_gap.log
+	grep -E "^FAIL port-gap: tolerance 7 ps, 1 ports outside$$" $(FAULTS)/port_gap.log
