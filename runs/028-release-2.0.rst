@@ -18,7 +18,7 @@ beside it from 04:07 for 58 minutes (section 4).
 =========
 
 The final DEF, netlist and SPEF of both levels equal those of run 027 byte
-for byte, and their sums are in ``runs/release-2.0.sha256``. The tile's
+for byte, and their sums are in ``runs/028-layout.sha256``. The tile's
 LEF equals release 1.1's but for its header lines.
 
 2. Sign-off

@@ -11,9 +11,11 @@ WNS at the slow and fast corners by the flow's own timer (from run 019, the
 routed stages are timed in sign-off's timer, one corner a session), the
 global route overflow, the router's DRC count, the standard-cell area and
 the cell count. ``uncommitted`` marks runs made on a working tree ahead of
-its commit. ``release-1.0.sha256`` and ``release-1.1-eco.sha256`` hold the
-checksums, written by ``sha256sum``, of release 1.0's final DEF, netlist
-and SPEF of both levels and of the watchdog ECO's, for ``sha256sum -c``
+its commit. ``release-1.0.sha256``, ``release-1.1-eco.sha256`` and
+``release-2.0.sha256`` hold the checksums, written by ``sha256sum``, of
+release 1.0's final DEF, netlist and SPEF of both levels, of the watchdog
+ECO's and of release 2.0's (run 029), and ``028-layout.sha256`` those of
+run 027's layouts, which run 028 rebuilt, for ``sha256sum -c``
 against a later build. ``signoff.csv`` holds the main figures of the last recorded
 sign-off run of each level, which the sign-off command compares with later
 runs.
@@ -81,7 +83,11 @@ table.
      - both levels laid out at 750 ps with the watchdog in the RTL, scan
        chains ordered from the clock tree, signed off at both grades
    * - ``028-release-2.0.rst``
-     - ``make signoff`` from a clean clone at both grades, and release 2.0
+     - ``make signoff`` from a clean clone at both grades, stopped before
+       the clusters
+   * - ``029-port-budgets-and-release.rst``
+     - port budgets in the layout tool as sign-off reads them, both levels
+       laid out again, and a release run stopped by the tile's record
 
 3. Sizing
 =========

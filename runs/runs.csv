@@ -37,3 +37,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 026,55b17e3,cluster,eco_final,0.0193,0.0000,0.0069,-,0,8959.6,57258
 027,1c55b6a,tile,6_final,0.0188,0.0000,0.0073,0,0,5609.1,31236
 027,1c55b6a,cluster,6_final,0.0348,0.0000,0.0089,0,0,8708.9,52909
+029,d7da1d7,tile,6_final,0.0353,0.0000,0.0073,0,0,5609.8,31137
+029,d7da1d7,cluster,6_final,0.0279,0.0000,0.0070,0,0,8679.1,51014
