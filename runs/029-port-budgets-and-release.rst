@@ -105,8 +105,12 @@ with ``--release``, since releases compare with the record).
 
 - CI (``.ci/run``, clean clone of 0bd73e4, empty home folder, niced beside
   the release run) passed in 42 minutes.
-- The record run of the 1.333 GHz tile is described in the README, which
-  gives its verdict.
+- The record run of the 1.333 GHz tile (``signoff run
+  signoff/tile_1333.toml --record`` on the working build, byte for byte the
+  release run's layout, 14:38 to 14:51) ended ``SIGNOFF PASS tile_1333: 28
+  passed; not applicable: ..., record`` and wrote setup +37.3 ps, hold
+  +7.2 ps, power 14.67 mW and cell area 5,609.8 um2 into
+  ``runs/signoff.csv``.
 - Not done: the clusters' sign-off runs on this layout, at either grade.
   The cluster's setup at SS by the flow's sign-off timer is +27.9 ps at
   750 ps, so the 1.333 GHz cluster's recorded +32.6 ps lies within the
