@@ -739,7 +739,10 @@ the output register), in order, with ``HOP`` decreased by one. The dispatcher se
      - reserved; writes are ignored
 
 A write of ``FIRE`` starts a run only when the remaining count is 0 and the
-pipeline and reduction buffers are empty; at any other time it is ignored.
+tile's pipeline, its own segment sums and the rounding and packing of its
+chain totals are empty; at any other time it is ignored. Partial sums
+already received on the west port do not hold it off: they are kept, and
+pair with the run's segments in order (section 6.6).
 A write of 0 starts nothing. Other registers must be written only while the
 tile has no run in progress, that is while the remaining count is 0 and the
 pipeline is empty. A write during a run is not supported.

@@ -237,7 +237,9 @@ module cgra_ahb_slave
   end
 
   // The flags of a NOTIFY arrive with its count. They come from core-domain
-  // registers that hold still from before the request until the acknowledge.
+  // registers that are loaded only as the request rises, after the previous
+  // acknowledge has fallen, and have no reset, so they hold still while this
+  // side takes them, through a core reset too.
   always_ff @(posedge ahb_hclk) begin
     if (!logic_rst_n)
       window_flags <= '0;

@@ -52,11 +52,14 @@ module cgra_completion
 
   assign notify_done = request & acknowledge_synced;
 
-  // Window flags as they stood when the NOTIFY started. They stay frozen
-  // until the handshake ends, so the AHB side can take them with the
-  // completion that the synchronized request qualifies.
+  // Window flags as they stood when the NOTIFY started, loaded only in the
+  // cycle in which the request rises. A request rises only once the
+  // previous acknowledge has fallen, that is once the AHB side is done with
+  // the flags it may have taken, and nothing else writes them: the register
+  // has no reset, so a core reset that withdraws a request the AHB side has
+  // already caught leaves the flags that go with it.
   always_ff @(posedge core_clk) begin
-    if (!notify && !request)
+    if (core_rst_n && !cancel && notify && !request && !acknowledge_synced)
       notify_flags <= flags;
   end
 

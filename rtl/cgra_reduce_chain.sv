@@ -323,9 +323,10 @@ module cgra_reduce_chain
   // Status
   // ===========================================================================
 
-  // Buffers and rounding that a new run must find empty
+  // The tile's own segment sums, rounding and packing, which a new run must
+  // find empty. Partial sums already received from the west stay in the
+  // receive buffer: they pair with this tile's next segments in order.
   assign empty = !local_filled
-              && !buffer_filled
               && !round_valid
               && round_marks == '0
               && lane == 2'd0;

@@ -89,7 +89,7 @@ reason = "command words, loaded into the core side only when the synchronized wr
 [[crossing]]
 scheme = "qualified"
 from   = ["u_completion.notify_flags*"]
-reason = "window flags, held from the start of a NOTIFY until its acknowledge returns and loaded into the AHB side only with the synchronized completion"
+reason = "window flags, loaded only in the core cycle in which a NOTIFY's request rises (after the previous acknowledge has fallen) and not reset, so held through a core reset until the next request; loaded into the AHB side only with the synchronized completion"
 
 [[crossing]]
 scheme = "synchroniser"
