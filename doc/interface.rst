@@ -55,9 +55,11 @@ given in the following table.
    * - ``core_rst_n`` low
      - Every tile, address generator, feeder, write-back and network port
        returns to its reset state. ``net_rd_ready`` and ``net_wr_valid`` are
-       0 from the fourth cycle after ``core_rst_n`` falls until it rises; a
-       beat transferred before then is dropped. Commands in flight are
-       abandoned. Scratchpad and staging contents are kept.
+       0 after the third rising edge of ``core_clk`` that follows the fall
+       of ``core_rst_n``, until it rises. A read beat transferred at one of
+       those three edges is dropped, and a write beat carries its STORE's
+       row. Commands in flight are abandoned. Scratchpad and staging
+       contents are kept.
      - Commands not yet read by the core side are dropped. ``STATUS.CORE_RESET``
        reads 1 and a write of ``CMD_HI`` gets an ERROR response, until the
        core side has left reset and the queue is cleared on both sides.
@@ -260,10 +262,11 @@ held with wait states until an entry frees. From release 1.1, while
 ``IRQ_STATUS[1]`` is 1, such a write completes with ERROR and pushes
 nothing, and a write already held when the bit is set does so too, so that
 a stall behind a full queue never holds the bus. ``QUEUE_EMPTY`` is 1 when every
-pushed command has been read by the dispatcher. ``CORE_RESET`` is 1 while the
-core domain is in reset and until both sides of the queue have been cleared
-after it. A write of ``CMD_HI`` held by a full queue when ``CORE_RESET``
-rises completes with ERROR and pushes nothing.
+pushed command has been read by the dispatcher. ``CORE_RESET`` reads 1 at
+most 3 ``core_clk`` cycles plus 3 ``ahb_hclk`` cycles after ``core_rst_n``
+falls, and stays 1 while the core domain is in reset and until both sides of
+the queue have been cleared after it. A write of ``CMD_HI`` held by a full
+queue when ``CORE_RESET`` rises completes with ERROR and pushes nothing.
 
 A write of ``CMD_LO`` followed by a write of ``CMD_HI`` in the next data
 phase pushes the new ``CMD_LO`` value. A read of ``DONE_COUNT`` in the same
@@ -325,9 +328,11 @@ and the dispatcher can read it, and ends in the cycle in which the
 dispatcher retires it and takes the next, or drops it after ``ahb_hresetn``
 (section 2). The wait of a command is the number of cycles from the cycle
 in which it begins to the cycle in which it ends, so a command that ends in
-its first cycle waits 0 cycles. Begin and end are the dispatcher's own
-events. A test that sees only the ports, and sets ``LIMIT`` within 8 cycles
-of a wait, must accept either outcome.
+its first cycle waits 0 cycles. A command pushed to an empty queue while the
+dispatcher holds no command begins at most 4 ``core_clk`` cycles after the
+``ahb_hclk`` edge at which its push takes effect. Begin and end are the
+dispatcher's own events. A test that sees only the ports, and sets ``LIMIT``
+within 8 cycles of a wait, must accept either outcome.
 
 Every command counts. A command waits for the resources of section 5.1,
 and a BARRIER for the token, the units and every earlier STORE. LOAD and
@@ -738,6 +743,11 @@ the output register), in order, with ``HOP`` decreased by one. The dispatcher se
      - 
      - reserved; writes are ignored
 
+Bits outside the named fields are ignored. While ``REDUCE`` is 0,
+``CHAIN_LAST`` has no effect and ``CHAIN_FIRST`` acts only on the west port.
+A ``CHAIN_FIRST`` tile discards every partial sum that arrives there and
+returns no credit for it.
+
 A write of ``FIRE`` starts a run only when the remaining count is 0 and the
 tile's pipeline, its own segment sums and the rounding and packing of its
 chain totals are empty; at any other time it is ignored. Partial sums
@@ -819,13 +829,13 @@ RUN sends to a tile whose ``USE_`` bit is 0, tiles of one stream with
 different reuse or firing counts, a reduction tile 7 without ``CHAIN_LAST``,
 a chain whose first tile lacks ``CHAIN_FIRST``, a BARRIER while a tile has
 fired part of its run and has no operands for the rest, and a RUN that sends
-a tile more rows than its armed firings and its 16 FIFO entries can take
-stall the cluster. The barrier then never completes, and ``core_rst_n`` is
-the recovery. The first two stall only when the rows left in a tile's FIFO
-exceed its free entries, at once or at a later RUN. Otherwise the leftover
-rows feed the tile's next run, whose results are then wrong. From release
-1.1 the watchdog reports the command that waits on the blocked unit, which
-a BARRIER always does (section 4.4).
+a tile more rows than the firings armed before the next BARRIER and its 16
+FIFO entries can take stall the cluster. The barrier then never completes,
+and ``core_rst_n`` is the recovery. The first two stall only when the rows
+left in a tile's FIFO exceed its free entries, at once or at a later RUN.
+Otherwise the leftover rows feed the tile's next run, whose results are then
+wrong. From release 1.1 the watchdog reports the command that waits on the
+blocked unit, which a BARRIER always does (section 4.4).
 
 Lanes: FIFO A's head entry gives lanes 0 to 3 (lane ``i`` is bits
 ``16i+15:16i``), FIFO B's head lanes 4 to 7. A FIFO whose ``USE_`` bit is 0
