@@ -47,29 +47,29 @@ cluster_1333,setup_slack_ns,0.03264
 cluster_1333,synth_cells,33050
 cluster_1333,timed_endpoints,69549
 cluster_1333,wire_length_um,532691
-tile,cell_area_um2,5609.16
+tile,cell_area_um2,5610.53
 tile,core_area_um2,7591.08
 tile,die_area_um2,7790.36
 tile,excepted_endpoints,17594
 tile,exceptions,3
-tile,hold_slack_ns,0.007145
+tile,hold_slack_ns,0.007777
 tile,max_delays_ns,0.613
 tile,period_ns,0.8333
-tile,power_mw,13.1301
-tile,setup_slack_ns,0.040675
-tile,synth_cells,27199
+tile,power_mw,13.4384
+tile,setup_slack_ns,0.046944
+tile,synth_cells,27279
 tile,timed_endpoints,44307
-tile,wire_length_um,201469
-tile_1333,cell_area_um2,5609.84
+tile,wire_length_um,198462
+tile_1333,cell_area_um2,5610.53
 tile_1333,core_area_um2,7591.08
 tile_1333,die_area_um2,7790.36
 tile_1333,excepted_endpoints,17594
 tile_1333,exceptions,3
-tile_1333,hold_slack_ns,0.007218
+tile_1333,hold_slack_ns,0.007777
 tile_1333,max_delays_ns,0.53
 tile_1333,period_ns,0.75
-tile_1333,power_mw,14.6666
-tile_1333,setup_slack_ns,0.037336
-tile_1333,synth_cells,27199
+tile_1333,power_mw,14.9344
+tile_1333,setup_slack_ns,0.041984
+tile_1333,synth_cells,27279
 tile_1333,timed_endpoints,44307
-tile_1333,wire_length_um,202402
+tile_1333,wire_length_um,198462
