@@ -23,6 +23,12 @@ source flow/eco.tcl
 # Fill and supplies
 # ==============================================================================
 
+# The SRAMs' pin strips are filled too, or the wells of a channel's rows
+# between two strips reach no tap
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Plain fillers only: decap cells placed after routing can crowd the wires
 filler_placement [lsearch -all -inline $fill_cells FILLER*]
 global_connect
