@@ -393,9 +393,12 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_CORES ?= 7
 SIGNOFF_MAKE   = $(MAKE) $(if $(filter -j%,$(MAKEFLAGS)),,-j $(SIGNOFF_JOBS)) --output-sync=target --no-print-directory
 
+# A failure in the first phase does not hold back the second, so that one
+# run judges every configuration; the target fails if either phase did.
 signoff: all
-	$(SIGNOFF_MAKE) $(PHASE_ONE)
-	$(SIGNOFF_MAKE) $(PHASE_TWO)
+	@$(SIGNOFF_MAKE) -k $(PHASE_ONE); first=$$?; \
+	  $(SIGNOFF_MAKE) -k $(PHASE_TWO); second=$$?; \
+	  test $$first -eq 0 -a $$second -eq 0
 
 .PHONY: $(addprefix signoff-,$(TILE_CONFIGS) $(CLUSTER_CONFIGS))
 $(addprefix signoff-,$(TILE_CONFIGS)): signoff-%: all
