@@ -35,13 +35,14 @@ HOLD_SCAN_CLUSTER = 1116
 # CI on every landing
 # ==============================================================================
 
-# Sources, bench, mutants and lock of both levels, the tile first, and the
-# benches again at the 1.333 GHz grade's period
+# Lock, sources, benches and coverage of both levels at both grades, the
+# tile first. Mutants run at 1.2 GHz alone, because the 1.333 GHz grade
+# differs only in the core clock's period.
 ci-bench: designs
-	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out $(CHECKS)/tile_bench
-	$(SIGNOFF) run signoff/tile_1333.toml --only design,bench -j 4 --out $(CHECKS)/tile_1333_bench
-	$(SIGNOFF) run signoff/cluster.toml --only design,bench,mutants -j 4 --out $(CHECKS)/cluster_bench
-	$(SIGNOFF) run signoff/cluster_1333.toml --only design,bench -j 4 --out $(CHECKS)/cluster_1333_bench
+	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CHECKS)/tile_bench
+	$(SIGNOFF) run signoff/tile_1333.toml --only lock,design,bench,coverage -j 4 --out $(CHECKS)/tile_1333_bench
+	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CHECKS)/cluster_bench
+	$(SIGNOFF) run signoff/cluster_1333.toml --only lock,design,bench,coverage -j 4 --out $(CHECKS)/cluster_1333_bench
 
 # Slack, overflow and router DRC of each routed level, unless pending
 ci-route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
