@@ -39,3 +39,5 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 027,1c55b6a,cluster,6_final,0.0348,0.0000,0.0089,0,0,8708.9,52909
 029,d7da1d7,tile,6_final,0.0353,0.0000,0.0073,0,0,5609.8,31137
 029,d7da1d7,cluster,6_final,0.0279,0.0000,0.0070,0,0,8679.1,51014
+030,8564e21,tile,6_final,0.0388,0.0000,0.0081,0,0,5610.5,31106
+030,8564e21,cluster,6_final,0.0209,0.0000,0.0072,0,0,8642.6,53296
