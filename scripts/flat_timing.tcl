@@ -28,6 +28,23 @@ if {[llength $tiles] == 0} {
   error "no cgra_tile instance in the cluster netlist"
 }
 
+# Tile inputs that the row ties off (tile 0's west and tile 7's east ports)
+# are left open, in both views. A constant there switches off paths inside a
+# flat tile that the view, written for any context, must still cover, so the
+# two would be compared on different paths.
+set tied_pins 0
+foreach tie [get_cells * -filter "ref_name =~ TIE*"] {
+  foreach net [get_nets -of_objects [get_pins -of_objects $tie]] {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "cgra_tile"} {
+        disconnect_pin $net $pin
+        incr tied_pins
+      }
+    }
+  }
+}
+puts "flat_timing: $tied_pins tied tile inputs left open"
+
 # ==============================================================================
 # Parasitics and constraints
 # ==============================================================================
