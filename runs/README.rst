@@ -14,9 +14,9 @@ the cell count. ``uncommitted`` marks runs made on a working tree ahead of
 its commit. ``release-1.0.sha256``, ``release-1.1-eco.sha256`` and
 ``release-2.0.sha256`` hold the checksums, written by ``sha256sum``, of
 release 1.0's final DEF, netlist and SPEF of both levels, of the watchdog
-ECO's and of release 2.0's (run 029), and ``028-layout.sha256`` those of
-run 027's layouts, which run 028 rebuilt, for ``sha256sum -c``
-against a later build. ``signoff.csv`` holds the main figures of the last recorded
+ECO's and of release 2.0's (run 030), and ``028-layout.sha256`` and
+``029-layout.sha256`` those of the layouts of runs 027 and 029, for
+``sha256sum -c`` against a later build. ``signoff.csv`` holds the main figures of the last recorded
 sign-off run of each level, which the sign-off command compares with later
 runs.
 
@@ -88,6 +88,10 @@ table.
    * - ``029-port-budgets-and-release.rst``
      - port budgets in the layout tool as sign-off reads them, both levels
        laid out again, and a release run stopped by the tile's record
+   * - ``030-release-2.0.rst``
+     - the ``FIRE`` and window-flag mends laid out, the SRAMs' pin strips
+       filled, records of every configuration, and the release run of
+       release 2.0
 
 3. Sizing
 =========
