@@ -336,7 +336,8 @@ specification alone. The findings are listed in the following table.
      - medium
      - ``WINDOW_FLAGS`` is taken with the NOTIFY's completion and changes
        only when a NOTIFY is counted or ``ahb_hresetn`` is asserted.
-     - ``cluster:test=flags``
+     - ``cluster:test=flags``; ``cgra_notify_reset_tb`` (``core_rst_n``
+       0 to 12.75 cycles after the NOTIFY starts)
    * - U4
      - CONFIG ``FIRE`` followed at once by BARRIER: a token that meets the
        ``FIRE`` word at a tile may see a remaining count of 0 and pass.

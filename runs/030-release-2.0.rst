@@ -143,9 +143,13 @@ compared the view with another path. The check now leaves the 85 tile
 inputs that the row ties off open in both views (commit 4fb734a). On the
 same layouts it then passed at both grades, worst 5.6 ps (SS), 3.7 ps
 (TT) and 2.7 ps (FF), and ``fault-flat-timing`` (a 15 ps shift planted
-in the view) still failed it. These runs were made in the working build,
-whose layouts equal the release run's byte for byte, and not in a release
-run.
+in the view) still failed it.
+These runs were made in the working build, whose layouts equal the release
+run's byte for byte, and not in a release run. There the tile's final stage
+had been run again for the fill mend, with identical outputs, so the check
+refused the views as older than the netlist they describe. They were
+compared with the release run's views (equal byte for byte) and their dates
+set anew with ``touch`` before the runs.
 
 5. CI
 =====
