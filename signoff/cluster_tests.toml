@@ -44,3 +44,19 @@ plusargs = ["+test=late_fire", "+test=late_fire_single", "+test=late_fire_long",
 top      = "cgra_notify_reset_tb"
 files    = ["tb/cgra_tb_pkg.sv", "tb/cgra_notify_reset_tb.sv"]
 plusargs = ["+test=notify_reset"]
+
+# ==============================================================================
+# A CMD_HI write cut by ahb_hresetn
+# ==============================================================================
+
+# ahb_hresetn falls between the second and third edges of a CMD_HI write's
+# data phase, before the edge at which the write would take effect, and is
+# held 2 to 6 cycles: the STORE that it carries must send no beat, and the
+# same work pushed again must send exactly one (interface specification,
+# sections 2 and 4.1; integration notes, section 3.4). Controls: the write
+# whole, a reset one cycle earlier, and resets after the write took effect,
+# whose command runs or is dropped.
+[[extra_bench]]
+top      = "cgra_ahb_reset_cut_tb"
+files    = ["tb/cgra_tb_pkg.sv", "tb/cgra_ahb_reset_cut_tb.sv"]
+plusargs = ["+test=cut", "+test=cut_controls"]
