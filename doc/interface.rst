@@ -255,7 +255,9 @@ writes to those bits.
 Every NONSEQ or SEQ transfer is given at least one wait state. A write
 takes effect, and a read takes its data, at the rising edge of ``ahb_hclk``
 at which ``ahb_hreadyout`` returns to 1. An event in the cycle that ends at
-that edge is in the same cycle as the transfer.
+that edge is in the same cycle as the transfer. A transfer for which
+``ahb_hresetn`` is low at that edge is abandoned and has no effect: a write
+of ``CMD_HI`` then pushes nothing.
 
 The command queue holds 8 commands. A write of ``CMD_HI`` to a full queue is
 held with wait states until an entry frees. From release 1.1, while

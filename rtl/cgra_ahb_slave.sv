@@ -148,7 +148,10 @@ module cgra_ahb_slave
   // Transfer decision
   // ---------------------------------------------------------------------------
 
-  assign active = pending & !hreadyout_q & !hresp_q & settled & logic_rst_n;
+  // A transfer takes effect only at an edge at which ahb_hresetn is high: a
+  // reset that comes first abandons it, while the internal reset, one edge
+  // behind, still lets the logic act
+  assign active = pending & !hreadyout_q & !hresp_q & settled & logic_rst_n & ahb_hresetn;
 
   always_comb begin
     case (offset_q)
