@@ -41,3 +41,4 @@ run,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cell
 029,d7da1d7,cluster,6_final,0.0279,0.0000,0.0070,0,0,8679.1,51014
 030,8564e21,tile,6_final,0.0388,0.0000,0.0081,0,0,5610.5,31106
 030,8564e21,cluster,6_final,0.0209,0.0000,0.0072,0,0,8642.6,53296
+031,f0b0185,cluster,6_final,0.0366,0.0000,0.0079,1,0,8795.9,53314

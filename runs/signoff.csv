@@ -10,19 +10,19 @@ cluster,bench_stream_beats_per_cycle,1
 cluster,bench_unit_macs_per_cycle,40
 cluster,bench_workload_end_ns,4527.3
 cluster,bench_workload_start_ns,1914.9
-cluster,cell_area_um2,8646.54
+cluster,cell_area_um2,8799.82
 cluster,core_area_um2,138371
 cluster,die_area_um2,141733
 cluster,excepted_endpoints,26492
 cluster,exceptions,15
-cluster,hold_slack_ns,0.00695
+cluster,hold_slack_ns,0.008171
 cluster,max_delays_ns,0.8333
 cluster,period_ns,0.8333
-cluster,power_mw,282.622
-cluster,setup_slack_ns,0.103361
-cluster,synth_cells,33001
+cluster,power_mw,283.454
+cluster,setup_slack_ns,0.119703
+cluster,synth_cells,33111
 cluster,timed_endpoints,69549
-cluster,wire_length_um,542652
+cluster,wire_length_um,528797
 cluster_1333,bench_full_load_end_cycle,5555
 cluster_1333,bench_full_load_end_ns,4166.2
 cluster_1333,bench_full_load_start_cycle,2543
@@ -34,19 +34,19 @@ cluster_1333,bench_stream_beats_per_cycle,1
 cluster_1333,bench_unit_macs_per_cycle,40
 cluster_1333,bench_workload_end_ns,4107.8
 cluster_1333,bench_workload_start_ns,1756.5
-cluster_1333,cell_area_um2,8646.54
+cluster_1333,cell_area_um2,8799.82
 cluster_1333,core_area_um2,138371
 cluster_1333,die_area_um2,141733
 cluster_1333,excepted_endpoints,26492
 cluster_1333,exceptions,15
-cluster_1333,hold_slack_ns,0.00695
+cluster_1333,hold_slack_ns,0.008171
 cluster_1333,max_delays_ns,0.75
 cluster_1333,period_ns,0.75
-cluster_1333,power_mw,303.538
-cluster_1333,setup_slack_ns,0.020061
-cluster_1333,synth_cells,33001
+cluster_1333,power_mw,304.46
+cluster_1333,setup_slack_ns,0.036403
+cluster_1333,synth_cells,33111
 cluster_1333,timed_endpoints,69549
-cluster_1333,wire_length_um,542652
+cluster_1333,wire_length_um,528797
 tile,cell_area_um2,5610.53
 tile,core_area_um2,7591.08
 tile,die_area_um2,7790.36
