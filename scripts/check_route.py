@@ -9,6 +9,12 @@ import checklib
 
 FIGURES = {"5_route": ("WNS", "Hold WNS", "DRC"), "4_grt": ("Overflow",)}
 
+# The global route stage hands the detailed router at most one gcell edge
+# over its adjusted capacity, by one track (flow/grt.tcl), and the detailed
+# router must then clear it: a level passes with that one edge only where
+# the router ends with no DRC violation
+OVERFLOW_ALLOWED = 1
+
 
 def read_report(path, names):
     values = {}
@@ -50,9 +56,14 @@ def main():
             found = read_report(report, names)
             values.update({name: found[name] for name in names})
         misses = [name for name in ("WNS", "Hold WNS") if values[name] < 0]
-        misses += [name for name in ("DRC", "Overflow") if values[name] > 0]
+        if values["DRC"] > 0:
+            misses.append("DRC")
+        if values["Overflow"] > (OVERFLOW_ALLOWED if values["DRC"] == 0 else 0):
+            misses.append("Overflow")
         figures = (f"setup WNS {1000 * values['WNS']:.1f} ps, hold WNS {1000 * values['Hold WNS']:.1f} ps, "
                    f"{values['DRC']:.0f} router DRC violations, global route overflow {values['Overflow']:.0f}")
+        if values["Overflow"] > 0 and not misses:
+            figures += f" (at most {OVERFLOW_ALLOWED} gcell edge, cleared by the detailed router)"
         row = pending_row(f"route_{options.level}")
         if misses and row is not None:
             return True, figures + f"; {', '.join(misses)} listed as pending"

@@ -11,7 +11,8 @@ FAULTS    = $(CHECKS)/faults
 # The scripts read the layout from the build folder that make uses
 export CHECK_BUILD = $(BUILD)
 
-CI_TARGETS    = ci-bench ci-route ci-early ci-floorplan ci-chain-pins fault-chain-pins ci-hold-cells fault-hold-cells
+CI_TARGETS    = ci-bench ci-route fault-route ci-early ci-floorplan ci-chain-pins fault-chain-pins ci-hold-cells \
+                fault-hold-cells
 
 # The longest checks come first, so that a parallel make starts them early
 CHECK_TARGETS = check-power-ratio check-power-ratio-1200 check-flat-timing check-flat-timing-1200 \
@@ -29,7 +30,8 @@ GRADE_1200 = CORE_PERIOD_PS=833.3 CHECK_DESIGN=designs/cluster.json CHECK_OUT=$(
 HOLD_SCAN_TILE    = 1323
 HOLD_SCAN_CLUSTER = 1116
 
-.PHONY: ci-bench ci-route ci-early ci-floorplan ci-chain-pins ci-hold-cells $(CHECK_TARGETS) fault-power-ratio
+.PHONY: ci-bench ci-route ci-early ci-floorplan ci-chain-pins ci-hold-cells $(CHECK_TARGETS) fault-power-ratio \
+        fault-route
 
 # ==============================================================================
 # CI on every landing
@@ -117,6 +119,21 @@ ci-hold-cells: $(BUILD)/tile/5_route.v $(BUILD)/cluster/5_route.v
 
 # Each target passes only when its check fails on a planted fault, for the
 # reason named in the grep, and not because it could not run
+
+# The cluster's routed reports with two gcell edges over capacity after
+# global route, then with one edge and a router DRC violation
+fault-route: $(BUILD)/cluster/5_route.odb
+	mkdir -p $(FAULTS)/route/two_edges/cluster/reports $(FAULTS)/route/one_edge_drc/cluster/reports
+	sed 's/^Overflow .*/Overflow   2/' $(BUILD)/cluster/reports/4_grt.txt > $(FAULTS)/route/two_edges/cluster/reports/4_grt.txt
+	cp $(BUILD)/cluster/reports/5_route.txt $(FAULTS)/route/two_edges/cluster/reports/
+	sed 's/^Overflow .*/Overflow   1/' $(BUILD)/cluster/reports/4_grt.txt > $(FAULTS)/route/one_edge_drc/cluster/reports/4_grt.txt
+	sed 's/^DRC .*/DRC        1/' $(BUILD)/cluster/reports/5_route.txt > $(FAULTS)/route/one_edge_drc/cluster/reports/5_route.txt
+	CHECK_BUILD=$(FAULTS)/route/two_edges $(PYTHON) scripts/check_route.py --level cluster \
+	  > $(FAULTS)/route_two_edges.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL route cluster: .*, 0 router DRC violations, global route overflow 2$$" $(FAULTS)/route_two_edges.log
+	CHECK_BUILD=$(FAULTS)/route/one_edge_drc $(PYTHON) scripts/check_route.py --level cluster \
+	  > $(FAULTS)/route_one_edge_drc.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL route cluster: .*, 1 router DRC violations, global route overflow 1$$" $(FAULTS)/route_one_edge_drc.log
 
 # One east chain pin of the abstract one M4 track higher
 fault-chain-pins: $(BUILD)/cluster/placed.def $(BUILD)/tile/views/cgra_tile.lef
