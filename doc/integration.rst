@@ -9,9 +9,11 @@ holds eight instances of one hard tile (``cgra_tile``) in a row along its
 north edge, 16 scratchpad and 4 staging SRAMs to the south, and its own
 logic between them, the barrier watchdog among it. The tile is also
 delivered on its own for reuse in other products. From release 2.0 the
-watchdog is part of the RTL. The figures come from the layout of run 027 at
-``FU_COUNT`` = 5, built from commit 1c55b6a with the views of commit
-73239d1. Each table names the check or report that gave its figures, and
+watchdog is part of the RTL. The figures come from the layouts of release
+2.0.1 at ``FU_COUNT`` = 5: the tile of run 030 (commit 8564e21) and the
+cluster of run 031 (commit f0b0185), with the tile's views as committed at
+commit f7e2939, and from the checks of release 2.0.1's release run (run
+031). Each table names the check or report that gave its figures, and
 gives both grades where they differ.
 
 1. Hand-off views
@@ -52,8 +54,8 @@ committed files equal a fresh build.
 Each timing model is written in a session of its own corner, from
 constraints without driving cells. The models' clock-to-output therefore
 differs by corner, as the flat timing check requires. Over the 532
-rising-edge arcs of the views of commit 73239d1, its median is 387 ps at
-SS, 283 ps at TT and 223 ps at FF. The models and the abstract do not
+rising-edge arcs of the views, its median is 376.5 ps at SS, 276.2 ps at
+TT and 218.8 ps at FF (the flat timing check of run 031). The models and the abstract do not
 depend on the period, so they serve both grades, and the cluster is signed
 off against the same files at each grade.
 
@@ -82,7 +84,7 @@ at the same offset and on the same layer as its east twin. Feed, result,
 clock, reset and scan enable pins lie on the south edge on M5. The supply
 pins are M6 straps whose ends reach both side edges.
 
-The pins are given in the following table. The layout of run 027 keeps
+The pins are given in the following table. The layout of run 030 keeps
 the pins and pin order of release 1.1, so its abstract differs from release
 1.1's in the header only. Offsets count from the tile's lower-left corner,
 along the edge that the pin sits on. ``make pin-map`` writes the table from
@@ -97,7 +99,7 @@ the abstract.
 has its insertion delay inside the timing models, so a top balances its
 registers to the tile's registers, not to the clock pin. The tree is the
 same at both grades. The insertion delay and its spread over the 8,685
-registers are given in the following table (run 027, the tile's own
+registers are given in the following table (run 031, the tile's own
 timing with extracted parasitics, ``make check-targets``). The range at TT
 is given by the flat timing check of the release run.
 
@@ -105,21 +107,22 @@ is given by the flat timing check of the release run.
    :header-rows: 1
 
    * - Corner
-     - Insertion delay (ps)
+     - Latest insertion delay (ps)
      - Spread in one tile (ps)
      - Limit (ps)
    * - SS
-     - 273 to 305
+     - 303
      - 33
      - 380, spread 60
    * - FF
-     - 159 to 182
-     - 23
+     - 186
+     - 24
      - 380, spread 60
 
 The port delays count from the mean clock arrival, which the sign-off
-command's clock check puts at 265 ps at SS, 198 ps at TT and 160 ps at FF.
-Every port register is clocked within 15.8 ps of it, against a limit of 5%
+command's clock check puts at 267 ps at SS, 200 ps at TT and 162 ps at FF
+(run 031). Every port register is clocked within 14.9 ps of it, against a
+limit of 5%
 of the period (41.7 ps at 1.2 GHz and 37.5 ps at 1.333 GHz).
 
 Every tile port is registered inside the tile. A chain path keeps 110 ps
@@ -182,7 +185,7 @@ while the clock is low), so the next tile's first register gets half a
 period of hold. The latch stands beside its ``scan_out`` port buffer, so
 the half period behind it goes to the wire from the last flop. The flops
 have only an inverting output, and a chain may invert. The chains hold
-2,171, 2,172, 2,171 and 2,171 flops, each followed by its latch (run 027,
+2,171, 2,172, 2,171 and 2,171 flops, each followed by its latch (run 031,
 from the scan shift simulation).
 
 In functional mode ``scan_out`` launches half a period late, from the
@@ -230,7 +233,7 @@ tile's abstract.
    :widths: 40 60
 
    * - Rule
-     - Value (run 027)
+     - Value (run 031)
    * - Channel between neighbours
      - at most 10 um, plain (9.98 um)
    * - Chain pins
@@ -257,7 +260,7 @@ tile's abstract.
 The cluster is 498.04 x 284.58 um, 7:4, on M1 to M7, the outline of
 releases 1.0 and 1.1. The network read and write streams, ``core_clk``,
 ``core_rst_n`` and ``scan_en`` leave on the south edge, between x 225 and
-252 um (run 027). AHB-Lite, ``irq``, ``scan_in`` and ``scan_out`` are on the
+252 um (run 031). AHB-Lite, ``irq``, ``scan_in`` and ``scan_out`` are on the
 west edge, spread over the core's height. The supply pins are on M7, so the
 chip's grid joins them from M8.
 
@@ -268,11 +271,11 @@ chip's grid joins them from M8.
 are asynchronous. The port budgets are the same at both grades and count
 from the mean clock arrival at the cluster's port registers, 420 ps for the
 network streams and 1.0 ns for AHB-Lite and ``irq``. Every port register is
-clocked within 14.6 ps of that mean, against 5% of the period (41.7 ps at
+clocked within 18.5 ps of that mean, against 5% of the period (41.7 ps at
 1.2 GHz and 37.5 ps at 1.333 GHz). The chip's tree is expected to balance
 to the leaves. The clock arrival at the cluster's own registers is given in
-the following table (run 027, the sign-off command's clock check, the same
-at both grades).
+the following table (run 031, from the clock sinks of the sign-off
+command's timing run, the same at both grades).
 
 .. list-table:: Cluster clock arrival at its own registers
    :header-rows: 1
@@ -282,17 +285,17 @@ at both grades).
      - ``core_clk`` mean (ps)
      - ``ahb_hclk``, 691 registers (ps)
    * - SS
-     - 395 to 425
-     - 410
-     - 103 to 105
+     - 406 to 450
+     - 430
+     - 100 to 102
    * - TT
-     - 291 to 315
-     - 303
-     - 76 to 77
+     - 303 to 336
+     - 321
+     - 74 to 76
    * - FF
-     - 231 to 253
-     - 243
-     - 60 to 62
+     - 245 to 272
+     - 259
+     - 58 to 61
 
 The limits are 650 ps from the cluster's pin to every register, the tiles'
 included, and 120 ps between tiles. The arrival at the tile clock pins, the
@@ -304,7 +307,10 @@ timing check of the release run.
 
 ``core_rst_n`` is asynchronous and must be held low for at least 16
 ``core_clk`` cycles with the clock running. ``ahb_hresetn`` is released on a
-rising edge of ``ahb_hclk`` and held low for at least 2 of its cycles.
+rising edge of ``ahb_hclk`` and held low for at least 2 of its cycles. Its
+fall, too, must reach the cluster's pin within the 1.0 ns input budget of
+the AHB-Lite ports (section 3.3), since a transfer whose last edge samples
+it low is abandoned (interface specification, section 4.1).
 Either may be applied alone while the other domain works. The interface
 specification, section 2 (Clocks and resets), gives what each does, and no
 port accepts a transfer while the logic behind it is in reset.
@@ -348,7 +354,7 @@ Scan shift runs at 100 MHz with ``scan_en`` held at 1 and both clocks
 running. Chains 0 to 3 run from ``scan_in[i]`` through chain ``i`` of tiles
 0 to 7 in row order, then through the cluster's own ``core_clk`` flops, to
 ``scan_out[i]``. Chain 4 holds the ``ahb_hclk`` flops. No chain mixes
-clocks. The lengths are given in the following table (run 027, from the
+clocks. The lengths are given in the following table (run 031, from the
 chain record and the scan shift simulation, which shifted a pattern
 through every chain of the routed netlist with no wrong sample).
 
@@ -391,7 +397,7 @@ through every chain of the routed netlist with no wrong sample).
 
 Both levels have ``VDD`` and ``VSS`` only. The static IR-drop limit of 2% of
 the supply is shared between the levels, because their drops add. The shares
-and the worst drops measured on the layout of run 027 by the sign-off
+and the worst drops measured on the layouts of release 2.0.1 (run 031) by the sign-off
 command's IR-drop check, at the power of each level's workload run at each
 grade, are given in the following table. ``VSS`` is the worse rail at both
 levels.
@@ -407,13 +413,13 @@ levels.
    * - Tile
      - M6 strap ends on both side edges
      - 0.6%
-     - 0.15%
      - 0.17%
+     - 0.19%
    * - Cluster, fed at its M7 pins
      - M7
      - 1.4%
-     - 0.59%
-     - 0.66%
+     - 0.75%
+     - 0.83%
    * - Chip grid to the cluster's pins
      - 
      - the rest of the chip's budget
@@ -426,27 +432,27 @@ The SRAMs are counted at 4 mW for each 256 x 64 bank and 7 mW for each
 following table. The cluster counts each tile at the power of the tile's
 own run, and its SRAM share is an estimate.
 
-.. list-table:: Power on the workload runs at TT, run 027
+.. list-table:: Power on the workload runs at TT, run 031
    :header-rows: 1
 
    * - Level
      - 1.2 GHz (mW)
      - 1.333 GHz (mW)
    * - Tile
-     - 13.13
-     - 14.59
+     - 13.44
+     - 14.93
    * - Cluster, tiles and SRAMs included
-     - 280.6
-     - 301.3
+     - 283.5
+     - 304.5
 
 Idle standard-cell power is at most 15% of full load, with the SRAMs left
 out. The power ratio check measures it at TT on the routed netlists with
 extracted parasitics, over the first microsecond of each run's steady
 window in the cluster testbench, with the SRAMs' power left out. It runs at
 each grade (``make check-power-ratio`` at 1.333 GHz and
-``make check-power-ratio-1200`` at 1.2 GHz), and the idle, full-load and
-workload figures of the layout of run 027 are given by that check in the
-release run.
+``make check-power-ratio-1200`` at 1.2 GHz). In run 031 it gave 17.34 mW
+idle against 139.91 mW at full load (12.4%) at 1.2 GHz, and 19.10 mW
+against 155.42 mW (12.3%) at 1.333 GHz.
 
 In the idle run every tile's root gate is closed. What stays clocked is the
 free-running branch of each tile (292 flops at its ports and on the
@@ -475,18 +481,15 @@ The following items are open at hand-off.
    * - Item
      - State
    * - Release
-     - Release 2.0 is the layout of run 027 (commit 1c55b6a, views of
-       commit 73239d1), one layout for both grades. Its verdicts are those
-       of its release run, a ``make signoff`` in a clean clone with
-       ``--release`` on the tile and the cluster at each grade (README,
-       section 5). The sign-off runs of run 027, which gave these notes'
-       figures, were not under ``--release``. The tile's runs passed at
-       both grades. The cluster's left coverage, mutants and DRC to the release
-       run, and the 1.2 GHz cluster's power and IR-drop checks, which
-       stopped because the tile's report did not yet exist, were run again
-       on their own. Release 1.1 (commit 55b17e3, run 026) delivered the
-       watchdog as an ECO of release 1.0's routed cluster, and release 1.0
-       is commit 394c066 (run 021).
+     - Release 2.0.1 (commit f4b6fd0) has the tile of run 030 (commit
+       8564e21) and the cluster of run 031 (commit f0b0185), one layout of
+       each for both grades. Its verdicts are those of its release run
+       (run 031), a ``make signoff`` in a clean clone with ``--release`` on
+       the tile and the cluster at each grade, which gave SIGNOFF PASS on
+       all four (README, section 5). Release 2.0 (commit 0d45604) has run
+       030's layouts of both levels. Release 1.1 (commit 55b17e3, run 026)
+       delivered the watchdog as an ECO of release 1.0's routed cluster, and
+       release 1.0 is commit 394c066 (run 021).
    * - Boundary timing margin
      - The worst difference between the models and flat timing, against a
        limit of 10 ps, is given at each grade by the flat timing check of

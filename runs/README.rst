@@ -12,9 +12,10 @@ routed stages are timed in sign-off's timer, one corner a session), the
 global route overflow, the router's DRC count, the standard-cell area and
 the cell count. ``uncommitted`` marks runs made on a working tree ahead of
 its commit. ``release-1.0.sha256``, ``release-1.1-eco.sha256`` and
-``release-2.0.sha256`` hold the checksums, written by ``sha256sum``, of
-release 1.0's final DEF, netlist and SPEF of both levels, of the watchdog
-ECO's and of release 2.0's (run 030), and ``028-layout.sha256`` and
+``release-2.0.sha256`` and ``release-2.0.1.sha256`` hold the checksums,
+written by ``sha256sum``, of release 1.0's final DEF, netlist and SPEF of
+both levels, of the watchdog ECO's, of release 2.0's (run 030) and of
+release 2.0.1's (run 031), and ``028-layout.sha256`` and
 ``029-layout.sha256`` those of the layouts of runs 027 and 029, for
 ``sha256sum -c`` against a later build. ``signoff.csv`` holds the main figures of the last recorded
 sign-off run of each level, which the sign-off command compares with later
@@ -92,6 +93,10 @@ table.
      - the ``FIRE`` and window-flag mends laid out, the SRAMs' pin strips
        filled, records of every configuration, and the release run of
        release 2.0
+   * - ``031-release-2.0.1.rst``
+     - the AHB reset mend laid out in the cluster, one global-route edge
+       over by a track taken by the route check, the cluster's records,
+       and the release run of release 2.0.1
 
 3. Sizing
 =========
