@@ -55,9 +55,9 @@ Each timing model is written in a session of its own corner, from
 constraints without driving cells. The models' clock-to-output therefore
 differs by corner, as the flat timing check requires. Over the 532
 rising-edge arcs of the views, its median is 376.5 ps at SS, 276.2 ps at
-TT and 218.8 ps at FF (the flat timing check of run 031). The models and the abstract do not
-depend on the period, so they serve both grades, and the cluster is signed
-off against the same files at each grade.
+TT and 218.8 ps at FF (the flat timing check of run 031). The models and
+the abstract do not depend on the period, so they serve both grades, and
+the cluster is signed off against the same files at each grade.
 
 The constraint views are written at the layout's period of 750 ps, because
 the constraints read the core period from ``CORE_PERIOD_PS`` and the
@@ -122,8 +122,7 @@ is given by the flat timing check of the release run.
 The port delays count from the mean clock arrival, which the sign-off
 command's clock check puts at 267 ps at SS, 200 ps at TT and 162 ps at FF
 (run 031). Every port register is clocked within 14.9 ps of it, against a
-limit of 5%
-of the period (41.7 ps at 1.2 GHz and 37.5 ps at 1.333 GHz).
+limit of 5% of the period (41.7 ps at 1.2 GHz and 37.5 ps at 1.333 GHz).
 
 Every tile port is registered inside the tile. A chain path keeps 110 ps
 between the two tiles and 210 ps inside the sender, and a south port keeps
@@ -397,10 +396,10 @@ through every chain of the routed netlist with no wrong sample).
 
 Both levels have ``VDD`` and ``VSS`` only. The static IR-drop limit of 2% of
 the supply is shared between the levels, because their drops add. The shares
-and the worst drops measured on the layouts of release 2.0.1 (run 031) by the sign-off
-command's IR-drop check, at the power of each level's workload run at each
-grade, are given in the following table. ``VSS`` is the worse rail at both
-levels.
+and the worst drops measured on the layouts of release 2.0.1 (run 031) by
+the sign-off command's IR-drop check, at the power of each level's workload
+run at each grade, are given in the following table. ``VDD`` is the worse
+rail of the tile and ``VSS`` that of the cluster.
 
 .. list-table:: IR-drop shares
    :header-rows: 1
