@@ -79,9 +79,9 @@ capacity, at x 203 um, y 94 um: the band between the SRAMs' tops and tile
 3's feed pins, where 19 nets run east and west over a capacity of 18 (the
 flow's allowance of ``flow/grt.tcl``). A second full route of the repaired
 netlist (100 rounds) and a reroute of the nets through the edge, both
-tried on copies of the clock tree stage's database, left it one track over
-in the same place, and the detailed router routed it with no DRC
-violation. CI's route check, which had wanted no overflow, failed on it
+tried on copies of the clock tree stage's database, each left one edge
+one track over, in the same gcell or the one above it, and the detailed
+router routed the stage's own result with no DRC violation. CI's route check, which had wanted no overflow, failed on it
 in the first CI run of the mend (commit 0370e19). The check now takes one
 such edge where the router ends with no violation, and none otherwise,
 and ``fault-route`` plants two edges, then one edge with one router
