@@ -56,10 +56,8 @@ def main():
             found = read_report(report, names)
             values.update({name: found[name] for name in names})
         misses = [name for name in ("WNS", "Hold WNS") if values[name] < 0]
-        if values["DRC"] > 0:
-            misses.append("DRC")
-        if values["Overflow"] > (OVERFLOW_ALLOWED if values["DRC"] == 0 else 0):
-            misses.append("Overflow")
+        misses += ["DRC"] if values["DRC"] > 0 else []
+        misses += ["Overflow"] if values["Overflow"] > OVERFLOW_ALLOWED else []
         figures = (f"setup WNS {1000 * values['WNS']:.1f} ps, hold WNS {1000 * values['Hold WNS']:.1f} ps, "
                    f"{values['DRC']:.0f} router DRC violations, global route overflow {values['Overflow']:.0f}")
         if values["Overflow"] > 0 and not misses:
