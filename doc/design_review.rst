@@ -71,8 +71,11 @@ plusargs entry.
        entries or a phantom completion.
      - high
      - Queue cleared on both sides through a reset handshake; completion
-       count in the ``ahb_hclk`` domain, advanced by a handshake.
-     - ``cluster:test=core_reset``, ``cluster:test=ahb_reset``
+       count in the ``ahb_hclk`` domain, advanced by a handshake; a
+       transfer takes effect only at an edge at which ``ahb_hresetn`` is
+       high, so a ``CMD_HI`` write that the reset cuts pushes nothing.
+     - ``cluster:test=core_reset``, ``cluster:test=ahb_reset``;
+       ``cgra_ahb_reset_cut_tb`` (``+test=cut``, ``+test=cut_controls``)
    * - R7
      - The tile clock gate blocks the synchronous reset, and a tile that
        gates off after a token repeats it.
