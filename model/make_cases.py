@@ -627,6 +627,51 @@ def tile_reset(fu_count):
                [values.word() for _ in range(5)], [values.word() for _ in range(3)],
                flags=GROUP_ABANDON | GROUP_NO_TOKEN, parameter=(16 << 8) | 10)
     elementwise(12)
+
+    # Registers at their reset value of 0 (interface specification, section
+    # 6.2). Every register is set away from 0 with no FIRE, and the tile is
+    # reset while idle. A FIRE alone must then run in elementwise mode with
+    # no operand stream, the addend +0.0 and a write every firing, so that
+    # each firing writes +0.0 in every lane. The next run writes C_SEL = 3
+    # alone, whose BIAS at 0 is the addend; after a second reset, a run that
+    # writes BIAS = 2.0 alone keeps the addend +0.0 through C_SEL at 0. After
+    # a third reset, runs with operands write MODE alone: an elementwise run
+    # on lane 0 of A squared, popping both FIFOs every firing, then a chain
+    # of one tile with one firing a segment and WINDOW 0. Its operands
+    # (2^-117 to 2^-106) keep every product inside the window and above its
+    # lowest bit, so each total has no flag and, at 2^-268 a bit, rounds to
+    # +0.0; a higher WINDOW would flag BELOW. CHAIN_FIRST's reset value acts
+    # only on partial sums that arrive before MODE is written, which these
+    # groups do not send, and CHAIN_LAST's only in reduction mode, which a
+    # MODE write sets together with it; neither is seen here.
+    away = [(REG_MODE, MODE_REDUCE | MODE_USE_A | MODE_USE_B)]
+    away += [(REG_FU_SEL + unit, fu_sel(1, 5, 3)) for unit in range(fu_count)]
+    away += [(REG_BIAS, 0x3F800000), (REG_REUSE, 0x0101), (REG_REDUCTION, 7 | (250 << 16)),
+             (REG_OUT_EVERY, 3)]
+
+    def zero_run(writes):
+        before = len(case.tile.results)
+        case.group(writes + [(REG_FIRE, 4)])
+        written = case.tile.results[before:]
+        if len(written) != 4 * case.tile.entries or any(entry for entry, _ in written):
+            raise ModelError("tile_reset.hex: a run at the reset values writes other than +0.0")
+
+    case.group(away, flags=GROUP_RESET_IDLE, parameter=16 << 8)
+    zero_run([])
+    zero_run([(REG_FU_SEL + unit, fu_sel(0, 4, 3)) for unit in range(fu_count)])
+    case.group([], flags=GROUP_RESET_IDLE, parameter=16 << 8)
+    zero_run([(REG_BIAS, 0x40000000)])
+    case.group(away, flags=GROUP_RESET_IDLE, parameter=16 << 8)
+    firings = 12
+    case.group([(REG_MODE, use), (REG_FIRE, firings)], [values.word(110, 140) for _ in range(firings)],
+               [values.word(110, 140) for _ in range(firings)])
+    before = len(case.tile.results)
+    case.group([(REG_MODE, single_chain() | MODE_REDUCE), (REG_FIRE, firings)],
+               [values.word(10, 20) for _ in range(firings)], [values.word(10, 20) for _ in range(firings)])
+    totals = case.tile.results[before:]
+    if len(totals) * 4 != firings or any(entry or flags for entry, flags in totals):
+        raise ModelError("tile_reset.hex: the chain at the reset values does not write +0.0 unflagged a firing")
+    elementwise(12)
     return case
 
 
@@ -1387,8 +1432,117 @@ def cluster_core_reset(fu_count):
     case.cmd(c_notify())
     case.section()
 
+    reset_value_sections(case)
     misuse_sections(case, values)
     return case
+
+
+def reset_value_sections(case):
+    """Runs after core resets that leave tile registers at their reset value of 0.
+
+    Before each reset, every register that the runs after it leave unwritten
+    is set away from 0 in every tile. After the first reset, a FIRE alone
+    must run in elementwise mode with no operand stream, the addend +0.0 and
+    a write every firing, so that each firing writes +0.0 in every lane.
+    Tiles 0 to 3 then write BIAS = 2.0, whose C_SEL at 0 keeps the addend
+    +0.0, and tiles 4 to 7 C_SEL = 3, whose BIAS at 0 is the addend
+    (interface specification, sections 6.2 to 6.4).
+
+    After the second reset, tile 0 alone runs as the first tile of a chain
+    with no operands, one firing a segment, and sends four totals east.
+    Tile 1, whose MODE is not written, keeps them since CHAIN_FIRST is 0
+    (section 6.2), and its own run of four segments, started as the chain's
+    last tile once the bench has seen the NOTIFY behind tile 0's FIRE, pairs
+    with them. No BARRIER stands between the two runs, since tile 0 is not
+    quiet until tile 1 returns the totals' credits (section 6.7). Runs with
+    operands then write MODE alone: an elementwise run on lane 0 of A
+    squared, popping both streams' rows every firing, then a chain of the
+    eight tiles with one firing a segment and WINDOW 0, whose operands keep
+    every product inside the window and above its lowest bit, so that each
+    total has no flag and, at 2^-268 a bit, rounds to +0.0.
+
+    CHAIN_LAST acts only in reduction mode, which a MODE write sets together
+    with it, so no run shows its reset value.
+    """
+    fu_count = case.fu_count
+    values = Values(27)
+    case.cmd(c_config(0, 7, REG_BIAS, 0x3F800000))
+    for unit in range(fu_count):
+        case.cmd(c_config(0, 7, REG_FU_SEL + unit, fu_sel(1, 5, 3)))
+    case.cmd(c_config(0, 7, REG_OUT_EVERY, 3))
+    case.cmd(c_config(0, 7, REG_REUSE, 0x0101))
+    case.cmd(c_barrier(5))
+    case.cmd(c_notify())
+    case.section()
+
+    case.begin_abandon()
+    case.section(SECTION_CORE_RESET, 0)
+    firings = 4
+    case.cmd(c_results())
+    case.cmd(c_config(0, 7, REG_FIRE, firings))
+    case.cmd(c_barrier(6))
+    case.cmd(c_config(0, 3, REG_BIAS, 0x40000000))
+    for unit in range(fu_count):
+        case.cmd(c_config(4, 7, REG_FU_SEL + unit, fu_sel(0, 4, 3)))
+    case.cmd(c_config(0, 7, REG_FIRE, firings))
+    case.cmd(c_barrier(7))
+    written = 2 * firings * case.model.tiles[0].entries
+    for tile in case.model.tiles:
+        if tile.regs[REG_MODE] != 0 or any(case.model.staging[tile.index // 2][(tile.index % 2) * 128 + row]
+                                           for row in range(written)):
+            raise ModelError(f"reset values: tile {tile.index} does not write +0.0 in rows 0 to {written - 1}")
+    store_halves(case, written)
+    case.cmd(c_notify())
+    case.section()
+
+    rows = 16
+    case.cmd(c_config(0, 7, REG_MODE, MODE_REDUCE | MODE_CHAIN_FIRST | MODE_CHAIN_LAST | MODE_USE_A | MODE_USE_B))
+    for unit in range(fu_count):
+        case.cmd(c_config(0, 7, REG_FU_SEL + unit, fu_sel(1, 5, 3)))
+    case.cmd(c_config(0, 7, REG_REUSE, 0x0101))
+    case.cmd(c_config(0, 7, REG_REDUCTION, 7 | (250 << 16)))
+    case.cmd(c_barrier(8))
+    case.cmd(c_notify())
+    case.section()
+
+    case.begin_abandon()
+    case.section(SECTION_CORE_RESET, 0)
+    case.cmd(c_results())
+    case.cmd(c_config(0, 0, REG_MODE, MODE_REDUCE | MODE_CHAIN_FIRST))
+    case.cmd(c_config(0, 0, REG_FIRE, 4))
+    case.cmd(c_notify())
+    case.section()
+    case.cmd(c_config(1, 1, REG_MODE, MODE_REDUCE | MODE_CHAIN_LAST))
+    case.cmd(c_config(1, 1, REG_FIRE, 4))
+    case.cmd(c_barrier(9))
+    if case.model.tiles[1].west or case.model.staging[0][128] != 0:
+        raise ModelError("reset values: tile 1 does not pair four kept totals")
+    store_halves(case, 1, halves=[1])
+    case.cmd(c_notify())
+    case.section()
+
+    case.cmd(c_results())
+    operand_patterns(case, rows, 1)
+    case.cmd(c_config(0, 7, REG_MODE, MODE_USE_A | MODE_USE_B))
+    case.cmd(c_run(0, 0))
+    case.cmd(c_config(0, 7, REG_FIRE, rows))
+    case.cmd(c_barrier(10))
+    store_halves(case, rows * case.model.tiles[0].entries)
+    case.cmd(c_notify())
+    case.section()
+
+    case.cmd(c_results())
+    case.load_rows(values, list(range(8)), rows, base_row=64, low=10, high=20)
+    for tile, mode in chain_modes(0, 7):
+        case.cmd(c_config(tile, tile, REG_MODE, mode))
+    case.cmd(c_run(64, 64))
+    case.cmd(c_config(0, 7, REG_FIRE, rows))
+    case.cmd(c_barrier(11))
+    if case.model.window_flags or any(case.model.staging[3][128 + row] for row in range(rows // 4)):
+        raise ModelError("reset values: the chain at WINDOW 0 does not write +0.0 unflagged")
+    store_halves(case, rows // 4, halves=[7])
+    case.cmd(c_notify())
+    case.section()
 
 
 def gate(case, values):
@@ -1983,14 +2137,16 @@ def cluster_flags(fu_count):
     # BELOW: small products lose bits under a window at 2^-6
     chain_section(262, random_words(110, 140), 1, arith.FLAG_BELOW)
 
-    # ABOVE joins BELOW with no RESULTS between: one product of tile 2 at 2^top
+    # ABOVE joins BELOW with no RESULTS between: one product of tile 2 at 2^top,
+    # in lane 2, or lane 1 where no unit reads lane 2 (FU_COUNT = 2)
     top = guard_top(fu_count)
+    big_lane = min(2, fu_count - 1)
     words = []
     for tile in range(TILE_COUNT):
         for row in range(rows):
             a = pack16([0x3FFF] * 4)
             if (tile, row) == (2, 17):
-                a = pack16([0x3FFF, 0x3FFF, 0x407F, 0x3FFF])
+                a = pack16([0x407F if each == big_lane else 0x3FFF for each in range(4)])
             words.append(a | (pack16([0x3FFF] * 4) << 64))
     chain_section(254 - (top - 16), words, 2, arith.FLAG_BELOW | arith.FLAG_ABOVE, results=False)
 
