@@ -213,8 +213,10 @@ table.
      - ``FU_COUNT`` other than 4 breaks the output format, the neighbour
        pairs or the guard bits.
      - low
-     - The formats are defined for 4 units, the value used.
-     - not tested; parameter fixed
+     - The formats are defined for 2 to 6 units (interface specification,
+       section 6.2); the design is built with 5.
+     - CI target ``ci-fu-count``: every run of both benches at ``FU_COUNT``
+       2, 3, 4 and 6
 
 Two findings were rejected. The SRAM hold of 55 ps is correct, because the
 typical-only SRAM view carries a 10% derate, not 5%. The firing rule keeps

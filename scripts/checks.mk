@@ -11,7 +11,7 @@ FAULTS    = $(CHECKS)/faults
 # The scripts read the layout from the build folder that make uses
 export CHECK_BUILD = $(BUILD)
 
-CI_TARGETS    = ci-bench ci-route fault-route ci-early ci-floorplan ci-chain-pins fault-chain-pins ci-hold-cells \
+CI_TARGETS    = ci-bench ci-fu-count fault-fu-count ci-route fault-route ci-early ci-floorplan ci-chain-pins fault-chain-pins ci-hold-cells \
                 fault-hold-cells
 
 # The longest checks come first, so that a parallel make starts them early
@@ -30,7 +30,7 @@ GRADE_1200 = CORE_PERIOD_PS=833.3 CHECK_DESIGN=designs/cluster.json CHECK_OUT=$(
 HOLD_SCAN_TILE    = 1323
 HOLD_SCAN_CLUSTER = 1116
 
-.PHONY: ci-bench ci-route ci-early ci-floorplan ci-chain-pins ci-hold-cells $(CHECK_TARGETS) fault-power-ratio \
+.PHONY: ci-bench ci-fu-count fault-fu-count ci-route ci-early ci-floorplan ci-chain-pins ci-hold-cells $(CHECK_TARGETS) fault-power-ratio \
         fault-route
 
 # ==============================================================================
@@ -45,6 +45,20 @@ ci-bench: designs
 	$(SIGNOFF) run signoff/tile_1333.toml --only lock,design,bench,coverage -j 4 --out $(CHECKS)/tile_1333_bench
 	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CHECKS)/cluster_bench
 	$(SIGNOFF) run signoff/cluster_1333.toml --only lock,design,bench,coverage -j 4 --out $(CHECKS)/cluster_1333_bench
+
+# The benches of both levels at every other FU_COUNT that the design accepts
+# (interface specification, section 6.2), each from a tree of its own whose
+# package sets FU_COUNT and whose vectors the model writes for that value.
+# FU_COUNT 2 to 4 give one output entry a write, 5 and 6 two.
+FU_COUNTS   = 2 3 4 6
+FU_TREES    = $(abspath $(CHECKS))/fu_count
+
+ci-fu-count: $(addprefix ci-fu-count-,$(FU_COUNTS))
+
+ci-fu-count-%:
+	$(PYTHON) scripts/fu_count_tree.py --fu-count $* --out $(FU_TREES)/$*
+	cd $(FU_TREES)/$* && $(SIGNOFF) run signoff/tile.toml --only design,bench -j 4 --out $(FU_TREES)/out_$*/tile
+	cd $(FU_TREES)/$* && $(SIGNOFF) run signoff/cluster.toml --only design,bench -j 4 --out $(FU_TREES)/out_$*/cluster
 
 # Slack, overflow and router DRC of each routed level, unless pending
 ci-route: $(BUILD)/tile/5_route.odb $(BUILD)/cluster/5_route.odb
@@ -134,6 +148,17 @@ fault-route: $(BUILD)/cluster/5_route.odb
 	CHECK_BUILD=$(FAULTS)/route/one_edge_drc $(PYTHON) scripts/check_route.py --level cluster \
 	  > $(FAULTS)/route_one_edge_drc.log 2>&1; test $$? -eq 1
 	grep -E "^FAIL route cluster: .*, 1 router DRC violations, global route overflow 1$$" $(FAULTS)/route_one_edge_drc.log
+
+# At FU_COUNT 2, the single output entry pushed into the tile's output FIFO
+# whenever it does not go straight to the port (|| for &&)
+fault-fu-count:
+	mkdir -p $(FAULTS)
+	$(PYTHON) scripts/fu_count_tree.py --fu-count 2 --out $(FU_TREES)/fault --plant rtl/cgra_tile.sv \
+	  'assign out_store[0]     = out_push && !out_bypass;' 'assign out_store[0]     = out_push || !out_bypass;'
+	cd $(FU_TREES)/fault && $(SIGNOFF) run signoff/cluster.toml --only bench -j 4 --out $(FU_TREES)/out_fault \
+	  > $(abspath $(FAULTS))/fu_count.log 2>&1; test $$? -eq 1
+	grep -E "^FAIL  bench +[0-9]+ of [0-9]+ items passed" $(FAULTS)/fu_count.log
+	grep -E "^SIGNOFF FAIL cluster" $(FAULTS)/fu_count.log
 
 # One east chain pin of the abstract one M4 track higher
 fault-chain-pins: $(BUILD)/cluster/placed.def $(BUILD)/tile/views/cgra_tile.lef
