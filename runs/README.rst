@@ -97,6 +97,10 @@ table.
      - the AHB reset mend laid out in the cluster, one global-route edge
        over by a track taken by the route check, the cluster's records,
        and the release run of release 2.0.1
+   * - ``032-reset-values-and-fu-count.rst``
+     - bench runs on the tile registers' reset values, both benches at
+       ``FU_COUNT`` 2, 3, 4 and 6 in CI, and the release run of commit
+       f91853f on release 2.0.1's layouts
 
 3. Sizing
 =========
