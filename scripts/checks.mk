@@ -158,6 +158,7 @@ fault-fu-count:
 	cd $(FU_TREES)/fault && $(SIGNOFF) run signoff/cluster.toml --only bench -j 4 --out $(FU_TREES)/out_fault \
 	  > $(abspath $(FAULTS))/fu_count.log 2>&1; test $$? -eq 1
 	grep -E "^FAIL  bench +[0-9]+ of [0-9]+ items passed" $(FAULTS)/fu_count.log
+	grep -E "^ +fail run/test=workload: (BENCH FAIL|%Error: .*Assertion failed)" $(FAULTS)/fu_count.log
 	grep -E "^SIGNOFF FAIL cluster" $(FAULTS)/fu_count.log
 
 # One east chain pin of the abstract one M4 track higher
