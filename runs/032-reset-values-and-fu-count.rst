@@ -78,8 +78,8 @@ its two stalls now fail in sections 19 and 21.
 =========================
 
 ``scripts/fu_count_tree.py`` writes a tree with the sources and benches as
-committed, the package's ``FU_COUNT`` changed and the vectors that the
-model writes for that value. The model's ``cluster_flags`` put its
+they stand in the working tree, the package's ``FU_COUNT`` changed and the
+vectors that the model writes for that value. The model's ``cluster_flags`` put its
 out-of-window product in lane 2, which no unit reads at ``FU_COUNT`` 2,
 and stopped there; it now uses lane 1 at 2 units, and the vectors at 5 are
 unchanged. CI's ``ci-fu-count`` runs the sign-off command's design and

@@ -6,8 +6,9 @@
 
 FU_COUNT is a constant of cgra_pkg, and the benches take no parameter
 override, so a run at another value needs a copy of the sources. The tree
-holds rtl/, tb/, model/, designs/, signoff/, doc/ and constraints/ as
-committed, with the package's FU_COUNT set to the value asked for, and the
+holds rtl/, tb/, model/, designs/, signoff/, doc/ and constraints/ as they
+stand in the working tree (in CI, a clean clone), with the package's
+FU_COUNT set to the value asked for, and the
 bench vectors that model/make_cases.py writes for that value in
 tests/cases/. The sign-off command then runs the benches from the tree's
 root. With --plant, one line of one source file is replaced as well, which
